@@ -1,0 +1,80 @@
+# MBISR engine, the specification's limits
+kind = "block"
+kit = "sky130hd"
+cells = 72000                    # ceiling: twice the planned 36,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"               # met5 belongs to the chip grid
+
+[power]
+macro_mw."sky130_sram_2kbyte_1rw1r_32x512_8" = 5.0
+macro_mw."sky130_sram_1kbyte_1rw1r_32x256_8" = 5.0
+
+[timing]
+max_delay_ns = 12.5              # crossings and asynchronous inputs: one core period
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.38]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.38]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.2]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["tp*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["fuse_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["rc_*"]
+modes = ["func"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_port_ops_per_cycle"
+min = 3.96
