@@ -1,0 +1,281 @@
+MBISR engine interface
+======================
+
+These notes give what is seen at the ports and registers of ``mbisr``, fully
+enough to verify the block from them. Behaviour inside the block is in the
+specification.
+
+Ports
+-----
+
+All outputs are driven from registers except ``scan_out``, which is tied low
+until the chains are stitched. Every ``clk`` port is sampled or launched on
+the rising edge of ``clk``, and every ring port on the rising edge of
+``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, asserted low asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, asserted low asynchronously
+   * - ``tp{p}_we``
+     - out
+     - 1
+     - clk
+     - write command to test port ``p`` (0 to 3)
+   * - ``tp{p}_re``
+     - out
+     - 1
+     - clk
+     - read command
+   * - ``tp{p}_sel``
+     - out
+     - 22
+     - clk
+     - ``[21:15]`` instance, ``[14:0]`` word address
+   * - ``tp{p}_wdata``
+     - out
+     - 72
+     - clk
+     - write data
+   * - ``tp{p}_rdata``
+     - in
+     - 72
+     - clk
+     - read data
+   * - ``fuse_req``
+     - out
+     - 1
+     - clk
+     - the engine wants the fused image
+   * - ``fuse_valid``
+     - in
+     - 1
+     - clk
+     - a beat is offered
+   * - ``fuse_data``
+     - in
+     - 32
+     - clk
+     - the beat
+   * - ``fuse_ready``
+     - out
+     - 1
+     - clk
+     - the engine takes a beat at this edge if ``fuse_valid`` is high
+   * - ``rc_data``
+     - out
+     - 4
+     - clk
+     - one bit per repair chain
+   * - ``rc_shift``
+     - out
+     - 1
+     - clk
+     - the chains shift ``rc_data`` in at this edge
+   * - ``rc_update``
+     - out
+     - 1
+     - clk
+     - the chains copy their shift registers to their repair registers
+   * - ``rc_done``
+     - out
+     - 1
+     - clk
+     - the repair image is loaded
+   * - ``rc_fail``
+     - out
+     - 1
+     - clk
+     - with ``rc_done``: some instance is not repaired, or the fuse phase failed
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_resp``, ``ring_in_node``, ``ring_in_addr``, ``ring_in_data``
+     - in
+     - 1, 1, 2, 6, 10, 32
+     - ring_clk
+     - frame from the previous node
+   * - ``ring_out_*``
+     - out
+     - as ``ring_in_*``
+     - ring_clk
+     - frame to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers (scan test only)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, opens every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs (chain 7 on ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs
+
+Test ports
+----------
+
+A command is what ``tp{p}_we``, ``tp{p}_re``, ``tp{p}_sel`` and
+``tp{p}_wdata`` show at a rising edge of ``clk``. The engine never raises both
+strobes together. A write command writes ``tp{p}_wdata`` at the word that
+``tp{p}_sel`` selects. For a read command sampled at edge ``C`` the hub must
+drive the word's data on ``tp{p}_rdata`` so that it is stable at edge
+``C + RD_LATENCY - 1``. The four ports carry the same operation, address and
+data in the same cycle; only the instance field differs (``24*p + s``).
+
+Fuse link
+---------
+
+``fuse_req`` rises one cycle after the core domain leaves reset. The fuse
+controller sends the 192 beats of the specification's Fuse link section in
+order, from the first at each rising edge of ``fuse_req``, and stops when
+``fuse_req`` is low. ``fuse_ready`` is high exactly while ``fuse_req`` is
+high. The phase fails on a beat out of order or after 4,096 cycles without a
+beat, and ``fuse_req`` then falls.
+
+Repair chains
+-------------
+
+After ``rst_n`` and after each restart, a chain clear comes first: 1,536 cycles
+with ``rc_shift`` high and ``rc_data`` 0, then one ``rc_update`` pulse. When the
+image is ready, a load follows in the same form with the merged image. The bit
+order is in the specification's Repair-chain loader section. ``rc_done`` rises
+in the cycle after the load's ``rc_update``. ``rc_shift`` and ``rc_update`` are
+never high together.
+
+Register ring
+-------------
+
+Frame fields are valid, write, resp (2 bits), node (6 bits), addr (10 bits,
+word address) and data (32 bits). The node number is 17. A frame takes one
+``ring_clk`` cycle from ``ring_in_*`` to ``ring_out_*``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - R
+     - ``0x4D420001``
+     - answered in the ring domain without a split access
+   * - ``0x001``
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 writes 1 to request a restart; reads return 0
+   * - ``0x002``
+     - ``STATUS``
+     - R
+     -
+     - bits 2:0 phase (0 fuse, 1 start and chain clear, 2 March, 3 wait,
+       4 load, 5 done, 6 restart drain), bit 3 fuse failed, bit 4 ``rc_done``,
+       bit 5 ``rc_fail``, bit 6 restart pending, bits 15:8 runs started
+       since reset (wraps)
+   * - ``0x003``
+     - ``RD_LATENCY``
+     - RW
+     - 4
+     - bits 3:0. A write of a value outside 2 to 8 is answered with error and
+       changes nothing
+   * - ``0x004``
+     - ``BACKGROUNDS``
+     - RW
+     - ``0xF``
+     - bits 3:0, one enable per background code
+   * - ``0x005``
+     - ``SLOT_MASK``
+     - RW
+     - ``0xFFFFFF``
+     - bits 23:0, 1 tests the slot
+   * - ``0x006``
+     - ``ADDR_LIMIT``
+     - RW
+     - ``0x7FFF``
+     - bits 14:0, the highest word address tested in every slot
+   * - ``0x007``
+     - ``RESULT_COUNT``
+     - R
+     - 0
+     - bits 6:0 instances given a soft repair, bits 14:8 instances out of
+       spares or unrepairable, both for the last run that completed
+   * - ``0x010`` to ``0x01F``
+     - ``ELEMENT0`` to ``ELEMENT15``
+     - RW
+     - March C-
+     - the element table of the specification
+
+Unused bits read as 0 and are ignored on write. Any other address, and a write
+to a read-only register, is answered with error.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to a configuration register during a run
+     - takes effect in the register at once; the run in progress keeps its
+       copy, and the next run uses the new value
+   * - ring write in the same cycle as a run start
+     - the copy takes the register value from before the write; the
+       write is seen by the next run
+   * - restart during the fuse phase
+     - held until the fuse phase ends, then acted on
+   * - restart during chain clear, March, wait or load
+     - the run stops, drains and starts again, keeping the fused image
+   * - restart while a restart is being acted on
+     - one more run starts after the new one has started
+   * - two or more analyzers requesting the merger in one cycle
+     - served one at a time in round-robin order; the order does not change
+       the merged image
+   * - core reset during a ring access
+     - the access completes with error; the caller may repeat it
+   * - any access to a core register while ``rst_n`` is asserted
+     - error at once
+   * - ring reset during an access
+     - the result is lost and the channel is idle after the reset; the core
+       completes its side of the handshake
+   * - a frame for another access while a result is held
+     - the held result is dropped and the new access starts (retry)
+   * - ``fuse_valid`` while ``fuse_req`` is low
+     - ignored; ``fuse_ready`` is low

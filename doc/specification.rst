@@ -1,0 +1,638 @@
+MBISR engine specification
+==========================
+
+The MBISR engine repairs the 96 SRAM instances of the microcontroller at every
+boot. It reads the repairs fused at production test, runs a March test on every
+instance with its spares disabled, analyzes the fails on chip, merges the new
+repairs with the fused ones and shifts the result into the memories' repair
+chains before the cores leave reset. It is one flat block, ``mbisr``, in
+sky130hd at 80 MHz, with about 36,000 standard cells and six SRAM macros.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. The port and register
+details that verification needs are in the Interface notes. The floorplan
+and clocking are at the end.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - module
+   * - March sequencer and run control
+     - ``u_seq``
+     - ``mbisr_march_seq``
+   * - port engine, one per test port
+     - ``u_port0`` to ``u_port3``
+     - ``mbisr_port_engine``
+   * - redundancy analyzer, one per port
+     - ``u_ana0`` to ``u_ana3``
+     - ``mbisr_analyzer``
+   * - repair merger and fuse interface
+     - ``u_merge``
+     - ``mbisr_merger``
+   * - repair-chain loader
+     - ``u_load``
+     - ``mbisr_chain_loader``
+   * - register ring slave and register file
+     - ``u_ring``
+     - ``mbisr_ring_slave``
+   * - fail buffer, 512x32
+     - ``u_fbuf0`` to ``u_fbuf3``
+     - ``mbisr_fail_buffer`` on ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - repair-image bank, 256x32
+     - ``u_bank0``, ``u_bank1``
+     - ``mbisr_image_bank`` on ``sky130_sram_1kbyte_1rw1r_32x256_8``
+
+Clock gates (``mbisr_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``), two-flop
+synchronizers (``mbisr_sync``) and reset synchronizers (``mbisr_reset_sync``)
+are wrappers. The package ``mbisr_pkg`` holds the constants below, the
+instance map, the record and repair-word formats and ``CAND_DEPTH``.
+
+Instance map
+------------
+
+Instance ``24*p + s`` sits on test port ``p`` (0 to 3) in slot ``s`` (0 to 23).
+The four instances of a slot have the same geometry, so the four ports run in
+lockstep. A word is 72 bits wide. The row of a word address ``a`` is
+``a >> m`` and its column is ``a & (2**m - 1)``, where ``2**m`` is the
+column-mux factor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - words
+     - column mux
+     - rows
+   * - 0 to 3
+     - 32,768
+     - 32
+     - 1,024
+   * - 4 to 7
+     - 16,384
+     - 16
+     - 1,024
+   * - 8 to 11
+     - 8,192
+     - 8
+     - 1,024
+   * - 12 to 15
+     - 4,096
+     - 8
+     - 512
+   * - 16 to 19
+     - 2,048
+     - 4
+     - 512
+   * - 20 to 23
+     - 1,024
+     - 4
+     - 256
+
+A run tests, in each slot that its slot mask enables, the word addresses 0 to
+``min(ADDR_LIMIT, words - 1)``.
+
+Run sequence
+------------
+
+A run has these phases, and the run control in ``u_seq`` steps through them:
+
+1. Fuse phase, only after ``rst_n``. The fused image is read into the banks.
+2. Start. The run copies ``RD_LATENCY``, ``BACKGROUNDS``, ``SLOT_MASK``,
+   ``ADDR_LIMIT`` and the 16 elements into its own registers, and clears its
+   result counters, ``rc_done`` and ``rc_fail``.
+3. Chain clear. The loader shifts 1,536 zero bits into each chain and pulses
+   ``rc_update``, so every spare is disabled before the test.
+4. March. The merger first copies the fused word of every instance in a
+   masked slot to the merged region. The sequencer then tests the enabled
+   slots in order 0 to 23. The analyzers and the merger work on the fails
+   while the test goes on.
+5. Wait until all 96 merged words have been written.
+6. Load. The loader shifts the merged image into the chains, pulses
+   ``rc_update`` and raises ``rc_done``, with ``rc_fail`` if any instance is
+   out of spares or unrepairable, or the fuse phase failed.
+7. Done. The engine stays idle until a restart or a reset.
+
+The boot run starts by itself after ``rst_n`` with the reset values of every
+register, so the full test runs without any ring access.
+
+Restart
+~~~~~~~
+
+Writing 1 to bit 0 of ``CONTROL`` requests a restart, which is accepted in
+every phase. It is held while the fuse phase is in progress and acted on
+when that phase has completed or failed, so the run never starts with part of
+the fused image. In any other phase the run control:
+
+1. stops issuing operations,
+2. waits 16 cycles, so every read in flight has been compared and every
+   record written (``RD_LATENCY`` of at most 8 plus five pipeline stages),
+3. clears the fail buffers, the analyzers, the merger's run state and the
+   loader,
+4. starts a new run at step 2 of the run sequence, keeping the fused image.
+
+A restart requested during steps 1 to 3 of this sequence is kept and starts
+one more run after the new one has started. The chain clear of every run means
+that a restart never tests memories with repairs from an earlier run active.
+
+March sequencer
+---------------
+
+Element table
+~~~~~~~~~~~~~
+
+The table has 16 elements of 16 bits each. Bits 11 to 8 are not stored and
+read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - valid: the table ends at the first element whose bit is 0
+   * - 14
+     - descending address order (0: ascending)
+   * - 13:12
+     - number of operations minus one (one to four)
+   * - 7:0
+     - operation ``k`` in bits ``2k+1:2k``: bit ``2k+1`` is 1 for a read and
+       0 for a write, bit ``2k`` is the data polarity
+
+The reset value is March C- (10 operations per address):
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - March C-
+     - value
+   * - 0
+     - up (w0)
+     - ``0x8000``
+   * - 1
+     - up (r0, w1)
+     - ``0x9006``
+   * - 2
+     - up (r1, w0)
+     - ``0x9003``
+   * - 3
+     - down (r0, w1)
+     - ``0xD006``
+   * - 4
+     - down (r1, w0)
+     - ``0xD003``
+   * - 5
+     - up (r0)
+     - ``0x8002``
+   * - 6 to 15
+     - none
+     - ``0x0000``
+
+Order of operations
+~~~~~~~~~~~~~~~~~~~
+
+For each enabled slot in ascending order, for each enabled background in order
+0 to 3, for each valid element, for each address in the element's order, the
+element's operations are issued in order 0 to n-1. One operation is issued to
+all four ports in each cycle that is not stalled. In the cycle after the last
+operation of a slot the sequencer issues an end-of-slot operation, which
+makes each port engine write the slot's end record. A slot with no valid
+element or no enabled background issues only the end-of-slot operation.
+
+Data backgrounds
+~~~~~~~~~~~~~~~~
+
+Bit ``i`` of a word at row ``r`` and column ``c`` is the polarity XOR the
+background function, with ``rp = r & 1``, ``cp = c & 1`` and ``ip = i & 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - background
+     - function
+   * - 0
+     - solid
+     - 0
+   * - 1
+     - checkerboard
+     - ``rp ^ cp ^ ip``
+   * - 2
+     - row stripe
+     - ``rp``
+   * - 3
+     - column stripe
+     - ``cp ^ ip``
+
+The sequencer broadcasts a compact operation (kind, polarity, background,
+``rp``, ``cp``, 15-bit word address and slot), and each port engine expands
+the 72-bit write and expected data from it.
+
+Stall
+~~~~~
+
+Each port engine flags its fail buffer as nearly full when it holds 496 or more
+records, and registers the flag. The sequencer issues no operation in a cycle
+in which any of the four registered flags is set, and does not register their
+OR again. The reserve of 16 entries covers the operation in the sequencer's
+output register, up to 8 cycles of hub latency, the five pipeline stages,
+the registered flag and the end record.
+
+Port engine
+-----------
+
+The engine registers its command at the pins: ``tp{p}_we``, ``tp{p}_re``,
+``tp{p}_sel`` (``[21:15]`` instance ``24*p + s``, ``[14:0]`` word address)
+and ``tp{p}_wdata``. An end-of-slot operation drives neither strobe. Read
+data returns ``RD_LATENCY`` cycles after the read strobe leaves its register,
+so the hub must drive ``tp{p}_rdata`` for a read command that it samples at a
+rising edge of ``clk`` in time for the ``RD_LATENCY - 1``-th rising edge after
+it.
+
+Read-data pipeline, counted in rising edges from the one that samples the
+read data at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 1
+     - read data register, at the pin
+   * - 2
+     - mismatch register (read data XOR expected data), at the pin
+   * - 3
+     - first and second failing bit and the multi-fail flag
+   * - 4
+     - record, fail-buffer write address and write strobe registered
+   * - 5
+     - fail buffer captures the record
+
+The expected-data pipeline delays the compact operation by the run's
+``RD_LATENCY`` and expands it at the compare stage. A read with any
+mismatching bit gives one record. The end-of-slot operation travels down the
+same pipeline and gives the end record at the stage where a read would give
+its record.
+
+Fail record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:25
+     - instance
+   * - 24:15
+     - row
+   * - 14:8
+     - lowest failing bit (0 to 71), or 127 in an end record
+   * - 7:1
+     - second lowest failing bit, or 127 for none
+   * - 0
+     - multi-fail: more than two bits failed
+
+An end record has row 0, both bit fields 127 and multi-fail 0.
+
+Fail buffer
+~~~~~~~~~~~
+
+Each fail buffer is a circular queue of 512 records. The port engine writes at
+its write pointer on port 0, and the analyzer reads at its read pointer on
+port 1. Both pointers are 10 bits wide (the top bit marks the wrap), and each
+unit sees the other's pointer to compute the fill level. A record written at
+edge 5 can be read with a read address registered at edge 6 or later. A write
+into a full buffer is a design error and an assertion checks for it.
+
+Redundancy analyzer
+-------------------
+
+Each analyzer takes the records of its port in order, one per cycle, and finds
+two spare rows and two spare columns for each instance. A spare column
+replaces one bit position (0 to 71) of every word.
+
+State
+~~~~~
+
+- Committed rows (at most two) and committed columns (at most two). The
+  budget is ``rows_left = 2 - committed rows`` and likewise for columns.
+- A row table of ``CAND_DEPTH`` entries, each holding a row number, and a
+  column table of ``CAND_DEPTH`` entries, each holding a bit position.
+- A ``CAND_DEPTH x CAND_DEPTH`` fail bitmap. Bit ``(i, j)`` is set when the
+  cell at row entry ``i`` and column entry ``j`` has failed. Every fail that
+  no committed line covers has exactly one bitmap bit.
+- The count of a row entry is the number of bits set in its bitmap row, and
+  that of a column entry the number set in its bitmap column. An entry is in
+  use exactly when its count is not zero. Free entries are allocated lowest
+  index first.
+- An unrepairable flag.
+
+Seed
+~~~~
+
+Before the first record of an instance (an end record included), the analyzer
+reads the instance's fused word from the merger. Its enabled rows and
+columns become committed lines, the tables are emptied and the flag is
+cleared. If the fuse phase failed, the fused word is taken as zero.
+
+Record rules
+~~~~~~~~~~~~
+
+A record ``(row, b1, b2, multi)`` is applied in one cycle, in this order:
+
+1. If the instance is already unrepairable, or ``row`` is a committed row, the
+   record changes nothing.
+2. If ``multi`` is set, ``row`` is committed. The record's bits are not
+   entered as column candidates.
+3. The uncovered bits are ``b1`` and ``b2`` less 127 and less committed
+   columns. If none is left the record changes nothing.
+4. The new cells are the uncovered bits whose bitmap bit (row entry of
+   ``row``, column entry of the bit) is not already set. The row test counts
+   the row entry's count plus the new cells. If that exceeds ``cols_left``,
+   ``row`` is committed and the record is done.
+5. For each new cell, ``b1`` first, the column test counts the column entry's
+   count plus one. If that exceeds ``rows_left``, the column is committed.
+6. For the new cells whose column was not committed in step 5, the row entry
+   and each column entry are found or allocated, and the bitmap bits set. If
+   an entry is needed and none is free, the table has overflowed and the
+   instance is unrepairable.
+
+Committing a row takes a spare row, or makes the instance unrepairable if
+``rows_left`` is 0. It clears the row's bitmap row if the row has an entry,
+which frees that entry and every column entry whose count falls to zero.
+Committing a column works the same way with the roles exchanged.
+
+Settling
+~~~~~~~~
+
+After a seed and after each record, while any row entry's count exceeds
+``cols_left`` or any column entry's count exceeds ``rows_left``, the analyzer
+commits one such line per cycle: rows before columns, lowest entry first. It
+takes no record while such a commit is pending. Committing a column lowers
+``cols_left`` and can make other rows must-repair, and this rule commits
+them before the next record.
+
+End of an instance
+~~~~~~~~~~~~~~~~~~
+
+The end record starts the search. It tries sets of row entries in use, one
+set per cycle: the empty set, then every single entry in ascending index,
+then every pair ``(i, j)`` with ``i < j`` in ascending order of ``i`` and then
+``j``, and no set larger than ``rows_left``. A set covers the instance when
+the column entries that have a fail outside the set's rows number at most
+``cols_left``. The first set that covers gives the soft repair: the committed
+lines that were not fused, the set's rows and those column entries. If no set
+covers, the instance is unrepairable.
+
+The analyzer then hands the merger its result: instance, up to two soft rows,
+up to two soft columns and the unrepairable flag. An unrepairable instance
+carries no soft lines.
+
+With must-repair lines committed as they appear, a repairable instance leaves
+at most ``rows_left * (cols_left + 1)`` row candidates and likewise for
+columns, which is at most six, so a ``CAND_DEPTH`` of 6 to 12 holds it.
+
+Repair merger
+-------------
+
+Repair word
+~~~~~~~~~~~
+
+Bank 0 holds bits 31:0 and bank 1 bits 63:32 of each instance's 64-bit repair
+word. Addresses 0 to 95 hold the fused image and 128 to 223 the merged image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - spare row 0: bit 10 enable, bits 9:0 row
+   * - 21:11
+     - spare row 1: bit 21 enable, bits 20:11 row
+   * - 29:22
+     - spare column 0: bit 29 enable, bits 28:22 bit position
+   * - 37:30
+     - spare column 1: bit 37 enable, bits 36:30 bit position
+   * - 38
+     - out of spares
+   * - 39
+     - unrepairable
+   * - 63:40
+     - zero
+
+Fuse link
+~~~~~~~~~
+
+The merger raises ``fuse_req`` one cycle after the core domain leaves reset
+and holds ``fuse_ready`` high during the fuse phase. A beat is taken at a
+rising edge where ``fuse_valid`` and ``fuse_ready`` are both high. The fuse
+controller sends 192 beats, instance 0 first, two per instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - half 0
+     - half 1
+   * - 31:25
+     - instance
+     - instance
+   * - 24
+     - 0
+     - 1
+   * - 23:0
+     - repair word bits 23:0
+     - bits 23:14 ignored, bits 13:0 are repair word bits 37:24
+
+The controller must start from instance 0 half 0 at every rising edge of
+``fuse_req`` and send nothing while it is low. The merger writes the word
+to both banks at the instance's fused address when its half 1 arrives, with
+bits 63:38 zero. The fuse phase ends:
+
+- when the 192nd beat is taken, which completes it;
+- when a beat carries an instance or half other than the next expected, or
+- when 4,096 cycles pass with ``fuse_req`` high and no beat taken.
+
+The last two make the fuse phase fail: ``fuse_req`` and ``fuse_ready`` fall,
+the fused image is taken as all zeros until the next ``rst_n``, and every run
+ends with ``rc_fail`` high.
+
+Merge
+~~~~~
+
+The merger serves the analyzers' seed reads and result writes with
+round-robin arbitration over the four analyzers, one request at a time. The
+order in which requests from different analyzers are served is free and does
+not change the merged image. For each result it reads the fused word and
+forms the union of fused and soft lines:
+
+- Fused lines keep their slots. Soft rows fill the free row slots, lowest slot
+  first, in ascending row order, and soft columns likewise.
+- If the union holds more than two rows or two columns, the merged word is the
+  fused word with the out-of-spares flag. This cannot happen once the seed is
+  right, so it stays as a check.
+- An unrepairable result gives the fused word with the unrepairable flag.
+
+At the start of the March phase the merger writes the fused word as the merged
+word of every instance in a masked slot. It counts merged words, and the
+image is complete when all 96 are written. It also counts the instances that
+got a soft repair and those that are out of spares or unrepairable, for
+``RESULT_COUNT``.
+
+Repair-chain loader
+-------------------
+
+Chain ``p`` serves instances ``24*p`` to ``24*p + 23``. The loader shifts the
+four chains at once, one bit per chain on each rising edge at which
+``rc_shift`` is high, 1,536 bits per chain. Chain ``p`` sends the word of
+instance ``24*p + 23`` first and that of ``24*p`` last, each word from bit 63
+down to bit 0. After the last bit, the receiver's shift register holds bit
+``k`` of slot ``s`` at position ``64*s + k``, where position 0 is the one
+next to the input. In the cycle after the last shift the loader pulses
+``rc_update`` for one cycle, and the receivers copy their shift registers
+into their repair registers.
+
+A chain clear sends 1,536 zero bits and pulses ``rc_update`` in the same way.
+After a load, ``rc_done`` rises in the cycle after ``rc_update`` and stays high
+until the next run starts or ``rst_n`` is asserted. ``rc_fail`` rises with
+it when it applies.
+
+Register ring slave
+-------------------
+
+The node has ring node number 17. Every ``ring_clk`` edge it registers the
+frame on ``ring_in_*`` and presents it on ``ring_out_*``, replacing the
+response and data fields of a request to itself. A request is a frame with
+valid 1, response 0 and node 17. Frames that are not requests to this node
+pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``resp``
+     - meaning
+   * - 0
+     - request
+   * - 1
+     - OK: for a read the data field holds the register value, for a write
+       it holds the frame's own data
+   * - 2
+     - retry: repeat the same frame later
+   * - 3
+     - error: the access did nothing
+
+The ``ID`` register is answered in the ring domain in the frame's own pass.
+Every other register lives in the core domain, and an access to it is split:
+the first frame starts the access across the clock boundary and returns
+retry, later frames of the same access return retry until the core has
+answered, and the next one returns the result. Two frames are the same access
+when their write bit and address are equal and, for a write, their data too.
+
+The crossing is a four-phase request and acknowledge handshake with two-flop
+synchronizers, one access at a time. The ring side loads the address, data
+and write holding registers only when the handshake is idle (request and
+synchronized acknowledge both low). These registers have no reset, so a ring
+reset cannot change them while the core reads them. The core samples them and
+performs the access in the cycle in which it sees the synchronized request
+rise, and stores the read data and an error bit in result registers that the
+ring side reads once the handshake has returned to idle.
+
+Channel states on the ring side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - a frame of the same access
+     - a frame of another access
+   * - idle
+     - (none)
+     - starts it, retry
+   * - busy
+     - retry
+     - retry
+   * - result held
+     - result (OK or error), channel idle
+     - result dropped, starts the new access, retry
+
+A result that nobody collects is dropped by the next different access, so an
+interrupted caller can never block the channel. A caller whose write got no
+final answer may repeat it, and a repeated write has the same effect as one,
+except a restart, which restarts again.
+
+Core domain reset during an access: the ring side watches a synchronized copy
+of a core flag that is cleared by ``rst_n`` and set one cycle after the
+core's reset synchronizer releases. While the flag reads 0, a new access is
+answered with error at once. If it falls while the channel is busy, the ring
+side drops its request, and the access completes with error once the
+handshake is idle. After its reset the core acts on a request only after it
+has seen the request low, so a request raised before the reset is never
+performed late.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect of this reset alone
+   * - ``rst_n``
+     - core (``clk``)
+     - Every register in the core domain takes its reset value. The test
+       ports drive 0, ``fuse_req`` and ``fuse_ready`` and every ``rc_*``
+       output are 0. A ring access in progress or started during the reset
+       completes with error. After release the boot run starts again with
+       the fuse phase.
+   * - ``ring_rst_n``
+     - ring (``ring_clk``)
+     - The node's frame register is cleared, so ``ring_out_valid`` is 0 and
+       frames arriving during the reset are dropped. The channel returns to
+       idle and an uncollected result is lost. The core domain and the run
+       carry on.
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Each must be held for at least three
+``ring_clk`` periods plus two ``clk`` periods (145 ns in the functional mode):
+this lets the other domain see it and lets the handshake return to idle
+before release. In ``test_mode`` the synchronizers are bypassed and the pins
+control the resets directly.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - setup uncertainty
+   * - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - 0.38 ns
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``clk``
+     - 50 ns
+     - 1.2 ns
+
+Hold uncertainty is 50 ps on both. In ``func``, ``test_mode`` and ``scan_en``
+are 0. In ``shift`` both are 1, every clock gate is open (its scan enable is
+``scan_en``) and both clocks run at 20 MHz. Scan is full. Chains 0 to 6 hold
+``clk`` flops and chain 7 the ``ring_clk`` flops. The scan ports stand in the
+RTL with ``scan_out`` tied low, and the chains are stitched after placement.
+
+Floorplan and clocking
+----------------------
+
+The floorplan derivation, pin order and clock tree plan are in the floorplan
+notes of the physical design (``doc/floorplan.rst``).
