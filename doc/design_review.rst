@@ -1,0 +1,163 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second set of cases was raised later against the
+plan and the specification. Each finding below has the case that fails, the
+fix now in the specification, and the test or run that covers it. Bench runs
+are named by their plusargs (``+test=repair`` is the run ``test=repair``), and
+model tests are in ``model/test_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A stuck bit line over 512 rows gives one record per row on the same
+       bit. With must-repair only at the end of the instance, every row
+       takes a row entry and the table overflows at depth 8, although one
+       spare column repairs it.
+     - high
+     - Must-repair lines are committed in the cycle their test fires, and a
+       record on committed lines allocates nothing.
+     - ``test=repair`` (full column, full row, column next to a fused row);
+       model tests
+   * - DR2
+     - Rows 300 and 301 failing in every bit give records with the
+       multi-fail flag, counts of two, and a search that may pick two
+       columns and leave 70 bits faulty. Counting records also made one cell
+       read many times a must-repair line.
+     - high
+     - A multi-fail record commits its row at once. Counts are the bits set
+       in the fail bitmap, so a cell counts once.
+     - ``test=repair`` (two full rows; one cell over all backgrounds); model
+       tests
+   * - DR3
+     - Both spare columns fused and two new single-cell fails on rows 40 and
+       41: the analyzer returned two columns and the union needed four.
+     - medium
+     - The seed commits fused lines and lowers the budget. The merger keeps
+       its out-of-spares check.
+     - ``test=repair`` (both columns fused, both rows fused); model tests
+   * - DR4
+     - At ``RD_LATENCY`` 8 a reserve of 13 entries left out the operation in
+       the sequencer's register, the registered stall flag and the end
+       record, so records were overwritten.
+     - high
+     - Fixed reserve of 16 (nearly full at 496), an assertion against a
+       write into a full buffer, and an end-of-slot operation that writes
+       the end record.
+     - ``test=reserve`` at ``RD_LATENCY`` 8 and 2 with every read failing
+   * - DR5
+     - Ring writes landed in a running boot run. A changed ``RD_LATENCY``
+       moved the compare tap under reads in flight, and a slot mask changed
+       mid-run left slots unmerged.
+     - high
+     - A run copies its configuration at its start. A restart drains and
+       starts from the new copy. ``RD_LATENCY`` outside 2 to 8 is refused.
+       Masked slots get the fused word.
+     - ``test=config`` (configuration written during a run, restart, both
+       runs checked, masked slots); ``test=ring`` (refusal)
+   * - DR6
+     - A ring reset cleared the crossing's holding registers under the
+       core. A write posted just before a core reset was answered OK, and a
+       25 ns ``rst_n`` pulse was never seen by the ring side.
+     - high
+     - Holding registers without reset, loaded only while the handshake is
+       idle. Writes are split like reads. An access crossed by a core
+       reset ends with error. Each reset lasts at least three ``ring_clk``
+       plus two ``clk`` periods.
+     - ``test=ring`` (each reset at every cycle of the handshake, an access
+       in the first cycle after each reset); ``test=resets``
+   * - DR7
+     - ``rst_n`` alone after 101 of 192 fuse beats left the controller at
+       beat 101, which the engine stored as instance 0, and ``rc_done``
+       never rose.
+     - medium
+     - ``fuse_req`` restarts the controller, each beat carries its instance
+       and half, and a timeout of 4,096 cycles ends the fuse phase with
+       ``rc_fail``.
+     - ``test=fuse`` (reset at several beats, stalled stream, beat out of
+       order)
+   * - DR8
+     - The fail buffer has pins on all four sides, and the east buffers sat
+       on the core edge, so their east pins could not be reached.
+     - high
+     - A channel of at least 60 um on every macro side, the core edge
+       included, and the top bank kept off the north edge.
+     - floorplan check in CI; global route without overflow
+   * - DR9
+     - 706 pins at 3 um fill 2,118 um of the south edge, so revision B's
+       fuse group at the east end would move every test-port pin.
+     - medium
+     - 742 slots at 2.9 um with 35 empty slots at the east end.
+     - pin-order part of the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR10
+     - After a completed run, a restart tests the memories with the soft
+       spares still active, finds nothing and loads an image without them,
+       so the bad row comes back with ``rc_fail`` low. ``rst_n`` alone does
+       the same if the receivers keep their image.
+     - high
+     - Every run starts with a chain clear: 1,536 zero bits and
+       ``rc_update`` before the first March operation, and ``rc_done`` and
+       ``rc_fail`` low. The bench's memories apply the loaded repairs.
+     - ``test=restart``; every bench run checks the chain clear
+   * - DR11
+     - Columns 5 (stuck 1) and 9 (stuck 0) and cell (row 100, bit 20):
+       counting fails already covered by a committed column made rows 0 to
+       2 must-repair and wasted both spare rows.
+     - high
+     - Counts are taken from the bitmap, committing a line clears its
+       bitmap bits, and entries left with no fail are freed.
+     - ``test=repair``; model tests
+   * - DR12
+     - A multi-fail record whose two recorded bits lie on fused columns was
+       dropped, so an unrecorded third bit stayed faulty.
+     - medium
+     - The committed-column skip applies only to records without the
+       multi-fail flag. A multi-fail record is skipped only on a committed
+       row.
+     - ``test=repair``; model tests
+   * - DR13
+     - At ``CAND_DEPTH`` 6 the fail that makes a column must-repair found
+       the row table full and was reported as an overflow.
+     - medium
+     - The row and column tests come before allocation, counting the new
+       fail, and overflow is reported only for a fail that is still
+       uncovered and needs an entry.
+     - model tests at depth 6; ``test=repair`` carries the case at the
+       design's depth
+   * - DR14
+     - A restart during the fuse phase started a run with half the fused
+       image unwritten.
+     - medium
+     - A restart is held until the fuse phase has completed or failed.
+     - ``test=restart``
+   * - DR15
+     - An uncollected split access blocked every other core-register access
+       until a reset.
+     - medium
+     - A different access drops a held result and starts itself. A write
+       without a final answer may be repeated.
+     - ``test=ring``

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at ss
+1.60 V 100 C in the ``func`` mode unless the record says otherwise, and hold
+at the fast corner. Each run that decided something has its own record in
+this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
