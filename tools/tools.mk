@@ -1,0 +1,26 @@
+# SYNTHESIS
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
+	SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC)
+
+# PLACE AND ROUTE
+PNR = laypnr -no_splash -threads $(THREADS) -exit
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+# The reference is read with the SRAM views as boxes, so the macros are compared at their pins.
+EQUIV = python3 tools/equiv.py --top $(TOP) --threads $(THREADS) --wall $(EQUIV_WALL) \
+	--lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(foreach setting,$(PARAMETERS),--parameter $(setting)) \
+	$(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	$(foreach setting,$(EQUIV_CONSTANTS),--const $(setting)) \
+	$(foreach clock,$(EQUIV_CLOCKS),--clock $(clock))
+
+# LINT
+LINT = gatesyn lint --top $(TOP) --rules chip --ours $(SC_MODELS) $(foreach model,$(SRAM_MODELS),--ours $(model))
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
