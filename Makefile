@@ -1,0 +1,119 @@
+TOP = mbisr
+BUILD = build/$(TOP)
+THREADS ?= 8
+PYTHON ?= python3
+STAGE = $(PYTHON) flow/stage.py
+
+# DESIGN
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PACKAGE_DEPTH := $(shell sed -n 's/^ *localparam int CAND_DEPTH *= *\([0-9]*\).*/\1/p' rtl/mbisr_pkg.sv)
+CAND_DEPTH ?= $(PACKAGE_DEPTH)
+PARAMETERS = CAND_DEPTH=$(CAND_DEPTH)
+FUNC_SDC = constraints/mbisr_func.sdc
+SHIFT_SDC = constraints/mbisr_shift.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT = $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+SC_LEF = $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SC_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_MODELS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
+SRAM_VIEWS = $(BUILD)/views
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+
+# SYNTHESIS
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+# EQUIVALENCE
+EQUIV_WALL ?= 1800
+EQUIV_REMOVED = scan_out
+EQUIV_CONSTANTS = scan_en=0 test_mode=0
+EQUIV_CLOCKS = clk ring_clk
+PLACED_NETLIST = $(BUILD)/2_place.v
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: all synth equiv-synth equiv-place signoff-early test test-bench test-lint ci model views tool-versions depth-trials
+
+all: synth
+
+# SRAM VIEWS
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell meets. The flow reads copies without that limit, and the constraints hold those pins to the design's own limit.
+views: $(SRAM_LIBS)
+
+$(SRAM_VIEWS)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	mv $@.tmp $@
+
+# SYNTHESIS
+synth: $(SRAM_LIBS)
+	mkdir -p $(SYNTH_DIR)
+	$(STAGE) --name synth --stamp $(SYNTH_DIR)/stage.key \
+		$(foreach file,design.json $(RTL_FILES) constraints tools/synth.tcl $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS),--input $(file)) \
+		$(foreach setting,$(PARAMETERS),--setting $(setting)) --output $(SYNTH_NETLIST) --output $(SYNTH_DIR)/stats.txt \
+		-- bash -o pipefail -c '$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+
+# Candidate-table depths side by side, four threads each.
+DEPTHS ?= 6 8 10 12
+depth-trials: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory -j 2 $(foreach depth,$(DEPTHS),depth-$(depth))
+
+depth-%: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory synth CAND_DEPTH=$* THREADS=4 SYNTH_DIR=$(BUILD)/depth/$*
+
+# EQUIVALENCE
+equiv-synth: synth
+	$(EQUIV) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/synth $(RTL_FILES)
+
+equiv-place: $(SRAM_LIBS)
+	test -f $(PLACED_NETLIST) || { echo "equiv-place: $(PLACED_NETLIST) is missing; run make place first"; exit 1; }
+	$(EQUIV) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/place $(RTL_FILES)
+
+# SIGN-OFF
+signoff-early:
+	test -f $(BUILD)/2_place.def || { echo "signoff-early: $(BUILD)/2_place.def is missing; run make place first"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff-early -j $(THREADS)
+
+# TESTS
+test: test-bench test-lint
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+test-lint:
+	$(LINT) $(RTL_FILES)
+
+ci:
+	.ci/run --no-install
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# MODELS
+# Murphi models run outside CI; each is compiled by rumur and run to completion.
+MODELS = $(wildcard model/*.m)
+MODEL_BUILD = $(BUILD)/model
+
+model:
+	@test -n "$(MODELS)" || { echo "model: no Murphi model (model/*.m) exists yet"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	set -e; for source in $(MODELS); do \
+		name=$$(basename $$source .m); \
+		rumur --output $(MODEL_BUILD)/$$name.c $$source; \
+		cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
+		$(MODEL_BUILD)/$$name; \
+	done
+
+# LAYOUT
+ifeq ($(wildcard flow/layout.mk),)
+floorplan place cts route final:
+	@echo "$@: flow/layout.mk is missing, so the layout stages are not defined"; exit 1
+endif
