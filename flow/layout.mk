@@ -1,0 +1,63 @@
+LAYOUT_DIR ?= $(BUILD)
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+FLOW_LIBRARY = $(wildcard flow/lib/*.tcl)
+
+# Settings a run may change from the command line; each belongs to the key of every stage.
+LAYOUT_SETTINGS = UTILIZATION ASPECT PLACE_DENSITY
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
+	THREADS=$(THREADS) $(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))
+
+# $(call layout_stage,name,script,inputs,outputs)
+define layout_stage
+	mkdir -p $(LAYOUT_LOGS) $(LAYOUT_STAMPS)
+	$(STAGE) --name $(1) --stamp $(LAYOUT_STAMPS)/$(1).key \
+		$(foreach file,flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(SRAM_LIBS) flow/mbisr/$(2) $(3),--input $(file)) \
+		$(foreach setting,$(LAYOUT_SETTINGS),--setting $(setting)=$($(setting))) \
+		$(foreach file,$(4),--output $(file)) \
+		-- bash -o pipefail -c '$(LAYOUT_ENV) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
+endef
+
+.PHONY: floorplan scan stitch place check-floorplan check-floorplan-fault layout-picture
+
+floorplan: $(SRAM_LIBS)
+	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
+		$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def)
+
+scan: floorplan
+	$(call layout_stage,scan,scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb,$(LAYOUT_DIR)/1_scan.odb)
+
+stitch: scan
+	$(call layout_stage,stitch,scan_stitch.tcl,$(LAYOUT_DIR)/1_scan.odb constraints,$(LAYOUT_DIR)/2_1_stitch.odb)
+
+place: stitch
+	$(call layout_stage,place,place.tcl,$(LAYOUT_DIR)/2_1_stitch.odb constraints,\
+		$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v)
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(LAYOUT_NETLIST)
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/2_place.def
+
+# Each copy of the placed layout carries one planted fault, and the check must reject it.
+FAULT_DIR = $(LAYOUT_DIR)/faults
+check-floorplan-fault:
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/cases/floorplan_faults.py --def $(LAYOUT_DIR)/2_place.def --settings flow/mbisr/setup.tcl --out $(FAULT_DIR)
+	set -e; for fault in $(FAULT_DIR)/*.def; do \
+		name=$$(basename $$fault .def); \
+		settings=$(FAULT_DIR)/$$name.tcl; test -f $$settings || settings=flow/mbisr/setup.tcl; \
+		if $(CHECK_FLOORPLAN) --def $$fault --settings $$settings > $(FAULT_DIR)/$$name.log; then \
+			echo "check-floorplan-fault: $$name was not caught"; exit 1; \
+		fi; \
+		grep -qE "FAIL: $$(cat $(FAULT_DIR)/$$name.expect)" $(FAULT_DIR)/$$name.log || \
+			{ echo "check-floorplan-fault: $$name failed for another reason"; cat $(FAULT_DIR)/$$name.log; exit 1; }; \
+		echo "check-floorplan-fault: $$name caught"; \
+	done
+
+# PICTURES
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE_PNG=$(LAYOUT_DIR)/2_place.png \
+		PICTURE_CONGESTION_PNG=$(LAYOUT_DIR)/2_place_congestion.png openroad -no_init -exit scripts/layout_picture.tcl

@@ -1,0 +1,38 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [lsort [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef]] {
+    read_lef $lef
+}
+read_def [file normalize $::env(PICTURE_DEF)]
+
+proc picture_resolution {} {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+    set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1000}]
+    return [expr {$height / $pixels}]
+}
+
+proc draw_pictures {} {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution [picture_resolution] [file normalize $::env(PICTURE_PNG)]
+
+    # Wire density estimated from the placement, over the cells alone
+    if {[info exists ::env(PICTURE_CONGESTION_PNG)]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+        gui::set_heatmap RUDY ShowLegend 1
+        save_image -resolution [picture_resolution] [file normalize $::env(PICTURE_CONGESTION_PNG)]
+    }
+}
+
+gui::show draw_pictures false
