@@ -21,6 +21,8 @@ EQUIV = python3 tools/equiv.py --top $(TOP) --threads $(THREADS) --wall $(EQUIV_
 	$(foreach clock,$(EQUIV_CLOCKS),--clock $(clock))
 
 # LINT
-LINT = gatesyn lint --top $(TOP) --rules chip --ours $(SC_MODELS) $(foreach model,$(SRAM_MODELS),--ours $(model))
+# The kit's SRAM models drive their outputs from two blocks, so they are read as black boxes.
+LINT = gatesyn lint --top $(TOP) --rules chip --ours $(SC_MODELS) \
+	$(foreach model,$(SRAM_MODELS),--ours $(model)) $(foreach sram,$(SRAMS),--blackbox $(sram))
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
