@@ -9,17 +9,22 @@ LAYOUT_SETTINGS = UTILIZATION ASPECT PLACE_DENSITY
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
 	THREADS=$(THREADS) $(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))
 
-# $(call layout_stage,name,script,inputs,outputs)
+define newline
+
+
+endef
+
+# $(call layout_stage,name,script,inputs,outputs[,more environment])
 define layout_stage
 	mkdir -p $(LAYOUT_LOGS) $(LAYOUT_STAMPS)
 	$(STAGE) --name $(1) --stamp $(LAYOUT_STAMPS)/$(1).key \
 		$(foreach file,flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(SRAM_LIBS) flow/mbisr/$(2) $(3),--input $(file)) \
-		$(foreach setting,$(LAYOUT_SETTINGS),--setting $(setting)=$($(setting))) \
+		$(foreach setting,$(LAYOUT_SETTINGS),--setting $(setting)=$($(setting))) $(foreach setting,$(5),--setting $(setting)) \
 		$(foreach file,$(4),--output $(file)) \
-		-- bash -o pipefail -c '$(LAYOUT_ENV) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
+		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
 endef
 
-.PHONY: floorplan scan stitch place check-floorplan check-floorplan-fault layout-picture
+.PHONY: floorplan scan stitch place check-modes check-floorplan check-floorplan-fault layout-picture
 
 floorplan: $(SRAM_LIBS)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
@@ -34,6 +39,14 @@ stitch: scan
 place: stitch
 	$(call layout_stage,place,place.tcl,$(LAYOUT_DIR)/2_1_stitch.odb constraints,\
 		$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v)
+	$(MAKE) --no-print-directory check-modes
+
+# An endpoint that no mode times is a fault of the constraints.
+check-modes:
+	$(foreach mode,func shift,$(call layout_stage,modes_$(mode),check_modes.tcl,$(LAYOUT_DIR)/2_place.odb constraints,\
+		$(LAYOUT_DIR)/reports/unconstrained_$(mode).txt,MODE=$(mode))$(newline))
+	@untimed=$$(comm -12 $(LAYOUT_DIR)/reports/unconstrained_func.txt $(LAYOUT_DIR)/reports/unconstrained_shift.txt); \
+	if [ -n "$$untimed" ]; then echo "check-modes: endpoints timed in no mode:"; echo "$$untimed" | head -20; exit 1; fi
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(LAYOUT_NETLIST)

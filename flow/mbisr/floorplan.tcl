@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $netlist
 link_design mbisr
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 # OUTLINE
 # The core holds the synthesized cells and the six SRAMs at the starting utilization, with width over

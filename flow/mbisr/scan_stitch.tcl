@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/1_scan.odb
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT

@@ -15,7 +15,7 @@ file mkdir $reports $logs
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lefs [lsort [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_{2kbyte_1rw1r_32x512,1kbyte_1rw1r_32x256}_8.lef]]
-set sram_views [setting SRAM_VIEWS $results/views]
+set sram_views [setting SRAM_VIEWS $project/build/mbisr/views]
 set netlist [setting NETLIST $project/build/mbisr/synth/mbisr.v]
 set sdc_func [setting SDC_FUNC $project/constraints/mbisr_func.sdc]
 
