@@ -1,0 +1,845 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+# SIZES
+NUM_PORTS = 4
+NUM_SLOTS = 24
+NUM_INST = 96
+DATA_WIDTH = 72
+ROW_WIDTH = 10
+NO_BIT = 127
+SPARES = 2
+CHAIN_BITS = 64 * NUM_SLOTS
+
+WORD_MASK = (1 << DATA_WIDTH) - 1
+EVEN_BITS = sum(1 << i for i in range(0, DATA_WIDTH, 2))
+ODD_BITS = WORD_MASK ^ EVEN_BITS
+
+REPO = Path(__file__).resolve().parent.parent
+PACKAGE = REPO / "rtl" / "mbisr_pkg.sv"
+
+MARCH_C_MINUS = [0x8000, 0x9006, 0x9003, 0xD006, 0xD003, 0x8002] + [0] * 10
+
+
+def package_cand_depth(path=PACKAGE):
+    text = Path(path).read_text()
+    match = re.search(r"localparam\s+int\s+CAND_DEPTH\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise ValueError(f"no CAND_DEPTH localparam in {path}")
+    return int(match.group(1))
+
+
+# INSTANCE MAP
+def slot_words(slot):
+    if slot < 4:
+        return 32768
+    if slot < 8:
+        return 16384
+    if slot < 12:
+        return 8192
+    if slot < 16:
+        return 4096
+    if slot < 20:
+        return 2048
+    return 1024
+
+
+def slot_mux_log2(slot):
+    if slot < 4:
+        return 5
+    if slot < 8:
+        return 4
+    if slot < 16:
+        return 3
+    return 2
+
+
+def slot_rows(slot):
+    return slot_words(slot) >> slot_mux_log2(slot)
+
+
+def instance_slot(instance):
+    return instance % NUM_SLOTS
+
+
+def instance_port(instance):
+    return instance // NUM_SLOTS
+
+
+def slot_instance(port, slot):
+    return NUM_SLOTS * port + slot
+
+
+def last_address(slot, addr_limit):
+    return min(addr_limit, slot_words(slot) - 1)
+
+
+# CONFIGURATION
+@dataclass
+class Element:
+    descending: bool
+    operations: list  # (is_read, polarity) in issue order
+
+
+@dataclass
+class Config:
+    rd_latency: int = 4
+    backgrounds: int = 0xF
+    slot_mask: int = 0xFFFFFF
+    addr_limit: int = 0x7FFF
+    elements: list = field(default_factory=lambda: list(MARCH_C_MINUS))
+
+    @classmethod
+    def from_words(cls, words):
+        if len(words) != 20:
+            raise ValueError(f"a configuration has 20 words, got {len(words)}")
+        config = cls(
+            rd_latency=words[0] & 0xF,
+            backgrounds=words[1] & 0xF,
+            slot_mask=words[2] & 0xFFFFFF,
+            addr_limit=words[3] & 0x7FFF,
+            elements=[word & 0xF0FF for word in words[4:20]],
+        )
+        if not 2 <= config.rd_latency <= 8:
+            raise ValueError(f"RD_LATENCY {config.rd_latency} is refused by the register")
+        return config
+
+    def to_words(self):
+        return [self.rd_latency, self.backgrounds, self.slot_mask, self.addr_limit] + list(self.elements)
+
+    def valid_elements(self):
+        table = []
+        for word in self.elements:
+            if not word & 0x8000:
+                break
+            count = ((word >> 12) & 3) + 1
+            operations = [(bool(word >> (2 * k + 1) & 1), word >> (2 * k) & 1) for k in range(count)]
+            table.append(Element(bool(word & 0x4000), operations))
+        return table
+
+    def enabled_slots(self):
+        return [slot for slot in range(NUM_SLOTS) if self.slot_mask >> slot & 1]
+
+    def enabled_backgrounds(self):
+        return [code for code in range(4) if self.backgrounds >> code & 1]
+
+
+def element_word(descending, operations):
+    # operations: string such as "r0 w1"
+    ops = operations.split()
+    if not 1 <= len(ops) <= 4:
+        raise ValueError("an element has one to four operations")
+    word = 0x8000 | (0x4000 if descending else 0) | (len(ops) - 1) << 12
+    for k, op in enumerate(ops):
+        kind, polarity = op[0], int(op[1])
+        word |= ((2 if kind == "r" else 0) | polarity) << (2 * k)
+    return word
+
+
+# DATA BACKGROUNDS
+def background_word(code, polarity, row, column):
+    rp = row & 1
+    cp = column & 1
+    if code == 0:
+        word = 0
+    elif code == 1:
+        word = ODD_BITS if (rp ^ cp) == 0 else EVEN_BITS
+    elif code == 2:
+        word = WORD_MASK if rp else 0
+    else:
+        word = ODD_BITS if cp == 0 else EVEN_BITS
+    return word ^ (WORD_MASK if polarity else 0)
+
+
+def background_bit(code, polarity, row, column, bit):
+    rp, cp, ip = row & 1, column & 1, bit & 1
+    function = (0, rp ^ cp ^ ip, rp, cp ^ ip)[code]
+    return polarity ^ function
+
+
+# MARCH SEQUENCE
+def slot_operations(config, slot):
+    """Yield (is_read, polarity, background, address) of one slot in issue order."""
+    last = last_address(slot, config.addr_limit)
+    elements = config.valid_elements()
+    for code in config.enabled_backgrounds():
+        for element in elements:
+            addresses = range(last, -1, -1) if element.descending else range(last + 1)
+            for address in addresses:
+                for is_read, polarity in element.operations:
+                    yield is_read, polarity, code, address
+
+
+def port_operation_count(config):
+    per_address = sum(len(element.operations) for element in config.valid_elements())
+    count = 0
+    for slot in config.enabled_slots():
+        count += len(config.enabled_backgrounds()) * per_address * (last_address(slot, config.addr_limit) + 1)
+    return count
+
+
+# FAULTS
+FAULT_CELL = 0
+FAULT_COLUMN = 1
+FAULT_ROW = 2
+FAULT_KINDS = {FAULT_CELL: "cell", FAULT_COLUMN: "column", FAULT_ROW: "row"}
+
+
+@dataclass(frozen=True)
+class Fault:
+    instance: int
+    kind: int
+    place: int  # word address for a cell, row for a row, unused for a column
+    bit: int
+    value: int
+
+    def encode(self):
+        place = self.place if self.kind != FAULT_COLUMN else 0
+        bit = self.bit if self.kind != FAULT_ROW else 0
+        return self.instance << 41 | self.kind << 39 | place << 24 | bit << 17 | self.value << 16
+
+    @classmethod
+    def decode(cls, word):
+        kind = word >> 39 & 3
+        place = word >> 24 & 0x7FFF
+        if kind == FAULT_ROW:
+            place &= 0x3FF
+        return cls(word >> 41 & 0x7F, kind, place, word >> 17 & 0x7F, word >> 16 & 1)
+
+    def describe(self):
+        if self.kind == FAULT_CELL:
+            slot = instance_slot(self.instance)
+            row = self.place >> slot_mux_log2(slot)
+            return f"cell address {self.place} (row {row}) bit {self.bit} stuck {self.value}"
+        if self.kind == FAULT_COLUMN:
+            return f"column bit {self.bit} stuck {self.value}"
+        return f"row {self.place} stuck {self.value}"
+
+
+class Memory:
+    """One instance as the hub sees it with every spare disabled."""
+
+    def __init__(self, instance, faults):
+        self.instance = instance
+        self.slot = instance_slot(instance)
+        self.mux = slot_mux_log2(self.slot)
+        self.words = {}
+        self.column_mask = 0
+        self.column_value = 0
+        self.row_value = {}
+        self.cell_mask = {}
+        self.cell_value = {}
+        for fault in faults:
+            self.add(fault)
+
+    def add(self, fault):
+        if fault.bit >= DATA_WIDTH and fault.kind != FAULT_ROW:
+            raise ValueError(f"fault bit {fault.bit} outside the word")
+        if fault.kind == FAULT_CELL:
+            if fault.place >= slot_words(self.slot):
+                raise ValueError(f"fault address {fault.place} outside instance {self.instance}")
+            self.check(fault.place >> self.mux, fault.bit, fault.value, fault, address=fault.place)
+            self.cell_mask[fault.place] = self.cell_mask.get(fault.place, 0) | 1 << fault.bit
+            value = self.cell_value.get(fault.place, 0) & ~(1 << fault.bit)
+            self.cell_value[fault.place] = value | fault.value << fault.bit
+        elif fault.kind == FAULT_COLUMN:
+            self.check(None, fault.bit, fault.value, fault)
+            self.column_mask |= 1 << fault.bit
+            self.column_value = self.column_value & ~(1 << fault.bit) | fault.value << fault.bit
+        elif fault.kind == FAULT_ROW:
+            if fault.place >= slot_rows(self.slot):
+                raise ValueError(f"fault row {fault.place} outside instance {self.instance}")
+            self.check(fault.place, None, fault.value, fault)
+            self.row_value[fault.place] = fault.value
+        else:
+            raise ValueError(f"fault kind {fault.kind} undefined")
+
+    def check(self, row, bit, value, fault, address=None):
+        # Two faults on one cell must agree, so the order in which a bench
+        # applies them cannot change what the cell reads.
+        def clash():
+            raise ValueError(f"instance {self.instance}: {fault.describe()} contradicts another fault")
+
+        for row_fault, row_value in self.row_value.items():
+            if (row is None or row == row_fault) and row_value != value:
+                clash()
+        if self.column_mask and (bit is None or self.column_mask >> bit & 1):
+            bits = range(DATA_WIDTH) if bit is None else [bit]
+            for b in bits:
+                if self.column_mask >> b & 1 and (self.column_value >> b & 1) != value:
+                    clash()
+        for cell_address, mask in self.cell_mask.items():
+            if address is not None and cell_address != address:
+                continue
+            if row is not None and cell_address >> self.mux != row:
+                continue
+            bits = range(DATA_WIDTH) if bit is None else [bit]
+            for b in bits:
+                if mask >> b & 1 and (self.cell_value[cell_address] >> b & 1) != value:
+                    clash()
+
+    def write(self, address, word):
+        self.words[address] = word
+
+    def read(self, address):
+        word = self.words.get(address, 0)
+        word = word & ~self.column_mask | self.column_value
+        row = address >> self.mux
+        if row in self.row_value:
+            word = WORD_MASK if self.row_value[row] else 0
+        mask = self.cell_mask.get(address)
+        if mask:
+            word = word & ~mask | self.cell_value[address]
+        return word
+
+
+# FAIL RECORDS
+@dataclass(frozen=True)
+class Record:
+    instance: int
+    row: int
+    first: int
+    second: int
+    multi: int
+
+    def encode(self):
+        return self.instance << 25 | self.row << 15 | self.first << 8 | self.second << 1 | self.multi
+
+    @classmethod
+    def decode(cls, word):
+        return cls(word >> 25 & 0x7F, word >> 15 & 0x3FF, word >> 8 & 0x7F, word >> 1 & 0x7F, word & 1)
+
+    @property
+    def is_end(self):
+        return self.first == NO_BIT
+
+    def describe(self):
+        if self.is_end:
+            return f"end of instance {self.instance}"
+        second = "-" if self.second == NO_BIT else str(self.second)
+        return f"row {self.row} bits {self.first},{second}{' multi' if self.multi else ''}"
+
+
+def end_record(instance):
+    return Record(instance, 0, NO_BIT, NO_BIT, 0)
+
+
+def compare(instance, row, mismatch):
+    bits = []
+    rest = mismatch
+    while rest and len(bits) < 3:
+        low = rest & -rest
+        bits.append(low.bit_length() - 1)
+        rest ^= low
+    second = bits[1] if len(bits) > 1 else NO_BIT
+    return Record(instance, row, bits[0], second, 1 if len(bits) > 2 else 0)
+
+
+def slot_records(config, slot, memories):
+    """Run one slot on all four ports; return the records of each port."""
+    mux = slot_mux_log2(slot)
+    column_mask = (1 << mux) - 1
+    records = [[] for _ in range(NUM_PORTS)]
+    instances = [slot_instance(port, slot) for port in range(NUM_PORTS)]
+    for is_read, polarity, code, address in slot_operations(config, slot):
+        row = address >> mux
+        word = background_word(code, polarity, row, address & column_mask)
+        for port, instance in enumerate(instances):
+            memory = memories[instance]
+            if is_read:
+                mismatch = memory.read(address) ^ word
+                if mismatch:
+                    records[port].append(compare(instance, row, mismatch))
+            else:
+                memory.write(address, word)
+    for port, instance in enumerate(instances):
+        records[port].append(end_record(instance))
+    return records
+
+
+# REPAIR WORD
+@dataclass
+class RepairWord:
+    rows: list = field(default_factory=lambda: [None, None])
+    columns: list = field(default_factory=lambda: [None, None])
+    out_of_spares: int = 0
+    unrepairable: int = 0
+
+    @classmethod
+    def decode(cls, word):
+        def field_value(low, width):
+            enable = word >> (low + width) & 1
+            return (word >> low & ((1 << width) - 1)) if enable else None
+
+        return cls(
+            rows=[field_value(0, 10), field_value(11, 10)],
+            columns=[field_value(22, 7), field_value(30, 7)],
+            out_of_spares=word >> 38 & 1,
+            unrepairable=word >> 39 & 1,
+        )
+
+    def encode(self):
+        word = 0
+        for index, (low, width) in enumerate(((0, 10), (11, 10))):
+            if self.rows[index] is not None:
+                word |= (1 << width | self.rows[index]) << low
+        for index, (low, width) in enumerate(((22, 7), (30, 7))):
+            if self.columns[index] is not None:
+                word |= (1 << width | self.columns[index]) << low
+        return word | self.out_of_spares << 38 | self.unrepairable << 39
+
+    def describe(self):
+        rows = ",".join("-" if row is None else str(row) for row in self.rows)
+        columns = ",".join("-" if column is None else str(column) for column in self.columns)
+        flags = (" out-of-spares" if self.out_of_spares else "") + (" unrepairable" if self.unrepairable else "")
+        return f"rows {rows} columns {columns}{flags}"
+
+
+def check_fused_word(word):
+    if word >> 38:
+        raise ValueError(f"fused word {word:016x} has bits above 37")
+    fused = RepairWord.decode(word)
+    if fused.encode() != word:
+        raise ValueError(f"fused word {word:016x} has bits in a disabled spare field")
+    for lines in (fused.rows, fused.columns):
+        if lines[0] is not None and lines[0] == lines[1]:
+            raise ValueError(f"fused word {word:016x} enables one line twice")
+    if any(column is not None and column >= DATA_WIDTH for column in fused.columns):
+        raise ValueError(f"fused word {word:016x} has a column outside the word")
+    return fused
+
+
+# ANALYZER
+@dataclass
+class AnalyzerResult:
+    instance: int
+    rows: list
+    columns: list
+    unrepairable: bool
+    reason: str = ""
+    log: list = field(default_factory=list)
+
+
+class Analyzer:
+    """One redundancy analyzer on the records of one instance."""
+
+    def __init__(self, depth):
+        if not 1 <= depth:
+            raise ValueError("CAND_DEPTH must be positive")
+        self.depth = depth
+        self.instance = None
+
+    # STATE
+    def seed(self, instance, fused):
+        self.instance = instance
+        self.fused_rows = [row for row in fused.rows if row is not None]
+        self.fused_columns = [column for column in fused.columns if column is not None]
+        self.committed_rows = list(self.fused_rows)
+        self.committed_columns = list(self.fused_columns)
+        self.row_entry = [None] * self.depth
+        self.column_entry = [None] * self.depth
+        self.bitmap = [[False] * self.depth for _ in range(self.depth)]
+        self.unrepairable = False
+        self.reason = ""
+        self.log = []
+        self.settle()
+
+    @property
+    def rows_left(self):
+        return SPARES - len(self.committed_rows)
+
+    @property
+    def columns_left(self):
+        return SPARES - len(self.committed_columns)
+
+    def row_count(self, index):
+        return sum(self.bitmap[index])
+
+    def column_count(self, index):
+        return sum(self.bitmap[i][index] for i in range(self.depth))
+
+    def find_row(self, row):
+        for index, value in enumerate(self.row_entry):
+            if value == row:
+                return index
+        return None
+
+    def find_column(self, bit):
+        for index, value in enumerate(self.column_entry):
+            if value == bit:
+                return index
+        return None
+
+    def free_empty_entries(self):
+        for index in range(self.depth):
+            if self.row_entry[index] is not None and self.row_count(index) == 0:
+                self.row_entry[index] = None
+            if self.column_entry[index] is not None and self.column_count(index) == 0:
+                self.column_entry[index] = None
+
+    def mark_unrepairable(self, reason):
+        if not self.unrepairable:
+            self.unrepairable = True
+            self.reason = reason
+            self.log.append(f"unrepairable: {reason}")
+
+    # COMMITS
+    def commit_row(self, row, why):
+        if self.rows_left == 0:
+            self.mark_unrepairable(f"row {row} needs a spare row ({why}) and none is left")
+            return
+        self.committed_rows.append(row)
+        self.log.append(f"commit row {row} ({why})")
+        index = self.find_row(row)
+        if index is not None:
+            self.bitmap[index] = [False] * self.depth
+            self.free_empty_entries()
+
+    def commit_column(self, bit, why):
+        if self.columns_left == 0:
+            self.mark_unrepairable(f"column {bit} needs a spare column ({why}) and none is left")
+            return
+        self.committed_columns.append(bit)
+        self.log.append(f"commit column {bit} ({why})")
+        index = self.find_column(bit)
+        if index is not None:
+            for i in range(self.depth):
+                self.bitmap[i][index] = False
+            self.free_empty_entries()
+
+    def settle(self):
+        while not self.unrepairable:
+            rows = [i for i in range(self.depth)
+                    if self.row_entry[i] is not None and self.row_count(i) > self.columns_left]
+            if rows:
+                self.commit_row(self.row_entry[rows[0]], "settling")
+                continue
+            columns = [j for j in range(self.depth)
+                       if self.column_entry[j] is not None and self.column_count(j) > self.rows_left]
+            if columns:
+                self.commit_column(self.column_entry[columns[0]], "settling")
+                continue
+            break
+
+    # RECORD RULES
+    def apply(self, record):
+        self.apply_rules(record)
+        self.settle()
+
+    def apply_rules(self, record):
+        row = record.row
+        if self.unrepairable or row in self.committed_rows:
+            return
+
+        if record.multi:
+            self.commit_row(row, "multi-fail")
+            return
+
+        bits = [bit for bit in (record.first, record.second)
+                if bit != NO_BIT and bit not in self.committed_columns]
+        if not bits:
+            return
+
+        row_index = self.find_row(row)
+        new = []
+        for bit in bits:
+            column_index = self.find_column(bit)
+            if row_index is None or column_index is None or not self.bitmap[row_index][column_index]:
+                new.append(bit)
+        row_count = self.row_count(row_index) if row_index is not None else 0
+        if row_count + len(new) > self.columns_left:
+            self.commit_row(row, "row test")
+            return
+
+        remaining = []
+        for bit in new:
+            column_index = self.find_column(bit)
+            column_count = self.column_count(column_index) if column_index is not None else 0
+            if column_count + 1 > self.rows_left:
+                self.commit_column(bit, "column test")
+                if self.unrepairable:
+                    return
+            else:
+                remaining.append(bit)
+        if not remaining:
+            return
+
+        # Entries freed by a commit in this record are free again here, so a
+        # new entry can take the index of one just freed.
+        row_index = self.find_row(row)
+        if row_index is None:
+            row_index = self.allocate(self.row_entry, row)
+            if row_index is None:
+                self.mark_unrepairable(f"row table overflow at row {row}")
+                return
+        for bit in remaining:
+            column_index = self.find_column(bit)
+            if column_index is None:
+                column_index = self.allocate(self.column_entry, bit)
+                if column_index is None:
+                    self.mark_unrepairable(f"column table overflow at bit {bit}")
+                    return
+            self.bitmap[row_index][column_index] = True
+
+    @staticmethod
+    def allocate(table, value):
+        for index, entry in enumerate(table):
+            if entry is None:
+                table[index] = value
+                return index
+        return None
+
+    # SEARCH
+    def candidate_sets(self):
+        in_use = [i for i in range(self.depth) if self.row_entry[i] is not None]
+        sets = [()]
+        if self.rows_left >= 1:
+            sets += [(i,) for i in in_use]
+        if self.rows_left >= 2:
+            sets += [(i, j) for a, i in enumerate(in_use) for j in in_use[a + 1:]]
+        return sets
+
+    def finish(self):
+        instance = self.instance
+        if self.unrepairable:
+            return AnalyzerResult(instance, [], [], True, self.reason, self.log)
+        for chosen in self.candidate_sets():
+            columns = [j for j in range(self.depth) if self.column_entry[j] is not None
+                       and any(self.bitmap[i][j] for i in range(self.depth) if i not in chosen)]
+            if len(columns) <= self.columns_left:
+                rows = [row for row in self.committed_rows if row not in self.fused_rows]
+                rows += [self.row_entry[i] for i in chosen]
+                soft_columns = [bit for bit in self.committed_columns if bit not in self.fused_columns]
+                soft_columns += [self.column_entry[j] for j in columns]
+                if chosen or columns:
+                    self.log.append("search: rows " + (",".join(str(self.row_entry[i]) for i in chosen) or "none")
+                                    + ", columns " + (",".join(str(self.column_entry[j]) for j in columns) or "none"))
+                return AnalyzerResult(instance, rows, soft_columns, False, "", self.log)
+        self.mark_unrepairable("no cover in the search")
+        return AnalyzerResult(instance, [], [], True, self.reason, self.log)
+
+
+def analyze_port(records, fused_image, depth):
+    """Replay the records of one port; return the results in order."""
+    analyzer = Analyzer(depth)
+    results = []
+    open_instance = None
+    for record in records:
+        if open_instance is None:
+            open_instance = record.instance
+            analyzer.seed(open_instance, fused_image[open_instance])
+        if record.instance != open_instance:
+            raise ValueError(f"record of instance {record.instance} inside instance {open_instance}")
+        if record.is_end:
+            results.append(analyzer.finish())
+            open_instance = None
+        else:
+            analyzer.apply(record)
+    if open_instance is not None:
+        raise ValueError(f"records of instance {open_instance} end without an end record")
+    return results
+
+
+# MERGER
+def merge(fused_word, result):
+    """Return (merged word, repaired, failed) for one analyzer result."""
+    fused = RepairWord.decode(fused_word)
+    if result.unrepairable:
+        return fused_word | 1 << 39, False, True
+    merged = RepairWord(list(fused.rows), list(fused.columns))
+    for lines, soft in ((merged.rows, result.rows), (merged.columns, result.columns)):
+        for line in sorted(soft):
+            free = [index for index in range(SPARES) if lines[index] is None]
+            if not free:
+                return fused_word | 1 << 38, False, True
+            lines[free[0]] = line
+    repaired = bool(result.rows or result.columns)
+    return merged.encode(), repaired, False
+
+
+# CHAINS
+def chain_streams(merged_image):
+    """Bits of each chain in shift order, first bit first."""
+    streams = []
+    for port in range(NUM_PORTS):
+        bits = []
+        for slot in reversed(range(NUM_SLOTS)):
+            word = merged_image[slot_instance(port, slot)]
+            bits += [word >> k & 1 for k in reversed(range(64))]
+        streams.append(bits)
+    return streams
+
+
+def receiver_image(stream):
+    """Shift a stream into a receiver; position 0 is next to the input."""
+    register = [0] * CHAIN_BITS
+    for bit in stream:
+        register = [bit] + register[:-1]
+    return register
+
+
+# RUN
+@dataclass
+class RunResult:
+    config: Config
+    fused_image: list
+    records: list
+    results: dict
+    merged_image: list
+    repaired: int
+    failed: int
+    rc_fail: int
+    port_operations: int
+    fuse_failed: bool
+
+
+def march(config, faults):
+    """Run the March test of every enabled slot; return the records of each port."""
+    by_instance = {instance: [] for instance in range(NUM_INST)}
+    for fault in faults:
+        by_instance[fault.instance].append(fault)
+    memories = {instance: Memory(instance, by_instance[instance]) for instance in range(NUM_INST)}
+    records = [[] for _ in range(NUM_PORTS)]
+    for slot in config.enabled_slots():
+        for port, port_records in enumerate(slot_records(config, slot, memories)):
+            records[port] += port_records
+    return records
+
+
+def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records=None):
+    if cand_depth is None:
+        cand_depth = package_cand_depth()
+    if len(fused_words) != NUM_INST:
+        raise ValueError(f"a fused image has {NUM_INST} words")
+    for word in fused_words:
+        check_fused_word(word)
+    seen = list(fused_words) if not fuse_failed else [0] * NUM_INST
+    fused_image = [RepairWord.decode(word) for word in seen]
+    if records is None:
+        records = march(config, faults)
+
+    merged_image = list(seen)
+    results = {}
+    repaired = failed = 0
+    for port in range(NUM_PORTS):
+        for result in analyze_port(records[port], fused_image, cand_depth):
+            word, got_repair, got_fail = merge(seen[result.instance], result)
+            merged_image[result.instance] = word
+            results[result.instance] = result
+            repaired += got_repair
+            failed += got_fail
+
+    rc_fail = int(fuse_failed or failed > 0)
+    return RunResult(config, seen, records, results, merged_image, repaired, failed, rc_fail,
+                     port_operation_count(config), fuse_failed)
+
+
+# CASE FILES
+def read_hex(path):
+    values = []
+    for line in Path(path).read_text().splitlines():
+        text = line.split("//", 1)[0].strip()
+        if text:
+            values.append(int(text, 16))
+    return values
+
+
+def load_case(folder):
+    folder = Path(folder)
+    config = Config.from_words(read_hex(folder / "config.hex"))
+    fused = read_hex(folder / "fused.hex")
+    fault_words = read_hex(folder / "faults.hex")
+    if not fault_words or fault_words[0] != len(fault_words) - 1:
+        raise ValueError(f"{folder}/faults.hex: count line does not match the faults")
+    faults = [Fault.decode(word) for word in fault_words[1:]]
+    return config, fused, faults
+
+
+def summary(result, verbose=False):
+    lines = []
+    config = result.config
+    slots = config.enabled_slots()
+    lines.append(f"slots {format_slots(slots)}, ADDR_LIMIT {config.addr_limit}, BACKGROUNDS {config.backgrounds:x}, "
+                 f"RD_LATENCY {config.rd_latency}, {len(config.valid_elements())} elements")
+    lines.append(f"rc_fail {result.rc_fail}, repaired {result.repaired}, failed {result.failed}, "
+                 f"port operations {result.port_operations}" + (", fuse phase failed" if result.fuse_failed else ""))
+    if not verbose:
+        return "\n".join(lines)
+    for instance in range(NUM_INST):
+        slot, port = instance_slot(instance), instance_port(instance)
+        fused = result.fused_image[instance]
+        merged = result.merged_image[instance]
+        tested = config.slot_mask >> slot & 1
+        if not tested and not fused:
+            continue
+        count = sum(1 for record in result.records[port] if record.instance == instance and not record.is_end)
+        state = f"{count} records" if tested else "masked"
+        lines.append(f"instance {instance:2d} (port {port} slot {slot:2d}): {state}, "
+                     f"fused {RepairWord.decode(fused).describe()}")
+        if instance in result.results:
+            for entry in result.results[instance].log:
+                lines.append(f"    {entry}")
+        lines.append(f"    merged {merged:016x}: {RepairWord.decode(merged).describe()}")
+    return "\n".join(lines)
+
+
+def format_slots(slots):
+    if not slots:
+        return "none"
+    parts = []
+    start = previous = slots[0]
+    for slot in slots[1:] + [None]:
+        if slot is not None and slot == previous + 1:
+            previous = slot
+            continue
+        parts.append(str(start) if start == previous else f"{start}-{previous}")
+        if slot is not None:
+            start = previous = slot
+    return ",".join(parts)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run the reference model on a case folder.")
+    parser.add_argument("case", help="case folder with config.hex, fused.hex and faults.hex")
+    parser.add_argument("--cand-depth", type=int, help="candidate-table depth (default: rtl/mbisr_pkg.sv)")
+    parser.add_argument("--fuse-fail", action="store_true", help="the fuse phase fails")
+    parser.add_argument("--verbose", action="store_true", help="print every instance")
+    parser.add_argument("--chains", help="write the four chain bit streams to this file")
+    parser.add_argument("--compare", action="store_true", help="compare with the case's expect.hex and status.hex")
+    args = parser.parse_args(argv)
+
+    config, fused, faults = load_case(args.case)
+    result = run(config, fused, faults, args.cand_depth, args.fuse_fail)
+    print(summary(result, args.verbose))
+
+    if args.chains:
+        streams = chain_streams(result.merged_image)
+        with open(args.chains, "w") as handle:
+            for port, stream in enumerate(streams):
+                handle.write(f"chain {port} " + "".join(str(bit) for bit in stream) + "\n")
+
+    if args.compare:
+        folder = Path(args.case)
+        status = [result.rc_fail, result.repaired, result.failed, result.port_operations]
+        errors = []
+        if read_hex(folder / "expect.hex") != result.merged_image:
+            errors.append("expect.hex differs")
+        if read_hex(folder / "status.hex") != status:
+            errors.append("status.hex differs")
+        for port in range(NUM_PORTS):
+            path = folder / f"records_p{port}.hex"
+            if read_hex(path) != [record.encode() for record in result.records[port]]:
+                errors.append(f"{path.name} differs")
+        for error in errors:
+            print(error)
+        print("case matches the model" if not errors else "case does not match the model")
+        return 1 if errors else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

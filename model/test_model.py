@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+import itertools
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import mbisr_model as model
+from mbisr_model import Config, Fault, Record, RepairWord, NO_BIT
+
+CELL, COLUMN, ROW = model.FAULT_CELL, model.FAULT_COLUMN, model.FAULT_ROW
+
+
+# HELPERS
+def fused_word(rows=(), columns=()):
+    word = RepairWord()
+    for index, row in enumerate(rows):
+        word.rows[index] = row
+    for index, column in enumerate(columns):
+        word.columns[index] = column
+    return word.encode()
+
+
+def run_one(faults, fused=None, slots=(16,), addr_limit=415, depth=8, **config_fields):
+    fused_image = [0] * model.NUM_INST
+    for instance, word in (fused or {}).items():
+        fused_image[instance] = word
+    mask = sum(1 << slot for slot in slots)
+    config = Config(slot_mask=mask, addr_limit=addr_limit, **config_fields)
+    return model.run(config, fused_image, faults, cand_depth=depth)
+
+
+def spares(result, instance):
+    word = RepairWord.decode(result.merged_image[instance])
+    rows = sorted(row for row in word.rows if row is not None)
+    columns = sorted(column for column in word.columns if column is not None)
+    return rows, columns, word.unrepairable, word.out_of_spares
+
+
+def cell(instance, row, bit, value, column=1, mux=2):
+    return Fault(instance, CELL, row << mux | column, bit, value)
+
+
+def feed(records, depth=8, fused=0, instance=5):
+    analyzer = model.Analyzer(depth)
+    analyzer.seed(instance, RepairWord.decode(fused))
+    for row, first, second, multi in records:
+        analyzer.apply(Record(instance, row, first, second, multi))
+    return analyzer
+
+
+def analyze(records, depth=8, fused=0, instance=5):
+    analyzer = feed(records, depth, fused, instance)
+    return analyzer, analyzer.finish()
+
+
+# INSTANCE MAP AND SEQUENCE
+def test_instance_map():
+    rows = [model.slot_rows(slot) for slot in range(24)]
+    assert rows == [1024] * 12 + [512] * 8 + [256] * 4
+    assert [model.slot_mux_log2(slot) for slot in (0, 4, 8, 12, 16, 20)] == [5, 4, 3, 3, 2, 2]
+    assert model.last_address(20, 0x7FFF) == 1023
+    assert model.last_address(0, 63) == 63
+
+
+def test_march_c_minus_order():
+    config = Config(backgrounds=0x1, slot_mask=1 << 20, addr_limit=2)
+    ops = [(("r" if is_read else "w") + str(polarity), address)
+           for is_read, polarity, code, address in model.slot_operations(config, 20)]
+    expected = [("w0", 0), ("w0", 1), ("w0", 2),
+                ("r0", 0), ("w1", 0), ("r0", 1), ("w1", 1), ("r0", 2), ("w1", 2),
+                ("r1", 0), ("w0", 0), ("r1", 1), ("w0", 1), ("r1", 2), ("w0", 2),
+                ("r0", 2), ("w1", 2), ("r0", 1), ("w1", 1), ("r0", 0), ("w1", 0),
+                ("r1", 2), ("w0", 2), ("r1", 1), ("w0", 1), ("r1", 0), ("w0", 0),
+                ("r0", 0), ("r0", 1), ("r0", 2)]
+    assert ops == expected
+    assert model.port_operation_count(config) == 30
+    assert model.port_operation_count(Config(slot_mask=0x3, addr_limit=63)) == 2 * 4 * 10 * 64
+
+
+def test_element_table_ends_at_first_invalid():
+    elements = [model.element_word(False, "w1"), model.element_word(True, "r1 r1 w0 r0"), 0,
+                model.element_word(False, "r0")] + [0] * 12
+    assert elements[:2] == [0x8001, 0xF08F]
+    config = Config(backgrounds=0x5, slot_mask=1 << 21, addr_limit=9, elements=elements)
+    assert len(config.valid_elements()) == 2
+    assert model.port_operation_count(config) == 2 * 10 * 5
+    empty = Config(slot_mask=1 << 21, elements=[0] * 16)
+    result = model.run(empty, [0] * 96, [Fault(21, COLUMN, 0, 3, 1)], cand_depth=8)
+    assert result.port_operations == 0
+    assert [record.encode() for record in result.records[0]] == [21 << 25 | 0x7FFE]
+
+
+def test_background_words():
+    all_ones = (1 << 72) - 1
+    odd = int("AA" * 9, 16)
+    assert model.background_word(0, 1, 3, 5) == all_ones
+    assert model.background_word(1, 0, 0, 0) == odd
+    assert model.background_word(1, 0, 1, 0) == all_ones ^ odd
+    assert model.background_word(2, 0, 1, 6) == all_ones
+    assert model.background_word(3, 1, 4, 1) == odd
+    for code, polarity, row, column in itertools.product(range(4), range(2), range(2), range(2)):
+        word = model.background_word(code, polarity, row, column)
+        bits = [model.background_bit(code, polarity, row, column, bit) for bit in range(72)]
+        assert word == sum(bit << i for i, bit in enumerate(bits))
+
+
+def test_unwritten_words_read_zero():
+    elements = [model.element_word(False, "r0"), model.element_word(False, "r1")] + [0] * 14
+    result = run_one([], slots=(22,), addr_limit=3, backgrounds=0x1, elements=elements)
+    records = [record for record in result.records[0] if not record.is_end]
+    assert [(record.row, record.first, record.second, record.multi) for record in records] == [(0, 0, 1, 1)] * 4
+
+
+# RECORDS
+def test_record_format():
+    assert model.compare(9, 100, 1 << 20).encode() == 9 << 25 | 100 << 15 | 20 << 8 | 127 << 1
+    assert model.compare(9, 3, 1 << 5 | 1 << 71).encode() == 9 << 25 | 3 << 15 | 5 << 8 | 71 << 1
+    multi = model.compare(9, 3, 1 << 5 | 1 << 9 | 1 << 21)
+    assert (multi.first, multi.second, multi.multi) == (5, 9, 1)
+    assert model.end_record(95).encode() == 0xBE007FFE
+    assert Record.decode(0xBE007FFE).is_end
+
+
+def test_fault_word_format():
+    fault = Fault(70, CELL, 0x1234, 45, 1)
+    assert fault.encode() == 70 << 41 | 0x1234 << 24 | 45 << 17 | 1 << 16
+    assert Fault.decode(fault.encode()) == fault
+    row = Fault(3, ROW, 1000, 0, 0)
+    assert Fault.decode(row.encode()) == row
+
+
+def test_fault_conflict_rejected():
+    for faults in ([Fault(16, COLUMN, 0, 4, 0), Fault(16, ROW, 7, 0, 1)],
+                   [Fault(16, ROW, 7, 0, 1), cell(16, 7, 60, 0)],
+                   [cell(16, 7, 60, 1), cell(16, 7, 60, 0)]):
+        try:
+            model.Memory(16, faults)
+        except ValueError:
+            continue
+        raise AssertionError(f"conflict not found in {faults}")
+    model.Memory(16, [Fault(16, COLUMN, 0, 4, 1), Fault(16, ROW, 7, 0, 1), cell(16, 8, 4, 1)])
+
+
+def test_rd_latency_has_no_effect():
+    faults = [Fault(16, COLUMN, 0, 33, 0), cell(40, 9, 3, 1)]
+    words = [run_one(faults, rd_latency=latency).merged_image for latency in (2, 4, 8)]
+    assert words[0] == words[1] == words[2]
+
+
+# DESIGN REVIEW CASES
+def test_dr1_full_column_gives_one_column():
+    for depth in (6, 8, 12):
+        result = run_one([Fault(16, COLUMN, 0, 33, 0)], depth=depth)
+        records = [record for record in result.records[0] if not record.is_end]
+        assert len({record.row for record in records}) == 104
+        assert spares(result, 16) == ([], [33], 0, 0)
+        assert result.repaired == 1 and result.failed == 0 and result.rc_fail == 0
+
+
+def test_full_row_gives_one_row():
+    result = run_one([Fault(40, ROW, 57, 0, 1)])
+    assert spares(result, 40) == ([57], [], 0, 0)
+
+
+def test_column_next_to_fused_row():
+    result = run_one([Fault(64, COLUMN, 0, 7, 1)], fused={64: fused_word(rows=(None, 12))})
+    word = RepairWord.decode(result.merged_image[64])
+    assert word.rows == [None, 12] and word.columns == [7, None]
+
+
+def test_dr2_two_full_rows_from_records():
+    analyzer, result = analyze([(300, 0, 1, 1), (301, 0, 1, 1)] * 3)
+    assert (sorted(result.rows), result.columns, result.unrepairable) == ([300, 301], [], False)
+
+
+def test_dr2_two_full_rows():
+    result = run_one([Fault(88, ROW, 30, 0, 0), Fault(88, ROW, 31, 0, 1)])
+    assert spares(result, 88) == ([30, 31], [], 0, 0)
+
+
+def test_dr2_one_cell_over_all_backgrounds():
+    result = run_one([cell(17, 50, 44, 1, column=2)], slots=(17,))
+    records = [record for record in result.records[0] if not record.is_end]
+    assert len(records) == 12
+    assert {(record.row, record.first, record.second) for record in records} == {(50, 44, NO_BIT)}
+    assert spares(result, 17) == ([], [44], 0, 0)
+
+
+def test_dr3_both_columns_fused():
+    faults = [cell(41, 40, 10, 1), cell(41, 41, 11, 0, column=3)]
+    result = run_one(faults, fused={41: fused_word(columns=(3, 60))}, slots=(17,))
+    assert spares(result, 41) == ([40, 41], [3, 60], 0, 0)
+    assert result.repaired == 1
+
+
+def test_dr3_both_rows_fused():
+    faults = [cell(65, 40, 10, 1), cell(65, 41, 11, 0, column=3)]
+    result = run_one(faults, fused={65: fused_word(rows=(5, 90))}, slots=(17,))
+    assert spares(result, 65) == ([5, 90], [10, 11], 0, 0)
+
+
+def test_dr11_columns_5_and_9_with_row_100():
+    faults = [Fault(89, COLUMN, 0, 5, 1), Fault(89, COLUMN, 0, 9, 0), cell(89, 100, 20, 0)]
+    result = run_one(faults, slots=(17,))
+    assert spares(result, 89) == ([100], [5, 9], 0, 0)
+
+
+def test_dr12_multi_fail_on_fused_columns():
+    faults = [Fault(18, COLUMN, 0, 5, 1), Fault(18, COLUMN, 0, 9, 1), cell(18, 100, 21, 1)]
+    result = run_one(faults, fused={18: fused_word(columns=(5, 9))}, slots=(18,))
+    records = [record for record in result.records[0] if record.row == 100 and record.multi]
+    assert records and all((record.first, record.second) == (5, 9) for record in records)
+    assert spares(result, 18) == ([100], [5, 9], 0, 0)
+
+
+DEPTH6_RECORDS = [(10, 60, NO_BIT, 0), (10, 61, NO_BIT, 0), (11, 62, NO_BIT, 0), (11, 63, NO_BIT, 0),
+                  (12, 30, NO_BIT, 0), (13, 30, NO_BIT, 0), (14, 31, NO_BIT, 0), (15, 31, NO_BIT, 0)]
+
+
+def test_dr13_depth6_no_overflow_from_records():
+    analyzer = feed(DEPTH6_RECORDS, depth=6)
+    assert analyzer.row_entry == [10, 11, 12, 13, 14, 15]
+    assert analyzer.column_entry == [60, 61, 62, 63, 30, 31]
+    analyzer.apply(Record(5, 16, 30, NO_BIT, 0))
+    assert analyzer.committed_rows == [10, 11] and analyzer.committed_columns == [30, 31]
+    assert not analyzer.unrepairable
+    assert analyzer.row_entry == [None] * 6 and analyzer.column_entry == [None] * 6
+    result = analyzer.finish()
+    assert (result.rows, result.columns, result.unrepairable) == ([10, 11], [30, 31], False)
+
+
+def test_dr13_depth6_no_overflow():
+    cells = [(10, 60, 0), (10, 61, 1), (11, 62, 0), (11, 63, 1), (12, 30, 0), (13, 30, 0),
+             (14, 31, 0), (15, 31, 0), (16, 30, 0)]
+    faults = [Fault(42, CELL, row << 2 | column, bit, 1) for row, bit, column in cells]
+    for depth in (6, 8):
+        result = run_one(faults, slots=(18,), depth=depth)
+        assert spares(result, 42) == ([10, 11], [30, 31], 0, 0)
+
+
+def test_three_full_rows_unrepairable():
+    faults = [Fault(66, ROW, row, 0, 1) for row in (20, 21, 22)]
+    result = run_one(faults, fused={66: fused_word(columns=(8,))}, slots=(18,))
+    assert result.merged_image[66] == fused_word(columns=(8,)) | 1 << 39
+    assert result.failed == 1 and result.repaired == 0 and result.rc_fail == 1
+
+
+# ANALYZER RULES
+def test_search_prefers_one_row():
+    _, result = analyze([(5, 1, 2, 0), (6, 3, NO_BIT, 0), (7, 4, NO_BIT, 0)])
+    assert (result.rows, sorted(result.columns)) == ([5], [3, 4])
+
+
+def test_search_pair_of_rows():
+    _, result = analyze([(5, 1, 2, 0), (6, 3, 4, 0), (7, 9, NO_BIT, 0)])
+    assert (result.rows, result.columns) == ([5, 6], [9])
+
+
+def test_search_takes_lowest_single_row():
+    _, result = analyze([(10, 1, 2, 0), (11, 3, 4, 0)])
+    assert (result.rows, sorted(result.columns)) == ([10], [3, 4])
+
+
+def test_entry_freed_by_a_commit_is_reused_in_the_same_record():
+    analyzer = feed([(2, 17, NO_BIT, 0), (25, 50, NO_BIT, 0), (13, 17, 61, 0)], fused=fused_word(rows=(6,)))
+    assert analyzer.committed_columns == [17]
+    assert analyzer.row_entry[:3] == [13, 25, None]
+    assert analyzer.column_entry[:3] == [61, 50, None]
+    result = analyzer.finish()
+    assert (result.rows, sorted(result.columns)) == ([13], [17, 50])
+
+
+def test_column_settles_after_a_row_commit():
+    analyzer, result = analyze([(1, 30, NO_BIT, 0), (2, 30, NO_BIT, 0), (5, 0, 1, 1)])
+    assert analyzer.committed_rows == [5] and analyzer.committed_columns == [30]
+    assert "commit column 30 (settling)" in analyzer.log
+    assert (result.rows, result.columns) == ([5], [30])
+
+
+def test_single_cell_takes_a_column():
+    _, result = analyze([(5, 1, NO_BIT, 0)])
+    assert (result.rows, result.columns) == ([], [1])
+
+
+def test_two_cells_in_one_row_take_two_columns():
+    # The empty set is tried first, so two columns win over one row.
+    _, result = analyze([(5, 1, 2, 0)])
+    assert (result.rows, sorted(result.columns)) == ([], [1, 2])
+
+
+def test_row_test_counts_new_cells():
+    analyzer, result = analyze([(5, 1, 2, 0), (5, 3, NO_BIT, 0)])
+    assert analyzer.committed_rows == [5] and (result.rows, result.columns) == ([5], [])
+
+
+def test_column_commit_lowers_budget_and_settles_rows():
+    records = [(1, 10, 11, 0), (2, 20, NO_BIT, 0), (3, 20, NO_BIT, 0), (4, 20, NO_BIT, 0)]
+    analyzer, result = analyze(records)
+    assert analyzer.committed_columns == [20]
+    assert analyzer.committed_rows == [1]
+    assert (result.rows, result.columns, result.unrepairable) == ([1], [20], False)
+
+
+def test_repeated_cell_counts_once():
+    analyzer = feed([(5, 1, NO_BIT, 0)] * 10)
+    assert analyzer.row_count(0) == 1 and analyzer.column_count(0) == 1
+
+
+def test_overflow_marks_unrepairable():
+    records = [(row, row, NO_BIT, 0) for row in range(7)]
+    analyzer, result = analyze(records, depth=6)
+    assert result.unrepairable and "overflow" in result.reason
+
+
+def test_records_on_committed_lines_allocate_nothing():
+    analyzer, result = analyze([(7, 3, NO_BIT, 0), (9, 4, 5, 1), (8, 4, NO_BIT, 0)],
+                               fused=fused_word(rows=(7,), columns=(4,)))
+    assert analyzer.row_entry == [None] * 8 and analyzer.committed_rows == [7, 9]
+    assert (result.rows, result.columns) == ([9], [])
+
+
+def test_unrepairable_stops_the_instance():
+    records = [(1, 0, 1, 1), (2, 0, 1, 1), (3, 0, 1, 1), (4, 7, NO_BIT, 0)]
+    analyzer, result = analyze(records)
+    assert result.unrepairable and analyzer.row_entry == [None] * 8
+
+
+def brute_force_repairable(records, fused):
+    rows_fused = [row for row in fused.rows if row is not None]
+    columns_fused = [column for column in fused.columns if column is not None]
+    forced = {row for row, _, _, multi in records if multi and row not in rows_fused}
+    cells = {(row, bit) for row, first, second, multi in records if not multi
+             for bit in (first, second) if bit != NO_BIT}
+    row_choices = sorted({row for row, _ in cells} | forced)
+    column_choices = sorted({bit for _, bit in cells})
+    for row_count in range(2 - len(rows_fused) + 1):
+        for rows in itertools.combinations(row_choices, row_count):
+            if not forced <= set(rows):
+                continue
+            for column_count in range(2 - len(columns_fused) + 1):
+                for columns in itertools.combinations(column_choices, column_count):
+                    all_rows = set(rows) | set(rows_fused)
+                    all_columns = set(columns) | set(columns_fused)
+                    if all(row in all_rows or bit in all_columns for row, bit in cells):
+                        return True
+    return False
+
+
+def test_analyzer_is_exact_on_random_records():
+    generator = random.Random(12)
+    outcomes = {False: 0, True: 0}
+    for trial in range(3000):
+        row_pool = generator.sample(range(40), generator.randint(2, 9))
+        bit_pool = generator.sample(range(72), generator.randint(2, 9))
+        fused = RepairWord()
+        for index in range(2):
+            if generator.random() < 0.2:
+                fused.rows[index] = generator.choice([r for r in row_pool if r not in fused.rows])
+            if generator.random() < 0.2:
+                fused.columns[index] = generator.choice([b for b in bit_pool if b not in fused.columns])
+        records = []
+        for _ in range(generator.randint(1, 14)):
+            row = generator.choice(row_pool)
+            bits = sorted(generator.sample(bit_pool, 2 if generator.random() < 0.3 else 1))
+            multi = 1 if len(bits) == 2 and generator.random() < 0.1 else 0
+            records.append((row, bits[0], bits[1] if len(bits) > 1 else NO_BIT, multi))
+        results = []
+        for depth in range(6, 13):
+            _, result = analyze(records, depth=depth, fused=fused.encode())
+            results.append((result.rows, result.columns, result.unrepairable))
+        assert all(entry == results[0] for entry in results), (records, results)
+        rows, columns, unrepairable = results[0]
+        assert unrepairable == (not brute_force_repairable(records, fused)), (records, fused, results[0])
+        outcomes[unrepairable] += 1
+        if not unrepairable:
+            all_rows = set(rows) | {row for row in fused.rows if row is not None}
+            all_columns = set(columns) | {column for column in fused.columns if column is not None}
+            assert len(all_rows) <= 2 and len(all_columns) <= 2
+            for row, first, second, multi in records:
+                assert row in all_rows or (not multi and all(
+                    bit in all_columns for bit in (first, second) if bit != NO_BIT))
+    assert min(outcomes.values()) > 300, outcomes
+
+
+# MERGER, IMAGE AND CHAINS
+def test_merge_places_soft_lines_in_free_slots():
+    fused = fused_word(rows=(None, 12), columns=(40,))
+    result = model.AnalyzerResult(3, [300], [7], False)
+    word, repaired, failed = model.merge(fused, result)
+    assert RepairWord.decode(word) == RepairWord([300, 12], [40, 7])
+    assert (repaired, failed) == (True, False)
+    word, _, _ = model.merge(0, model.AnalyzerResult(3, [9, 4], [], False))
+    assert RepairWord.decode(word).rows == [4, 9]
+    word, repaired, failed = model.merge(fused, model.AnalyzerResult(3, [1, 2], [], False))
+    assert word == fused | 1 << 38 and (repaired, failed) == (False, True)
+    word, repaired, failed = model.merge(fused, model.AnalyzerResult(3, [], [], True))
+    assert word == fused | 1 << 39 and (repaired, failed) == (False, True)
+    word, repaired, failed = model.merge(fused, model.AnalyzerResult(3, [], [], False))
+    assert word == fused and (repaired, failed) == (False, False)
+
+
+def test_repair_word_fields():
+    word = RepairWord([1023, 5], [71, None]).encode()
+    assert word == (1 << 10 | 1023) | (1 << 10 | 5) << 11 | (1 << 7 | 71) << 22
+
+
+def test_masked_slots_copy_the_fused_word():
+    fused = {0: fused_word(rows=(3,)), 16: fused_word(columns=(2,))}
+    result = run_one([Fault(0, COLUMN, 0, 1, 1)], fused=fused)
+    assert result.merged_image[0] == fused[0]
+    assert result.merged_image[16] == fused[16]
+    assert result.rc_fail == 0 and result.repaired == 0
+
+
+def test_fuse_failure_takes_the_image_as_zero():
+    fused_image = [0] * 96
+    fused_image[0] = fused_word(rows=(3,))
+    fused_image[16] = fused_word(rows=(7,))
+    config = Config(slot_mask=1 << 16, addr_limit=63)
+    faults = [Fault(16, ROW, 7, 0, 1)]
+    normal = model.run(config, fused_image, faults, cand_depth=8)
+    assert normal.merged_image[16] == fused_image[16] and normal.rc_fail == 0 and normal.repaired == 0
+    failed = model.run(config, fused_image, faults, cand_depth=8, fuse_failed=True)
+    assert failed.merged_image[0] == 0
+    assert failed.merged_image[16] == fused_word(rows=(7,))
+    assert failed.rc_fail == 1 and failed.repaired == 1 and failed.failed == 0
+
+
+def test_chain_streams():
+    image = [(instance * 0x9E3779B97F4A7C15 + 1) & ((1 << 38) - 1) for instance in range(96)]
+    streams = model.chain_streams(image)
+    assert all(len(stream) == 1536 for stream in streams)
+    assert streams[2][0] == image[71] >> 63 & 1 and streams[2][63] == image[71] & 1
+    assert streams[2][1535] == image[48] & 1
+    for port, stream in enumerate(streams):
+        register = model.receiver_image(stream)
+        for slot in range(24):
+            for bit in range(64):
+                assert register[64 * slot + bit] == image[24 * port + slot] >> bit & 1
+
+
+def test_package_depth_is_read():
+    assert 6 <= model.package_cand_depth() <= 12
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    failures = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            print(f"pass {name}")
+    print(f"{len(tests) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
