@@ -41,12 +41,15 @@ place: stitch
 		$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v)
 	$(MAKE) --no-print-directory check-modes
 
-# An endpoint that no mode times is a fault of the constraints.
+# Sign-off times every endpoint in each mode, so one left untimed in either fails here already.
 check-modes:
 	$(foreach mode,func shift,$(call layout_stage,modes_$(mode),check_modes.tcl,$(LAYOUT_DIR)/2_place.odb constraints,\
 		$(LAYOUT_DIR)/reports/unconstrained_$(mode).txt,MODE=$(mode))$(newline))
-	@untimed=$$(comm -12 $(LAYOUT_DIR)/reports/unconstrained_func.txt $(LAYOUT_DIR)/reports/unconstrained_shift.txt); \
-	if [ -n "$$untimed" ]; then echo "check-modes: endpoints timed in no mode:"; echo "$$untimed" | head -20; exit 1; fi
+	@for mode in func shift; do \
+		if [ -s $(LAYOUT_DIR)/reports/unconstrained_$$mode.txt ]; then \
+			echo "check-modes: endpoints untimed in $$mode:"; head -20 $(LAYOUT_DIR)/reports/unconstrained_$$mode.txt; failed=1; \
+		fi; \
+	done; exit $${failed:-0}
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(LAYOUT_NETLIST)
