@@ -24,11 +24,15 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mbisr_tb",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/mbisr_tb.sv"],
+    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+              "tb/hub_model.sv", "tb/fuse_model.sv", "tb/chain_receiver.sv", "tb/ring_master.sv", "tb/mbisr_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=repair", "+test=reserve", "+test=config", "+test=ring", "+test=fuse",
+                 "+test=restart", "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+                 "+test=rand +case=rand1", "+test=rand +case=rand3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mbisr_model.py",

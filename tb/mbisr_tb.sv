@@ -1,0 +1,1249 @@
+// Self-checking testbench of the MBISR engine, driven and judged at the ports of mbisr.
+module mbisr_tb;
+
+  // REGISTER MAP
+  localparam logic [9:0] REG_ID           = 10'h000;
+  localparam logic [9:0] REG_CONTROL      = 10'h001;
+  localparam logic [9:0] REG_STATUS       = 10'h002;
+  localparam logic [9:0] REG_RD_LATENCY   = 10'h003;
+  localparam logic [9:0] REG_BACKGROUNDS  = 10'h004;
+  localparam logic [9:0] REG_SLOT_MASK    = 10'h005;
+  localparam logic [9:0] REG_ADDR_LIMIT   = 10'h006;
+  localparam logic [9:0] REG_RESULT_COUNT = 10'h007;
+  localparam logic [9:0] REG_ELEMENT0     = 10'h010;
+  localparam logic [9:0] REG_ELEMENT15    = 10'h01F;
+  localparam logic [31:0] ID_VALUE        = 32'h4D42_0001;
+
+  localparam logic [1:0] OK    = 2'd1;
+  localparam logic [1:0] RETRY = 2'd2;
+  localparam logic [1:0] ERROR = 2'd3;
+
+  localparam int PHASE_FUSE  = 0;
+  localparam int PHASE_MARCH = 2;
+  localparam int PHASE_DONE  = 5;
+
+  localparam int FUSE_RUNNING      = 1;
+  localparam int FUSE_COMPLETE     = 2;
+  localparam int FUSE_TIMED_OUT    = 3;
+  localparam int FUSE_ORDER_FAILED = 4;
+
+  localparam logic [71:0] ALL_ONES = {72{1'b1}};
+  localparam logic [71:0] ODD_BITS = {36{2'b10}};
+  localparam logic [71:0] EVEN_BITS = {36{2'b01}};
+
+  // Configuration registers in case-file order: RD_LATENCY, BACKGROUNDS,
+  // SLOT_MASK, ADDR_LIMIT, ELEMENT0 to ELEMENT15.
+  localparam logic [31:0] MARCH_C_MINUS [16] = '{
+    32'h8000, 32'h9006, 32'h9003, 32'hD006, 32'hD003, 32'h8002,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  // CLOCKS AND RESETS
+  real clk_period = 12.5;
+  real ring_period = 40.13;   // 0.3% off 40 ns, so the clocks slide past each other
+  real reset_min = 0.0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
+    reset_min = 3.0 * ring_period + 2.0 * clk_period + 0.05;
+    #(clk_period);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(3.71);
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // DESIGN
+  logic        tp0_we, tp1_we, tp2_we, tp3_we;
+  logic        tp0_re, tp1_re, tp2_re, tp3_re;
+  logic [21:0] tp0_sel, tp1_sel, tp2_sel, tp3_sel;
+  logic [71:0] tp0_wdata, tp1_wdata, tp2_wdata, tp3_wdata;
+  logic [71:0] tp0_rdata, tp1_rdata, tp2_rdata, tp3_rdata;
+  logic        fuse_req;
+  logic        fuse_valid;
+  logic [31:0] fuse_data;
+  logic        fuse_ready;
+  logic [3:0]  rc_data;
+  logic        rc_shift;
+  logic        rc_update;
+  logic        rc_done;
+  logic        rc_fail;
+  logic        ring_in_valid, ring_in_write;
+  logic [1:0]  ring_in_resp;
+  logic [5:0]  ring_in_node;
+  logic [9:0]  ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid, ring_out_write;
+  logic [1:0]  ring_out_resp;
+  logic [5:0]  ring_out_node;
+  logic [9:0]  ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  mbisr dut (.*);
+
+  // MODELS
+  bit               core_checking = 1'b0;
+  bit               ring_checking = 1'b0;
+  logic [3:0]       run_latency = 4'd4;
+  logic [3:0][1535:0] chain_shift;
+  logic [3:0][1535:0] chain_repair;
+
+  hub_model u_hub0 (.clk, .port(2'd0), .checking(core_checking), .rd_latency(run_latency),
+                    .tp_we(tp0_we), .tp_re(tp0_re), .tp_sel(tp0_sel), .tp_wdata(tp0_wdata),
+                    .tp_rdata(tp0_rdata), .repair(chain_repair[0]));
+  hub_model u_hub1 (.clk, .port(2'd1), .checking(core_checking), .rd_latency(run_latency),
+                    .tp_we(tp1_we), .tp_re(tp1_re), .tp_sel(tp1_sel), .tp_wdata(tp1_wdata),
+                    .tp_rdata(tp1_rdata), .repair(chain_repair[1]));
+  hub_model u_hub2 (.clk, .port(2'd2), .checking(core_checking), .rd_latency(run_latency),
+                    .tp_we(tp2_we), .tp_re(tp2_re), .tp_sel(tp2_sel), .tp_wdata(tp2_wdata),
+                    .tp_rdata(tp2_rdata), .repair(chain_repair[2]));
+  hub_model u_hub3 (.clk, .port(2'd3), .checking(core_checking), .rd_latency(run_latency),
+                    .tp_we(tp3_we), .tp_re(tp3_re), .tp_sel(tp3_sel), .tp_wdata(tp3_wdata),
+                    .tp_rdata(tp3_rdata), .repair(chain_repair[3]));
+
+  fuse_model u_fuse (.clk, .rst_n, .checking(core_checking), .fuse_req, .fuse_ready,
+                     .fuse_valid, .fuse_data);
+
+  chain_receiver u_chains (.clk, .checking(core_checking), .rc_data, .rc_shift, .rc_update,
+                           .shift_register(chain_shift), .repair(chain_repair));
+
+  ring_master u_ring (.ring_clk, .ring_rst_n, .checking(ring_checking),
+                      .ring_in_valid, .ring_in_write, .ring_in_resp, .ring_in_node,
+                      .ring_in_addr, .ring_in_data,
+                      .ring_out_valid, .ring_out_write, .ring_out_resp, .ring_out_node,
+                      .ring_out_addr, .ring_out_data);
+
+  // FAILURES
+  int  errors = 0;
+  bit  stopping = 1'b0;
+  string test = "workload";
+
+  task automatic complain(input string text);
+    errors++;
+    $display("ERROR %0.3f ns bench (%s): %s", $realtime, test, text);
+  endtask
+
+  function automatic int error_count();
+    return errors + u_hub0.errors + u_hub1.errors + u_hub2.errors + u_hub3.errors
+           + u_fuse.errors + u_chains.errors + u_ring.errors;
+  endfunction
+
+  task automatic stop_failed();
+    if (stopping) return;
+    stopping = 1'b1;
+    $display("%0d errors in test %s", error_count(), test);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Stop a few cycles after the first error, so that its neighbours print too.
+  int error_edges = 0;
+  always @(posedge clk) begin
+    if (error_count() != 0) begin
+      error_edges++;
+      if (error_edges > 4 || error_count() > 10) stop_failed();
+    end
+  end
+
+  // CONFIGURATION
+  logic [31:0] shadow [20];       // register values as written over the ring
+  logic [31:0] pending_config [20];
+  logic [31:0] run_config [20];   // the copy of the run in progress
+
+  function automatic logic [31:0] config_mask(input int index);
+    case (index)
+      0, 1: return 32'hF;
+      2: return 32'hFF_FFFF;
+      3: return 32'h7FFF;
+      default: return 32'hF0FF;
+    endcase
+  endfunction
+
+  function automatic int config_index(input logic [9:0] addr);
+    if (addr >= REG_RD_LATENCY && addr <= REG_ADDR_LIMIT) return int'(addr) - 3;
+    if (addr >= REG_ELEMENT0 && addr <= REG_ELEMENT15) return int'(addr) - 16 + 4;
+    return -1;
+  endfunction
+
+  function automatic logic [9:0] config_addr(input int index);
+    return index < 4 ? 10'(index + 3) : 10'(index - 4 + 16);
+  endfunction
+
+  task automatic reset_shadow();
+    shadow[0] = 32'd4;
+    shadow[1] = 32'hF;
+    shadow[2] = 32'hFF_FFFF;
+    shadow[3] = 32'h7FFF;
+    for (int i = 0; i < 16; i++) shadow[4 + i] = MARCH_C_MINUS[i];
+  endtask
+
+  initial begin
+    reset_shadow();
+    for (int i = 0; i < 20; i++) begin
+      pending_config[i] = shadow[i];
+      run_config[i] = shadow[i];
+    end
+  end
+
+  // EXPECTED OPERATION STREAM
+  // The stream that the run's copy of the configuration gives, per the
+  // specification's order of operations, walked one operation at a time.
+  int          stream_slots [24];
+  int          stream_slot_count = 0;
+  int          stream_backgrounds [4];
+  int          stream_background_count = 0;
+  logic [15:0] stream_elements [16];
+  int          stream_element_count = 0;
+  int          stream_slot = 0;
+  int          stream_background = 0;
+  int          stream_element = 0;
+  int          stream_step = 0;      // address count within the element
+  int          stream_op = 0;
+  bit          stream_done = 1'b1;
+  longint      stream_total = 0;
+
+  initial begin
+    for (int i = 0; i < 24; i++) stream_slots[i] = 0;
+    for (int i = 0; i < 4; i++) stream_backgrounds[i] = 0;
+    for (int i = 0; i < 16; i++) stream_elements[i] = '0;
+  end
+
+  function automatic int slot_words(input int slot);
+    if (slot < 4) return 32768;
+    if (slot < 8) return 16384;
+    if (slot < 12) return 8192;
+    if (slot < 16) return 4096;
+    if (slot < 20) return 2048;
+    return 1024;
+  endfunction
+
+  function automatic int mux_log2(input int slot);
+    if (slot < 4) return 5;
+    if (slot < 8) return 4;
+    if (slot < 16) return 3;
+    return 2;
+  endfunction
+
+  function automatic int last_address(input int slot, input logic [31:0] limit);
+    int top;
+    top = slot_words(slot) - 1;
+    return int'(limit[14:0]) < top ? int'(limit[14:0]) : top;
+  endfunction
+
+  function automatic logic [71:0] background_word(input int code, input logic polarity,
+                                                   input int row, input int column);
+    logic [71:0] word;
+    logic rp;
+    logic cp;
+    rp = row[0];
+    cp = column[0];
+    case (code)
+      0: word = '0;
+      1: word = (rp ^ cp) ? EVEN_BITS : ODD_BITS;
+      2: word = rp ? ALL_ONES : '0;
+      default: word = cp ? EVEN_BITS : ODD_BITS;
+    endcase
+    return polarity ? ~word : word;
+  endfunction
+
+  function automatic void stream_reset();
+    longint per_address;
+    stream_slot_count = 0;
+    stream_background_count = 0;
+    stream_element_count = 0;
+    for (int s = 0; s < 24; s++)
+      if (run_config[2][s]) stream_slots[stream_slot_count++] = s;
+    for (int b = 0; b < 4; b++)
+      if (run_config[1][b]) stream_backgrounds[stream_background_count++] = b;
+    for (int e = 0; e < 16; e++) begin
+      if (!run_config[4 + e][15]) break;
+      stream_elements[stream_element_count++] = run_config[4 + e][15:0];
+    end
+    per_address = 0;
+    for (int e = 0; e < stream_element_count; e++)
+      per_address += longint'(stream_elements[e][13:12]) + 1;
+    stream_total = 0;
+    for (int i = 0; i < stream_slot_count; i++)
+      stream_total += per_address * stream_background_count
+                      * (last_address(stream_slots[i], run_config[3]) + 1);
+    stream_slot = 0;
+    stream_background = 0;
+    stream_element = 0;
+    stream_step = 0;
+    stream_op = 0;
+    stream_done = stream_total == 0;
+  endfunction
+
+  function automatic void stream_current(output bit read, output int slot, output int address,
+                                         output logic [71:0] data);
+    logic [15:0] element;
+    int          last;
+    int          mux;
+    int          code;
+    element = stream_elements[stream_element];
+    slot = stream_slots[stream_slot];
+    last = last_address(slot, run_config[3]);
+    address = element[14] ? last - stream_step : stream_step;
+    read = element[2 * stream_op + 1];
+    mux = mux_log2(slot);
+    code = stream_backgrounds[stream_background];
+    data = background_word(code, element[2 * stream_op], address >> mux,
+                           address & ((1 << mux) - 1));
+  endfunction
+
+  function automatic void stream_advance();
+    int last;
+    stream_op++;
+    if (stream_op <= int'(stream_elements[stream_element][13:12])) return;
+    stream_op = 0;
+    stream_step++;
+    last = last_address(stream_slots[stream_slot], run_config[3]);
+    if (stream_step <= last) return;
+    stream_step = 0;
+    stream_element++;
+    if (stream_element < stream_element_count) return;
+    stream_element = 0;
+    stream_background++;
+    if (stream_background < stream_background_count) return;
+    stream_background = 0;
+    stream_slot++;
+    if (stream_slot < stream_slot_count) return;
+    stream_done = 1'b1;
+  endfunction
+
+  // RUN TRACKING
+  longint cycle = 0;
+  int     reset_edges = 0;
+  bit     march_open = 1'b0;       // a run has cleared the chains and not started its load
+  bit     run_active = 1'b0;       // a run has cleared the chains and not completed its load
+  bit     shift_seen = 1'b0;       // a shift since the last update or reset
+  bit     last_update = 1'b0;
+  bit     last_done = 1'b0;
+  bit     last_fail = 1'b0;
+  bit     restart_since_done = 1'b0;
+  int     starts_allowed = 0;      // reset and restarts not yet followed by a run
+  int     clears = 0;
+  int     loads = 0;
+  longint clear_cycle = 0;         // cycle of the last chain clear's update
+  longint load_clear_cycle = 0;    // clear cycle of the run whose load completed last
+  longint restart_cycle = 0;       // cycle at which the last restart was answered OK
+
+  // statistics of the run in progress, and of the last completed one
+  longint run_ops = 0;
+  longint run_first_op = -1;
+  longint run_last_op = -1;
+  longint run_slot_gaps = 0;       // idle cycles between operations of one slot
+  int     run_last_slot = -1;
+  longint done_ops = 0;
+  longint done_first_op = -1;
+  longint done_last_op = -1;
+  longint done_slot_gaps = 0;
+  longint done_total = 0;
+
+  task automatic check_reset_outputs();
+    if ({tp0_we, tp1_we, tp2_we, tp3_we, tp0_re, tp1_re, tp2_re, tp3_re} !== '0
+        || {tp0_sel, tp1_sel, tp2_sel, tp3_sel} !== '0
+        || {tp0_wdata, tp1_wdata, tp2_wdata, tp3_wdata} !== '0)
+      complain("test ports not at 0 during rst_n");
+    if ({fuse_req, fuse_ready} !== '0)
+      complain("fuse_req or fuse_ready high during rst_n");
+    if ({rc_data, rc_shift, rc_update, rc_done, rc_fail} !== '0)
+      complain("repair chain outputs not at 0 during rst_n");
+  endtask
+
+  task automatic check_operation();
+    logic [1:0]  strobes [4];
+    logic [21:0] selects [4];
+    logic [71:0] data [4];
+    bit          read;
+    int          slot;
+    int          address;
+    logic [71:0] expected;
+    int          port_slot;
+    strobes = '{{tp0_we, tp0_re}, {tp1_we, tp1_re}, {tp2_we, tp2_re}, {tp3_we, tp3_re}};
+    selects = '{tp0_sel, tp1_sel, tp2_sel, tp3_sel};
+    data = '{tp0_wdata, tp1_wdata, tp2_wdata, tp3_wdata};
+
+    // four ports in lockstep
+    port_slot = int'(selects[0][21:15]);
+    for (int p = 1; p < 4; p++) begin
+      if (strobes[p] !== strobes[0])
+        complain($sformatf("port %0d strobes %b differ from port 0 strobes %b", p, strobes[p], strobes[0]));
+      if (selects[p][14:0] !== selects[0][14:0])
+        complain($sformatf("port %0d address %0d differs from port 0 address %0d",
+                           p, selects[p][14:0], selects[0][14:0]));
+      if (int'(selects[p][21:15]) != port_slot + 24 * p)
+        complain($sformatf("port %0d selects instance %0d while port 0 selects %0d",
+                           p, selects[p][21:15], port_slot));
+      if (strobes[0][1] && data[p] !== data[0])
+        complain($sformatf("port %0d write data differs from port 0", p));
+    end
+
+    if (!march_open) begin
+      complain($sformatf("%s of instance %0d address %0d outside the March phase of a run",
+                         strobes[0][1] ? "write" : "read", port_slot, selects[0][14:0]));
+      return;
+    end
+    if (stream_done) begin
+      complain($sformatf("operation beyond the %0d of the run's configuration", stream_total));
+      return;
+    end
+    stream_current(read, slot, address, expected);
+    if (read != strobes[0][0] || slot != port_slot || address != int'(selects[0][14:0]))
+      complain($sformatf("operation %0d: %s of slot %0d address %0d, expected %s of slot %0d address %0d",
+                         run_ops, strobes[0][0] ? "read" : "write", port_slot, selects[0][14:0],
+                         read ? "read" : "write", slot, address));
+    else if (!read && data[0] !== expected)
+      complain($sformatf("operation %0d: write data %h at slot %0d address %0d, expected %h",
+                         run_ops, data[0], slot, address, expected));
+    stream_advance();
+
+    if (run_first_op < 0) run_first_op = cycle;
+    else if (slot == run_last_slot) run_slot_gaps += cycle - run_last_op - 1;
+    run_last_op = cycle;
+    run_last_slot = slot;
+    run_ops++;
+  endtask
+
+  always @(posedge clk) begin
+    bit strobe;
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      if (reset_edges >= 1) check_reset_outputs();
+      reset_edges++;
+      core_checking = 1'b1;
+      march_open = 1'b0;
+      run_active = 1'b0;
+      shift_seen = 1'b0;
+      last_update = 1'b0;
+      last_done = 1'b0;
+      last_fail = 1'b0;
+    end else if (core_checking) begin
+      reset_edges = 0;
+      if (scan_out !== '0) complain("scan_out not tied low");
+      strobe = (tp0_we | tp0_re | tp1_we | tp1_re | tp2_we | tp2_re | tp3_we | tp3_re) === 1'b1;
+
+      // a run starts only after the fuse phase
+      if ((rc_shift === 1'b1 || strobe) && !u_fuse.ended)
+        complain("chain shift or test operation before the fuse phase ended");
+
+      // chain clear and load
+      if (rc_shift === 1'b1) begin
+        if (!shift_seen) begin
+          shift_seen = 1'b1;
+          for (int i = 0; i < 20; i++) pending_config[i] = shadow[i];
+        end
+        march_open = 1'b0;
+      end
+      if (last_update) begin
+        shift_seen = 1'b0;
+        if (rc_done === 1'b1) begin
+          loads++;
+          if (!run_active)
+            complain("load of the repair chains with no chain clear before it in this run");
+          else if (!stream_done)
+            complain($sformatf("load after %0d of the %0d operations of the run", run_ops, stream_total));
+          run_active = 1'b0;
+          load_clear_cycle = clear_cycle;
+          done_ops = run_ops;
+          done_first_op = run_first_op;
+          done_last_op = run_last_op;
+          done_slot_gaps = run_slot_gaps;
+          done_total = stream_total;
+        end else begin
+          if (!u_chains.update_zero)
+            complain("first shift sequence of a run is not an all-zero chain clear");
+          if (starts_allowed <= 0)
+            complain("a run started with no reset or restart to start it");
+          else
+            starts_allowed--;
+          clears++;
+          clear_cycle = cycle;
+          for (int i = 0; i < 20; i++) run_config[i] = pending_config[i];
+          run_latency = run_config[0][3:0];
+          stream_reset();
+          u_hub0.clear_words();
+          u_hub1.clear_words();
+          u_hub2.clear_words();
+          u_hub3.clear_words();
+          run_ops = 0;
+          run_first_op = -1;
+          run_last_op = -1;
+          run_slot_gaps = 0;
+          run_last_slot = -1;
+          run_active = 1'b1;
+          march_open = 1'b1;
+        end
+      end
+
+      // done and fail flags
+      if (rc_done === 1'b1 && !last_done && !last_update)
+        complain("rc_done rose without an rc_update in the cycle before");
+      if (rc_done !== 1'b1 && last_done && !restart_since_done)
+        complain("rc_done fell with no restart or reset");
+      if (rc_done === 1'b1 && !last_done) restart_since_done = 1'b0;
+      if (rc_fail === 1'b1 && rc_done !== 1'b1)
+        complain("rc_fail high while rc_done is low");
+      if (rc_done === 1'b1 && last_done && rc_fail !== last_fail)
+        complain("rc_fail changed while rc_done stayed high");
+
+      if (strobe) check_operation();
+
+      last_update = rc_update === 1'b1;
+      last_done = rc_done === 1'b1;
+      last_fail = rc_fail === 1'b1;
+    end
+  end
+
+  // RING ACCESSES
+  task automatic register_write(input logic [9:0] addr, input logic [31:0] value,
+                                input logic [1:0] wanted = OK);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [1:0]  first;
+    int          polls;
+    int          index;
+    if (addr == REG_CONTROL && value[0]) begin
+      restart_since_done = 1'b1;
+      starts_allowed++;
+      u_chains.interrupt();
+    end
+    u_ring.access(1'b1, addr, value, resp, data, first, polls);
+    if (resp != wanted) begin
+      complain($sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d", value, addr, resp, wanted));
+    end else if (resp == OK && addr != REG_ID && first != RETRY) begin
+      complain($sformatf("write to core register 0x%03h answered %0d at its first frame, not split",
+                         addr, first));
+    end
+    if (resp == OK) begin
+      index = config_index(addr);
+      if (index >= 0) shadow[index] = value & config_mask(index);
+      if (addr == REG_CONTROL && value[0]) restart_cycle = cycle;
+    end
+  endtask
+
+  task automatic register_read(input logic [9:0] addr, output logic [31:0] value,
+                               input logic [1:0] wanted = OK);
+    logic [1:0]  resp;
+    logic [1:0]  first;
+    int          polls;
+    u_ring.access(1'b0, addr, 32'h0, resp, value, first, polls);
+    if (resp != wanted)
+      complain($sformatf("read of 0x%03h answered %0d, expected %0d", addr, resp, wanted));
+    else if (resp == OK && addr != REG_ID && first != RETRY)
+      complain($sformatf("read of core register 0x%03h answered %0d at its first frame, not split",
+                         addr, first));
+  endtask
+
+  task automatic register_expect(input logic [9:0] addr, input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    register_read(addr, value);
+    if (value !== wanted)
+      complain($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, value, wanted));
+  endtask
+
+  // After a core reset the ring side answers error until it sees the core up.
+  task automatic register_read_settled(input logic [9:0] addr, output logic [31:0] value);
+    logic [1:0] resp;
+    logic [1:0] first;
+    int         polls;
+    int         tries;
+    tries = 0;
+    do begin
+      u_ring.access(1'b0, addr, 32'h0, resp, value, first, polls);
+      tries++;
+    end while (resp == ERROR && tries < 20);
+    if (resp != OK)
+      complain($sformatf("read of 0x%03h still answered %0d %0d times after a core reset", addr, resp, tries));
+  endtask
+
+  task automatic configure(input logic [31:0] values [20]);
+    for (int i = 0; i < 20; i++) register_write(config_addr(i), values[i]);
+    for (int i = 0; i < 20; i++)
+      register_expect(config_addr(i), values[i] & config_mask(i), "configuration read back");
+  endtask
+
+  task automatic restart();
+    register_write(REG_CONTROL, 32'h1);
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    reset_shadow();
+    starts_allowed = 0;
+    restart_since_done = 1'b1;
+    u_chains.interrupt();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    starts_allowed = 1;
+  endtask
+
+  task automatic core_reset(input real length = 0.0);
+    core_reset_assert();
+    #(length > 0.0 ? length : reset_min);
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset(input real length = 0.0);
+    ring_rst_n = 1'b0;
+    #(length > 0.0 ? length : reset_min);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Reset at the minimum length, released 2 ns after the ring edge that
+  // drives an access, so that the node takes its first frame at the first
+  // ring edge after the reset ends. Returns the answers of that access.
+  task automatic reset_then_access(input bit core, input bit ring, input logic write,
+                                   input logic [9:0] addr, input logic [31:0] data,
+                                   output logic [1:0] resp, output logic [31:0] value);
+    int  edges;
+    real lead;
+    logic [1:0] first;
+    int  polls;
+    edges = int'($ceil((reset_min - 2.0) / ring_period));
+    lead = edges * ring_period + 2.0 - reset_min;
+    @(posedge ring_clk);
+    fork
+      begin
+        #(lead);
+        if (core) core_reset_assert();
+        if (ring) ring_rst_n = 1'b0;
+        #(reset_min);
+        if (core) core_reset_release();
+        if (ring) ring_rst_n = 1'b1;
+      end
+      begin
+        #((edges - 1) * ring_period + 1.0);
+        u_ring.access(write, addr, data, resp, value, first, polls);
+      end
+    join
+  endtask
+
+  // CASES
+  string       case_name [2];
+  logic [31:0] case_config [2][20];
+  logic [63:0] case_fused [2][96];
+  logic [63:0] case_expect [2][96];
+  logic [31:0] case_status [2][4];
+
+  task automatic read_case(input int slot, input string name);
+    string dir;
+    logic [31:0] config_lines [0:19];
+    logic [63:0] fused_lines [0:95];
+    logic [63:0] expect_lines [0:95];
+    logic [31:0] status_lines [0:3];
+    dir = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 20; i++) config_lines[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i < 96; i++) fused_lines[i] = '0;
+    for (int i = 0; i < 96; i++) expect_lines[i] = 64'hDEAD_BEEF_DEAD_BEEF;
+    for (int i = 0; i < 4; i++) status_lines[i] = 32'hDEAD_BEEF;
+    $readmemh({dir, "config.hex"}, config_lines);
+    $readmemh({dir, "fused.hex"}, fused_lines);
+    $readmemh({dir, "expect.hex"}, expect_lines);
+    $readmemh({dir, "status.hex"}, status_lines);
+    if (config_lines[19] === 32'hDEAD_BEEF || expect_lines[95] === 64'hDEAD_BEEF_DEAD_BEEF
+        || status_lines[3] === 32'hDEAD_BEEF)
+      complain($sformatf("case %s is missing or short", name));
+    case_name[slot] = name;
+    for (int i = 0; i < 20; i++) case_config[slot][i] = config_lines[i];
+    for (int i = 0; i < 96; i++) case_fused[slot][i] = fused_lines[i];
+    for (int i = 0; i < 96; i++) case_expect[slot][i] = expect_lines[i];
+    for (int i = 0; i < 4; i++) case_status[slot][i] = status_lines[i];
+  endtask
+
+  task automatic load_faults(input string name);
+    string path;
+    path = {"tests/cases/", name, "/faults.hex"};
+    u_hub0.load_faults(path);
+    u_hub1.load_faults(path);
+    u_hub2.load_faults(path);
+    u_hub3.load_faults(path);
+  endtask
+
+  // A case is read, its faults put into the hubs and its fused image into
+  // the fuse controller, which sends it after the next core reset.
+  task automatic load_case(input string name, input int slot = 0);
+    read_case(slot, name);
+    load_faults(name);
+    u_fuse.load({"tests/cases/", name, "/fused.hex"});
+  endtask
+
+  function automatic string describe_word(input logic [63:0] word);
+    return $sformatf("rows %s%0d %s%0d columns %s%0d %s%0d%s%s",
+                     word[10] ? "" : "-", word[9:0], word[21] ? "" : "-", word[20:11],
+                     word[29] ? "" : "-", word[28:22], word[37] ? "" : "-", word[36:30],
+                     word[38] ? " out of spares" : "", word[39] ? " unrepairable" : "");
+  endfunction
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_boot_start(input longint limit = 40000);
+    longint waited;
+    waited = 0;
+    while (!shift_seen && !run_active) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        complain("the boot run did not start its chain clear");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_first_operation(input longint limit = 20000);
+    longint waited;
+    waited = 0;
+    while (!(march_open && run_ops > 0 && clear_cycle > restart_cycle)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        complain("no March operation of the new run");
+        return;
+      end
+    end
+  endtask
+
+  // Waits for the load of a run that started after the last restart.
+  task automatic wait_run_done(input longint operations);
+    longint limit;
+    longint waited;
+    limit = 4 * operations + 40000;
+    waited = 0;
+    while (!(rc_done === 1'b1 && loads > 0 && load_clear_cycle > restart_cycle)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        complain($sformatf("no rc_done within %0d cycles", limit));
+        stop_failed();
+      end
+    end
+  endtask
+
+  task automatic check_case(input int slot, input int runs, input bit fuse_failed = 1'b0);
+    logic [63:0] word;
+    logic [31:0] value;
+    int          wrong;
+    wrong = 0;
+    for (int instance_number = 0; instance_number < 96; instance_number++) begin
+      word = chain_repair[instance_number / 24][64 * (instance_number % 24) +: 64];
+      if (word !== case_expect[slot][instance_number]) begin
+        wrong++;
+        complain($sformatf("case %s instance %0d: chains hold 0x%016h (%s), expected 0x%016h (%s)",
+                           case_name[slot], instance_number, word, describe_word(word),
+                           case_expect[slot][instance_number], describe_word(case_expect[slot][instance_number])));
+      end
+    end
+    if (rc_fail !== case_status[slot][0][0])
+      complain($sformatf("case %s: rc_fail %b, expected %b", case_name[slot], rc_fail, case_status[slot][0][0]));
+    if (done_ops != longint'(case_status[slot][3]))
+      complain($sformatf("case %s: %0d operations per port, expected %0d",
+                         case_name[slot], done_ops, case_status[slot][3]));
+    register_expect(REG_RESULT_COUNT, {17'h0, case_status[slot][2][6:0], 1'b0, case_status[slot][1][6:0]},
+                    $sformatf("case %s RESULT_COUNT", case_name[slot]));
+    register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
+                                 3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
+    $display("case %s: %0d operations per port in %0d cycles, %0d idle cycles inside slots, %0d wrong words",
+             case_name[slot], done_ops, done_last_op - done_first_op + 1, done_slot_gaps, wrong);
+  endtask
+
+  // The common sequence: core reset with the case's fused image, the boot run
+  // starts, the case's configuration is written and a restart runs it.
+  task automatic run_case(input string name, input int slot = 0);
+    load_case(name, slot);
+    core_reset();
+    wait_boot_start();
+    configure(case_config[slot]);
+    restart();
+    wait_run_done(longint'(case_status[slot][3]));
+    check_case(slot, 2);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real figure;
+    run_case("workload");
+    figure = 4.0 * real'(done_ops) / real'(done_last_op - done_first_op + 1);
+    $display("FIGURE port_ops_per_cycle %0.4f", figure);
+  endtask
+
+  task automatic test_repair();
+    run_case("repair");
+  endtask
+
+  task automatic test_reserve();
+    run_case("reserve_lat8");
+    if (done_slot_gaps == 0)
+      complain("reserve_lat8: no stall inside a slot, so the fail-buffer reserve was not exercised");
+    run_case("reserve_lat2");
+    if (done_slot_gaps == 0)
+      complain("reserve_lat2: no stall inside a slot, so the fail-buffer reserve was not exercised");
+  endtask
+
+  // Configuration B is written while A runs, so A must finish on its own copy.
+  task automatic test_config();
+    bit faults_differ;
+    read_case(1, "config_b");
+    load_case("config_a", 0);
+    for (int i = 0; i < 96; i++)
+      if (case_fused[0][i] !== case_fused[1][i])
+        complain("config_a and config_b need different fused images");
+    core_reset();
+    wait_boot_start();
+    configure(case_config[0]);
+    restart();
+    wait_first_operation();
+    configure(case_config[1]);
+    if (rc_done === 1'b1)
+      complain("run of config_a ended before config_b was written; the case is too short");
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2);
+    load_faults("config_b");
+    restart();
+    wait_run_done(longint'(case_status[1][3]));
+    check_case(1, 3);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [1:0]  resp;
+    logic [51:0] reply;
+    logic [51:0] first_frame;
+    logic [51:0] other_frame;
+    logic [1:0]  first;
+    int          polls;
+
+    u_ring.foreign = 1'b1;
+    wait_cycles(300);
+
+    // ID in its own pass, also while a split access is busy
+    u_ring.send(u_ring.request(1'b0, REG_ID, 32'h0), reply);
+    if (reply[49:48] != OK || reply[31:0] != ID_VALUE)
+      complain($sformatf("ID answered %s", u_ring.describe(reply)));
+    register_write(REG_ID, 32'h1234, ERROR);
+
+    // register fields, unused bits and a write-only register
+    register_write(REG_ELEMENT15, 32'hFFFF_FFFF);
+    register_expect(REG_ELEMENT15, 32'h0000_F0FF, "unused element bits");
+    register_write(REG_ELEMENT15, 32'h1234_ABCD);
+    register_expect(REG_ELEMENT15, 32'h0000_A0CD, "element write");
+    register_expect(REG_CONTROL, 32'h0, "CONTROL reads 0");
+    register_expect(REG_ID, ID_VALUE, "ID");
+
+    // read-only and unknown addresses
+    register_write(REG_STATUS, 32'h0, ERROR);
+    register_write(REG_RESULT_COUNT, 32'h0, ERROR);
+    register_read(10'h008, value, ERROR);
+    register_read(10'h00F, value, ERROR);
+    register_read(10'h020, value, ERROR);
+    register_read(10'h3FF, value, ERROR);
+    register_write(10'h00A, 32'h5, ERROR);
+    register_write(10'h2C0, 32'h5, ERROR);
+
+    // RD_LATENCY outside 2 to 8 is refused and changes nothing
+    register_write(REG_RD_LATENCY, 32'd6);
+    register_write(REG_RD_LATENCY, 32'd0, ERROR);
+    register_write(REG_RD_LATENCY, 32'd1, ERROR);
+    register_write(REG_RD_LATENCY, 32'd9, ERROR);
+    register_write(REG_RD_LATENCY, 32'd15, ERROR);
+    register_expect(REG_RD_LATENCY, 32'd6, "RD_LATENCY after refused writes");
+    register_write(REG_RD_LATENCY, 32'd2);
+    register_expect(REG_RD_LATENCY, 32'd2, "RD_LATENCY 2");
+    register_write(REG_RD_LATENCY, 32'd8);
+    register_expect(REG_RD_LATENCY, 32'd8, "RD_LATENCY 8");
+
+    // retry while busy, and ID at once meanwhile
+    first_frame = u_ring.request(1'b1, REG_ELEMENT15, 32'h0000_3011);
+    other_frame = u_ring.request(1'b0, REG_SLOT_MASK, 32'h0);
+    u_ring.send(first_frame, reply);
+    if (reply[49:48] != RETRY) complain($sformatf("first frame of a write answered %s", u_ring.describe(reply)));
+    u_ring.send(other_frame, reply);
+    if (reply[49:48] != RETRY) complain($sformatf("other access while busy answered %s", u_ring.describe(reply)));
+    u_ring.send(u_ring.request(1'b0, REG_ID, 32'h0), reply);
+    if (reply[49:48] != OK || reply[31:0] != ID_VALUE)
+      complain($sformatf("ID while busy answered %s", u_ring.describe(reply)));
+    u_ring.access(1'b1, REG_ELEMENT15, 32'h0000_3011, resp, value, first, polls);
+    if (resp != OK) complain($sformatf("write answered %0d after being busy", resp));
+    shadow[19] = 32'h3011;
+    u_ring.send(other_frame, reply);
+    if (reply[49:48] != RETRY)
+      complain($sformatf("access refused while busy then answered %s at its first frame", u_ring.describe(reply)));
+    u_ring.access(1'b0, REG_SLOT_MASK, 32'h0, resp, value, first, polls);
+    if (resp != OK || value != 32'hFF_FFFF)
+      complain($sformatf("SLOT_MASK read answered %0d with 0x%08h", resp, value));
+
+    // a result that nobody collects is dropped by the next access
+    first_frame = u_ring.request(1'b1, REG_ELEMENT15, 32'h0000_5022);
+    u_ring.send(first_frame, reply);
+    repeat (40) @(posedge ring_clk);
+    u_ring.send(u_ring.request(1'b0, REG_ELEMENT15, 32'h0), reply);
+    if (reply[49:48] != RETRY)
+      complain($sformatf("access while a result is held answered %s, not retry", u_ring.describe(reply)));
+    u_ring.access(1'b0, REG_ELEMENT15, 32'h0, resp, value, first, polls);
+    if (resp != OK || value != 32'h5022)
+      complain($sformatf("read after a dropped write result answered %0d with 0x%08h", resp, value));
+    u_ring.send(first_frame, reply);
+    if (reply[49:48] != RETRY)
+      complain($sformatf("write repeated after its result was dropped answered %s, not retry",
+                         u_ring.describe(reply)));
+    u_ring.access(1'b1, REG_ELEMENT15, 32'h0000_5022, resp, value, first, polls);
+    if (resp != OK) complain("repeated write did not complete");
+    shadow[19] = 32'h5022;
+
+    // ring reset alone at every cycle of a split write; cycle 0 lands
+    // before the node takes the first frame
+    for (int k = 0; k < 12; k++) begin
+      logic [31:0] data;
+      register_read(REG_ELEMENT15, previous);
+      data = (32'h8040 | (k << 12) | k) & 32'hF0FF;
+      u_ring.post(u_ring.request(1'b1, REG_ELEMENT15, data));
+      fork
+        begin
+          repeat (k) @(posedge ring_clk);
+          #(5.0);
+          ring_reset();
+        end
+        begin
+          // the caller keeps polling until the reset cuts it off
+          repeat (2) @(posedge ring_clk);
+          while (ring_rst_n === 1'b1)
+            u_ring.send(u_ring.request(1'b1, REG_ELEMENT15, data), reply);
+        end
+      join
+      u_ring.access(1'b0, REG_ELEMENT15, 32'h0, resp, value, first, polls);
+      if (resp != OK)
+        complain($sformatf("read after a ring reset at cycle %0d answered %0d", k, resp));
+      else if (value != previous && value != data)
+        complain($sformatf("ring reset at cycle %0d of a write of 0x%04h: ELEMENT15 reads 0x%08h, was 0x%08h",
+                           k, data, value, previous));
+      shadow[19] = value;
+    end
+
+    // an access in the first cycle after a ring reset
+    reset_then_access(1'b0, 1'b1, 1'b1, REG_ELEMENT15, 32'h0000_6033, resp, value);
+    if (resp != OK) complain($sformatf("write in the first cycle after a ring reset answered %0d", resp));
+    register_expect(REG_ELEMENT15, 32'h6033, "write in the first cycle after a ring reset");
+
+    // core reset alone at every core cycle of a split write
+    for (int k = 0; k < 28; k++) begin
+      logic [31:0] data;
+      data = 32'h0000_7000 | k;
+      u_ring.post(u_ring.request(1'b1, REG_ELEMENT15, data));
+      fork
+        begin
+          repeat (k) @(posedge clk);
+          #(3.0);
+          core_reset();
+        end
+        begin
+          repeat (2) @(posedge ring_clk);
+          resp = RETRY;
+          while (resp == RETRY) begin
+            u_ring.send(u_ring.request(1'b1, REG_ELEMENT15, data), reply);
+            resp = reply[49:48];
+          end
+        end
+      join
+      if (resp != OK && resp != ERROR)
+        complain($sformatf("write cut by a core reset at cycle %0d ended with %0d", k, resp));
+      register_read_settled(REG_ELEMENT15, value);
+      if (value != 32'h0)
+        complain($sformatf("core reset at cycle %0d of a write of 0x%04h: ELEMENT15 reads 0x%08h, not its reset value",
+                           k, data, value));
+    end
+
+    // any access to a core register during a core reset is answered error at once
+    fork
+      core_reset(reset_min + 8.0 * ring_period);
+      begin
+        repeat (3) @(posedge ring_clk);
+        u_ring.send(u_ring.request(1'b0, REG_RD_LATENCY, 32'h0), reply);
+        if (reply[49:48] != ERROR)
+          complain($sformatf("read during a core reset answered %s", u_ring.describe(reply)));
+        u_ring.send(u_ring.request(1'b1, REG_ELEMENT15, 32'h55), reply);
+        if (reply[49:48] != ERROR)
+          complain($sformatf("write during a core reset answered %s", u_ring.describe(reply)));
+        u_ring.send(u_ring.request(1'b0, REG_ID, 32'h0), reply);
+        if (reply[49:48] != OK || reply[31:0] != ID_VALUE)
+          complain($sformatf("ID during a core reset answered %s", u_ring.describe(reply)));
+      end
+    join
+
+    // an access in the first cycle after a core reset
+    reset_then_access(1'b1, 1'b0, 1'b0, REG_ELEMENT15, 32'h0, resp, value);
+    if (resp == OK && value != 32'h0)
+      complain($sformatf("read in the first cycle after a core reset gave 0x%08h", value));
+    if (resp != OK && resp != ERROR)
+      complain($sformatf("read in the first cycle after a core reset answered %0d", resp));
+    register_read_settled(REG_ELEMENT15, value);
+    if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
+    register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
+
+    u_ring.foreign = 1'b0;
+    wait_cycles(100);
+    if (u_ring.foreign_checked < 100)
+      complain($sformatf("only %0d foreign frames checked", u_ring.foreign_checked));
+    $display("ring: %0d requests and %0d foreign frames checked, %0d frames dropped at ring resets",
+             u_ring.frames_checked, u_ring.foreign_checked, u_ring.dropped);
+  endtask
+
+  task automatic test_fuse();
+    int   beat_points [4];
+    logic [31:0] value;
+    beat_points = '{1, 64, 101, 191};
+    u_fuse.junk_while_idle = 1'b1;
+
+    // core reset at several beats of the stream, then a full stream
+    load_case("rand2");
+    core_reset();
+    foreach (beat_points[i]) begin
+      longint waited;
+      waited = 0;
+      while (u_fuse.beats_taken < beat_points[i] || u_fuse.outcome != FUSE_RUNNING) begin
+        @(posedge clk);
+        if (++waited > 20000) begin
+          complain($sformatf("fuse stream did not reach beat %0d", beat_points[i]));
+          break;
+        end
+      end
+      #(1.3 + 2.0 * i);
+      core_reset();
+    end
+    wait_boot_start();
+    if (u_fuse.outcome != FUSE_COMPLETE) complain("fuse phase did not complete");
+    configure(case_config[0]);
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2);
+
+    // a stream that stalls ends in the timeout and rc_fail
+    load_case("fuse_fail");
+    u_fuse.stall_after = 77;
+    core_reset();
+    wait_boot_start(10000);
+    if (u_fuse.outcome != FUSE_TIMED_OUT) complain("stalled fuse stream did not time out");
+    register_read(REG_STATUS, value);
+    if (!value[3]) complain($sformatf("STATUS 0x%08h does not show the failed fuse phase", value));
+    configure(case_config[0]);
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2, 1'b1);
+    if (rc_fail !== 1'b1) complain("rc_fail low after a failed fuse phase");
+
+    // a beat out of order
+    u_fuse.stall_after = -1;
+    u_fuse.bad_beat = 131;
+    core_reset();
+    wait_boot_start();
+    if (u_fuse.outcome != FUSE_ORDER_FAILED) complain("beat out of order did not fail the fuse phase");
+    configure(case_config[0]);
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2, 1'b1);
+    u_fuse.bad_beat = -1;
+  endtask
+
+  task automatic test_restart();
+    logic [31:0] value;
+    bit          held;
+
+    // a completed run, then a restart that must clear the chains first
+    run_case("restart");
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 3);
+
+    // core reset alone: the receivers keep the image, so the next run must
+    // clear them; the restart is written during a slow fuse phase
+    u_fuse.gap_percent = 0;
+    u_fuse.long_gap_percent = 100;
+    u_fuse.long_gap_max = 120;
+    core_reset();
+    configure(case_config[0]);
+    register_read(REG_STATUS, value);
+    if (value[2:0] != 3'(PHASE_FUSE))
+      complain($sformatf("STATUS 0x%08h: not in the fuse phase while the stream runs", value));
+    held = u_fuse.outcome == FUSE_RUNNING;
+    restart();
+    register_read(REG_STATUS, value);
+    if (u_fuse.outcome != FUSE_RUNNING || !held)
+      complain("fuse phase ended before the restart was written; the stream is too fast for this test");
+    else if (value[2:0] != 3'(PHASE_FUSE) || !value[6])
+      complain($sformatf("STATUS 0x%08h: restart written during the fuse phase is not held", value));
+    u_fuse.gap_percent = 25;
+    u_fuse.long_gap_percent = 2;
+    u_fuse.long_gap_max = 200;
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          clears_before;
+    longint      ops_before;
+
+    // after the random start and both resets together, the boot run starts
+    load_case("rand0");
+    wait_boot_start();
+    wait_cycles(1700);
+    if (!(march_open && run_ops > 0)) complain("boot run issues no operations after the first resets");
+
+    // core reset alone in mid-traffic, with a ring write in flight
+    fork
+      begin
+        logic [1:0] first;
+        int polls;
+        u_ring.access(1'b1, REG_ELEMENT15, 32'h0000_1077, resp, value, first, polls);
+      end
+      begin
+        repeat (2) @(posedge ring_clk);
+        #(7.0);
+        core_reset();
+      end
+    join
+    if (resp != OK && resp != ERROR) complain($sformatf("write cut by a core reset answered %0d", resp));
+    reset_then_access(1'b1, 1'b0, 1'b0, REG_ELEMENT15, 32'h0, resp, value);
+    if (resp == OK && value != 32'h0)
+      complain($sformatf("read in the first cycle after a core reset gave 0x%08h", value));
+    register_read_settled(REG_ELEMENT15, value);
+    if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset in mid-traffic", value));
+
+    // core reset alone in mid-stream of the fuse link
+    begin
+      longint waited;
+      waited = 0;
+      while (!(u_fuse.outcome == FUSE_RUNNING && u_fuse.beats_taken > 20)) begin
+        @(posedge clk);
+        if (++waited > 20000) begin
+          complain("fuse stream did not run after the core reset");
+          break;
+        end
+      end
+      if (u_fuse.beats_taken > 180) complain("fuse stream too far on for a reset in mid-stream");
+      #(2.1);
+      core_reset();
+    end
+
+    // ring reset alone in mid-traffic while the March goes on
+    wait_boot_start();
+    wait_cycles(1700);
+    clears_before = clears;
+    ops_before = run_ops;
+    fork
+      begin
+        logic [1:0] first;
+        int polls;
+        u_ring.access(1'b0, REG_STATUS, 32'h0, resp, value, first, polls);
+      end
+      begin
+        @(posedge ring_clk);
+        #(11.0);
+        ring_reset();
+      end
+    join
+    reset_then_access(1'b0, 1'b1, 1'b1, REG_ELEMENT15, 32'h0000_2088, resp, value);
+    if (resp != OK) complain($sformatf("write in the first cycle after a ring reset answered %0d", resp));
+    register_expect(REG_ELEMENT15, 32'h2088, "write in the first cycle after a ring reset");
+    shadow[19] = 32'h2088;
+    wait_cycles(50);
+    if (clears != clears_before || !march_open || run_ops <= ops_before)
+      complain("the run did not carry on through a ring reset");
+
+    // both resets together in mid-traffic
+    fork
+      begin
+        logic [1:0] first;
+        int polls;
+        u_ring.access(1'b1, REG_ELEMENT15, 32'h0000_3099, resp, value, first, polls);
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(13.0);
+        fork
+          core_reset();
+          ring_reset();
+        join
+      end
+    join
+    reset_then_access(1'b1, 1'b1, 1'b0, REG_ELEMENT15, 32'h0, resp, value);
+    if (resp == OK && value != 32'h0)
+      complain($sformatf("read in the first cycle after both resets gave 0x%08h", value));
+    register_read_settled(REG_ELEMENT15, value);
+    if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after both resets", value));
+
+    // the engine still repairs exactly
+    wait_boot_start();
+    configure(case_config[0]);
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 2);
+  endtask
+
+  task automatic test_case(input string name);
+    run_case(name);
+  endtask
+
+  // MAIN
+  initial begin
+    string  name;
+    real    limit_us;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    limit_us = 20000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+
+    // both resets from the start, at their minimum length
+    #(1.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_checking = 1'b1;
+    core_reset_assert();
+    #(reset_min);
+    core_reset_release();
+    ring_rst_n = 1'b1;
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        complain($sformatf("watchdog: test %s still running after %0.0f us", test, limit_us));
+        stop_failed();
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "repair":   test_repair();
+      "reserve":  test_reserve();
+      "config":   test_config();
+      "ring":     test_ring();
+      "fuse":     test_fuse();
+      "restart":  test_restart();
+      "resets":   test_resets();
+      default: begin
+        if ($value$plusargs("case=%s", name)) test_case(name);
+        else complain($sformatf("unknown test %s", test));
+      end
+    endcase
+
+    wait_cycles(20);
+    if (error_count() != 0) stop_failed();
+    $display("test %s passed at %0.1f us", test, $realtime / 1000.0);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// Behavioural model of the 512x32 one-read-write, one-read SRAM macro.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+`ifdef USE_POWER_PINS
+  inout             vccd1,
+  inout             vssd1,
+`endif
+  input             clk0,
+  input             csb0,
+  input             web0,
+  input      [3:0]  wmask0,
+  input      [8:0]  addr0,
+  input      [31:0] din0,
+  output reg [31:0] dout0,
+  input             clk1,
+  input             csb1,
+  input      [8:0]  addr1,
+  output reg [31:0] dout1
+);
+
+  reg [31:0] mem [0:511];
+
+  reg        csb0_q;
+  reg        web0_q;
+  reg [3:0]  wmask0_q;
+  reg [8:0]  addr0_q;
+  reg [31:0] din0_q;
+  reg        csb1_q;
+  reg [8:0]  addr1_q;
+
+  // INPUT REGISTERS
+  always @(posedge clk0) begin
+    csb0_q   <= csb0;
+    web0_q   <= web0;
+    wmask0_q <= wmask0;
+    addr0_q  <= addr0;
+    din0_q   <= din0;
+  end
+
+  always @(posedge clk1) begin
+    csb1_q  <= csb1;
+    addr1_q <= addr1;
+  end
+
+  // Read data is only held from the falling edge until shortly after the
+  // next rising edge, as in the kit's model, so late sampling shows up.
+  always @(posedge clk0) dout0 <= #1 32'bx;
+  always @(posedge clk1) dout1 <= #1 32'bx;
+
+  // PORT 0 WRITE AND READ
+  always @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      if (wmask0_q[0]) mem[addr0_q][7:0]   = din0_q[7:0];
+      if (wmask0_q[1]) mem[addr0_q][15:8]  = din0_q[15:8];
+      if (wmask0_q[2]) mem[addr0_q][23:16] = din0_q[23:16];
+      if (wmask0_q[3]) mem[addr0_q][31:24] = din0_q[31:24];
+    end
+    if (!csb0_q && web0_q)
+      dout0 <= #3 mem[addr0_q];
+  end
+
+  // PORT 1 READ
+  // A read of the word that port 0 writes in the same cycle is undefined.
+  always @(negedge clk1) begin
+    if (!csb1_q) begin
+      if (!csb0_q && !web0_q && addr0_q == addr1_q)
+        dout1 <= #3 32'bx;
+      else
+        dout1 <= #3 mem[addr1_q];
+    end
+  end
+
+endmodule
