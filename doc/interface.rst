@@ -271,7 +271,10 @@ Where requests meet
    * - core reset during a ring access
      - the access completes with error; the caller may repeat it
    * - any access to a core register while ``rst_n`` is asserted
-     - error at once
+     - error at once, and for about three ``clk`` plus three ``ring_clk``
+       periods after release while the core's flag crosses back. An access
+       that starts in the first three ``ring_clk`` periods after ``rst_n``
+       falls can get retry first and then error
    * - ring reset during an access
      - the result is lost and the channel is idle after the reset; the core
        completes its side of the handshake
