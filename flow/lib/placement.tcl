@@ -102,8 +102,9 @@ proc next_register {flop} {
 }
 
 # Packs cells into the lowest core rows, each at the x it asks for or as near after it as a row
-# allows; wanted is a list of {inst x} pairs in um. Returns the number of rows used.
-proc pack_band {wanted} {
+# allows, filling each row to the given share; wanted is a list of {inst x} pairs in um. Returns the
+# number of rows used.
+proc pack_band {wanted fill} {
     lassign [core_box] x0 y0 x1 y1
     lassign [site_size] site_width row_height
     set next {}
@@ -124,7 +125,7 @@ proc pack_band {wanted} {
             set row [expr {[llength $next] - 1}]
         }
         set x [expr {max($x, [lindex $next $row])}]
-        lset next $row [expr {$x + $width}]
+        lset next $row [snap_up [expr {$x + $width / $fill}] $site_width $x0]
         set orient [expr {$row % 2 ? "MX" : "R0"}]
         $inst setOrient $orient
         $inst setLocation [to_dbu $x] [to_dbu [expr {$y0 + $row * $row_height}]]

@@ -6,13 +6,17 @@ read_constraints $sdc_func
 
 # OUTLINE
 # The core holds the synthesized cells and the six SRAMs at the starting utilization, with width over
-# height at the aspect ratio, so the long south edge carries the test ports.
+# height at the aspect ratio, so the long south edge carries the test ports. It is never narrower than
+# the row of macros and channels; a small netlist then gets a slightly wider aspect at the same area.
 set cell_area [instance_area cell]
 set macro_area [instance_area macro]
 set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 set site_width 0.46
 set row_height 2.72
-set core_width [snap_up [expr {sqrt($core_area * $aspect)}] $site_width]
+set buffer_master [[unit_macro u_fbuf0 sky130_sram_2kbyte_*] getMaster]
+set bank_master [[unit_macro u_bank0 sky130_sram_1kbyte_*] getMaster]
+set macro_row [expr {2 * [to_um [$buffer_master getWidth]] + [to_um [$bank_master getWidth]] + 3 * $macro_channel + $west_strip}]
+set core_width [snap_up [expr {max(sqrt($core_area * $aspect), $macro_row)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set core_x0 [snap_up $core_margin $site_width]
 set core_y0 [snap_up $core_margin $row_height]
@@ -20,8 +24,8 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $core_x0}]
 set die_height [expr {$core_y1 + $core_y0}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.2f x %.2f um, utilization %.1f%%" \
-          $cell_area $macro_area $core_width $core_height $die_width $die_height \
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (aspect %.3f), die %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site unithd \
@@ -42,7 +46,7 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 set east_column [snap_down [expr {$core_x1 - $macro_channel - $buffer_width}] $site_width $core_x0]
 set west_column [snap_down [expr {$east_column - $macro_channel - $buffer_width}] $site_width $core_x0]
 set bank_column [snap_down [expr {$west_column - $macro_channel - $bank_width}] $site_width $core_x0]
-if {$bank_column - $core_x0 < $macro_channel} {
+if {$bank_column - $core_x0 < $west_strip - 3 * $site_width} {
     error [format "core width %.1f um leaves %.1f um west of the banks" $core_width [expr {$bank_column - $core_x0}]]
 }
 

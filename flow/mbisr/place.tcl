@@ -30,7 +30,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
-set band_rows [pack_band $band]
+set band_rows [pack_band $band $band_fill]
 puts "port register band: [llength $band] registers in $band_rows rows"
 detailed_placement
 foreach pair $band {
@@ -41,6 +41,8 @@ foreach pair $band {
 global_placement -timing_driven -density $place_density -skip_initial_place
 
 # DESIGN REPAIR
+# The fanout bound also builds the scan enable into a tree.
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 

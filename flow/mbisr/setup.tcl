@@ -46,6 +46,7 @@ set utilization [setting UTILIZATION 46]      ;# cells and macros over the core,
 set aspect [setting ASPECT 1.2]               ;# core width over height
 set core_margin 10.0                          ;# die edge to core edge, um
 set macro_channel 60.0                        ;# least space on every macro side, core edge included
+set west_strip 120.0                          ;# least logic strip west of the banks
 set buffer_row_channel 250.0                  ;# between the two rows of fail buffers
 set south_band 300.0                          ;# port registers and engines under the lower buffers
 set macro_halo 5.0
@@ -75,7 +76,9 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # PLACEMENT SETTINGS
-set place_density [setting PLACE_DENSITY 0.55]
+set place_density [setting PLACE_DENSITY 0.35]
+set band_fill 0.5                             ;# share of each row in the port register band
+set max_fanout 40
 set scan_chains 8
 set ring_chain 7
 
