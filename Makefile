@@ -8,7 +8,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PACKAGE_DEPTH := $(shell sed -n 's/^ *localparam int CAND_DEPTH *= *\([0-9]*\).*/\1/p' rtl/mbisr_pkg.sv)
 CAND_DEPTH ?= $(PACKAGE_DEPTH)
-PARAMETERS = CAND_DEPTH=$(CAND_DEPTH)
+PARAMETERS = $(if $(filter $(PACKAGE_DEPTH),$(CAND_DEPTH)),,CAND_DEPTH=$(CAND_DEPTH))
 FUNC_SDC = constraints/mbisr_func.sdc
 SHIFT_SDC = constraints/mbisr_shift.sdc
 SIGNOFF_CONFIG = signoff/$(TOP).toml
@@ -61,13 +61,19 @@ synth: $(SRAM_LIBS)
 		$(foreach setting,$(PARAMETERS),--setting $(setting)) --output $(SYNTH_NETLIST) --output $(SYNTH_DIR)/stats.txt \
 		-- bash -o pipefail -c '$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
-# Candidate-table depths side by side, four threads each.
-DEPTHS ?= 6 8 10 12
+# Candidate-table depths side by side, four threads each. The top takes no CAND_DEPTH parameter, so each trial reads a run-time copy of the package with its depth changed.
+DEPTHS ?= 6 7 8 9 10 11 12
 depth-trials: $(SRAM_LIBS)
 	$(MAKE) --no-print-directory -j 2 $(foreach depth,$(DEPTHS),depth-$(depth))
+	@for depth in $(DEPTHS); do printf "CAND_DEPTH %-3s" $$depth; \
+		awk '/^(cells|logic_cells|registers|cell_area_um2|estimate_slack_ns|seconds) / {printf " %s %s", $$1, $$2} END {print ""}' \
+		$(BUILD)/depth/$$depth/synth/stats.txt; done
 
 depth-%: $(SRAM_LIBS)
-	$(MAKE) --no-print-directory synth CAND_DEPTH=$* THREADS=4 SYNTH_DIR=$(BUILD)/depth/$*
+	mkdir -p $(BUILD)/depth/$*
+	sed 's/^\( *localparam int CAND_DEPTH *= *\)[0-9]*/\1$*/' rtl/mbisr_pkg.sv > $(BUILD)/depth/$*/mbisr_pkg.sv
+	$(MAKE) --no-print-directory synth THREADS=4 SYNTH_DIR=$(BUILD)/depth/$*/synth \
+		RTL_FILES="$(patsubst rtl/mbisr_pkg.sv,$(BUILD)/depth/$*/mbisr_pkg.sv,$(RTL_FILES))"
 
 # EQUIVALENCE
 equiv-synth: synth
