@@ -13,5 +13,7 @@ source [file join $constraints ports.tcl]
 source [file join $constraints crossings.tcl]
 source [file join $constraints derates.tcl]
 
-# The chain ends carry data only while scan_en is 1, so in this mode nothing outside reads scan_out.
-set_false_path -to [get_ports {scan_out[*]}]
+# CHAIN ENDS
+# scan_out is not read in functional operation, but each chain end stays timed, within one period of its own clock.
+set_output_delay {*}$core 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$ring 0.0 [get_ports {scan_out[7]}]
