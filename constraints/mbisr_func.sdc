@@ -14,6 +14,9 @@ source [file join $constraints crossings.tcl]
 source [file join $constraints derates.tcl]
 
 # CHAIN ENDS
-# scan_out is not read in functional operation, but each chain end stays timed, within one period of its own clock.
-set_output_delay {*}$core 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$ring 0.0 [get_ports {scan_out[7]}]
+# scan_out is not read in functional operation, but each chain end stays timed on its own clock, with the budget of the repair chains beside it on the west edge.
+set chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 5.6 $chain_ends
+set_output_delay {*}$core -min 0.0 $chain_ends
+set_output_delay {*}$ring -max 5.6 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
