@@ -89,7 +89,9 @@ signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff-early -j $(THREADS)
 
 # TESTS
-test: test-bench test-lint
+# Both checks run even when the first fails, so one report shows all.
+test:
+	status=0; $(MAKE) --no-print-directory test-bench || status=1; $(MAKE) --no-print-directory test-lint || status=1; exit $$status
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
