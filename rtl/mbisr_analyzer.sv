@@ -514,7 +514,6 @@ module mbisr_analyzer
   entry_set_t           outside_b;
   logic [2:0]           outside_count;
   logic                 search_used;
-  logic                 search_fits;
   logic                 search_covers;
   logic                 search_hit;
   logic                 search_last;
@@ -548,11 +547,6 @@ module mbisr_analyzer
   assign search_used = ((search_size == 2'd0) | |(search_first_set & row_used)) & ((search_size != 2'd2) | |(search_second_set & row_used));
 
   always_comb begin
-    case (search_size)
-      2'd0:    search_fits = 1'b1;
-      2'd1:    search_fits = ~rows_none_left;
-      default: search_fits = rows_two_left;
-    endcase
     if (cols_none_left) begin
       search_covers = ~outside_count[0];
     end else if (cols_two_left) begin
@@ -567,7 +561,8 @@ module mbisr_analyzer
     endcase
   end
 
-  assign search_hit = (state == STATE_SEARCH) & ~unrepairable & search_used & search_fits & search_covers;
+  // The search stops at the sets that the spare rows left can hold, so a set never exceeds the budget.
+  assign search_hit = (state == STATE_SEARCH) & ~unrepairable & search_used & search_covers;
   assign search_fail = (state == STATE_SEARCH) & ~search_hit & (unrepairable | search_last);
 
   // FOUND REPAIR
@@ -765,36 +760,24 @@ module mbisr_analyzer
 
   always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail_map <= '0;
       spare_row_valid <= '0;
       spare_row_soft <= '0;
       spare_col_valid <= '0;
       spare_col_soft <= '0;
       unrepairable <= 1'b0;
     end else if (run_clear) begin
-      fail_map <= '0;
       spare_row_valid <= '0;
       spare_row_soft <= '0;
       spare_col_valid <= '0;
       spare_col_soft <= '0;
       unrepairable <= 1'b0;
     end else if (seed_load) begin
-      fail_map <= '0;
       spare_row_valid <= {seed_spares.row1.enable, seed_spares.row0.enable};
       spare_row_soft <= '0;
       spare_col_valid <= {seed_spares.col1.enable, seed_spares.col0.enable};
       spare_col_soft <= '0;
       unrepairable <= 1'b0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        for (int j = 0; j < DEPTH; j++) begin
-          if (record_apply && row_select[i] && ((first_place && first_select[j]) || (second_place && second_select[j]))) begin
-            fail_map[i][j] <= 1'b1;
-          end else if (row_clear[i] || col_clear[j]) begin
-            fail_map[i][j] <= 1'b0;
-          end
-        end
-      end
       if (row_slot0) begin
         spare_row_valid[0] <= 1'b1;
         spare_row_soft[0] <= 1'b1;
@@ -813,6 +796,23 @@ module mbisr_analyzer
       end
       if (row_no_slot || col_a_no_slot || col_b_no_slot || record_unrepairable || search_fail) begin
         unrepairable <= 1'b1;
+      end
+    end
+  end
+
+  // The bitmap has no reset, because every instance starts with a seed that empties it.
+  always_ff @(posedge table_clk) begin
+    if (run_clear || seed_load) begin
+      fail_map <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          if (record_apply && row_select[i] && ((first_place && first_select[j]) || (second_place && second_select[j]))) begin
+            fail_map[i][j] <= 1'b1;
+          end else if (row_clear[i] || col_clear[j]) begin
+            fail_map[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
