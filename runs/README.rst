@@ -19,3 +19,13 @@ this folder.
      - DRC
      - area (um2)
      - record
+   * - place_first
+     - ab370fe
+     - placement
+     - 0 (slack +0.935)
+     - 0
+     - +0.030 (ideal clocks)
+     - 211
+     - not routed
+     - die 3,883,600
+     - place_first.rst
