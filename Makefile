@@ -77,7 +77,7 @@ depth-%: $(SRAM_LIBS)
 
 # EQUIVALENCE
 equiv-synth: synth
-	$(EQUIV) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/equiv/synth $(RTL_FILES)
+	$(EQUIV) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/equiv $(RTL_FILES)
 
 equiv-place: $(SRAM_LIBS)
 	test -f $(PLACED_NETLIST) || { echo "equiv-place: $(PLACED_NETLIST) is missing; run make place first"; exit 1; }
