@@ -1,5 +1,9 @@
 --timescale 1ns/1ps
 --top mbisr_tb
+-DFUNCTIONAL
+-DUNIT_DELAY=
+-v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+-v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 rtl/mbisr_pkg.sv
 rtl/mbisr_clock_gate.sv
 rtl/mbisr_sync.sv
