@@ -29,3 +29,23 @@ this folder.
      - not routed
      - die 3,883,600
      - place_first.rst
+   * - synth_first
+     - 5444cef
+     - synthesis, ``CAND_DEPTH`` 8
+     - 0 (estimate +0.163)
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - cells 226,878
+     - synth_first.rst
+   * - synth_depth12
+     - 5444cef
+     - synthesis, ``CAND_DEPTH`` 12
+     - 0 (estimate +0.005)
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - cells 277,368
+     - synth_first.rst
