@@ -60,6 +60,7 @@ check-floorplan:
 # Each copy of the placed layout carries one planted fault, and the check must reject it.
 FAULT_DIR = $(LAYOUT_DIR)/faults
 check-floorplan-fault:
+	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
 	$(PYTHON) tests/cases/floorplan_faults.py --def $(LAYOUT_DIR)/2_place.def --settings flow/mbisr/setup.tcl --out $(FAULT_DIR)
 	set -e; for fault in $(FAULT_DIR)/*.def; do \

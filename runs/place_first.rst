@@ -146,6 +146,17 @@ The analyzer loop is the path the RTL engineers should watch as
 ``CAND_DEPTH`` grows. The reset tree out of ``u_core_rst`` becomes critical
 if the placement spreads further.
 
+Tried and dropped
+-----------------
+
+- Regions for the flops of ``u_ana2`` and ``u_ana3`` north of the upper
+  buffers. Only the flops carry the unit's name in the flat netlist, so the
+  logic stayed behind: worst slack -1.13 ns and 46,408 tracks of overflow.
+- A stock clock tree on this placement, as a look ahead: 449 buffers in up to
+  11 levels, insertion delay 3.53 to 3.88 ns at ss and 355 ps of skew. That
+  is over the 3.5 ns limit, so the tree needs the trunk, the strong buffers
+  and the wide met3 and met4 wires that the architecture plans.
+
 Open
 ----
 

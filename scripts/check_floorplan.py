@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 0.5
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.03
 MACRO_CHANNEL_UM = 60.0
+MACRO_HALO_UM = 5.0
 ROW_CHANNEL_UM = (225.0, 275.0)
 GCELL_UM = 6.9
 TOP_EDGE_OFFSET_UM = 0.8
@@ -325,6 +326,8 @@ def check_settings(checks, settings, limits):
     checks.expect(value("aspect") == f"{ASPECT:g}", f"setting aspect is {value('aspect')}, not {ASPECT:g}")
     checks.expect(value("macro_channel") is not None and float(value("macro_channel")) >= MACRO_CHANNEL_UM,
                   f"setting macro_channel is {value('macro_channel')}, under {MACRO_CHANNEL_UM:g} um")
+    checks.expect(value("macro_halo") is not None and float(value("macro_halo")) >= MACRO_HALO_UM,
+                  f"setting macro_halo is {value('macro_halo')}, under {MACRO_HALO_UM:g} um")
     checks.expect(value("south_layer") == SOUTH_LAYER, f"setting south_layer is {value('south_layer')}")
     checks.expect(value("south_pitch") == f"{SOUTH_PITCH_UM:g}", f"setting south_pitch is {value('south_pitch')}")
     checks.expect(value("south_slots") == str(SOUTH_SLOTS), f"setting south_slots is {value('south_slots')}")
@@ -407,6 +410,20 @@ def check_macros(checks, layout, masters):
             gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
             checks.expect(gap >= MACRO_CHANNEL_UM - 1e-6,
                           f"{names[first]} and {names[second]} are {gap:.1f} um apart")
+
+    # no cell inside a macro's halo
+    intruders = []
+    for name, entry in layout["components"].items():
+        master = masters.get(entry["master"])
+        if not master or master["class"].startswith("BLOCK") or entry["place"] is None:
+            continue
+        x, y = entry["place"]
+        width, height = master["size"]
+        for _, _, box in boxes.values():
+            if (x < box[2] + MACRO_HALO_UM and x + width > box[0] - MACRO_HALO_UM
+                    and y < box[3] + MACRO_HALO_UM and y + height > box[1] - MACRO_HALO_UM):
+                intruders.append(name)
+    checks.expect(not intruders, f"{len(intruders)} cells inside a macro halo, such as {intruders[:3]}")
 
     def unit(pattern):
         found = [name for name in names if re.search(pattern, name)]

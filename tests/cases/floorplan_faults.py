@@ -57,6 +57,13 @@ def main():
     assert count == 1
     write(options.out, "macro_channel", "\\S*u_fbuf1\\S* is [0-9.]* um from the east core edge", pushed)
 
+    # a cell dropped into the halo under a fail buffer
+    buffer = re.search(r"- \S*u_fbuf1\S* sky130_sram_2kbyte\S* \+ \w+ \( (-?\d+) (-?\d+) \)", layout)
+    cell = re.search(r"^    - (\S+) sky130_fd_sc_hd__(?!tap)\w+ \+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;", layout, re.M)
+    x, y = int(buffer.group(1)) + 20000, int(buffer.group(2)) - 2720
+    intruded = layout[:cell.start(2)] + f"{x} {y}" + layout[cell.end(3):]
+    write(options.out, "halo_intrusion", "1 cells inside a macro halo", intruded)
+
     # the heads of a core chain and the ring chain trade places, so both chains cross clocks
     heads = {}
     for chain in (0, 7):
