@@ -165,9 +165,9 @@ Open
   has analyzers 2 and 3 there. The channel is the most crowded part of the
   congestion map. The sequencer lands in the west strip beside ``u_ring``
   rather than at the middle of the south band.
-- ``make check-modes`` fails: ``scan_out[0]`` to ``[7]`` have no output delay
-  in ``func``, and sign-off's ``constrained`` check fails on the same ports.
-  The early sign-off also fails ``sdc`` (shift-mode port budgets without a
-  ``[[timing.port]]`` entry) and ``exceptions`` (the ``func`` false path to
-  ``scan_out``).
+- At the time of the run ``make check-modes`` failed because
+  ``scan_out[0]`` to ``[7]`` had no output delay in ``func``; the
+  constraints now time them, and the stage passes. The early sign-off still
+  fails ``sdc``, on port budgets (the ``func`` chain ends and the shift-mode
+  ports) that no ``[[timing.port]]`` entry of the limits covers.
 - Clock tree and routing were not run; the slack above uses ideal clocks.
