@@ -244,9 +244,6 @@ class Netlist:
         return [pin for pin, info in master["pins"].items()
                 if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
 
-    def is_buffer(self, instance):
-        return re.search(r"__(clk)?buf|__dlygate|__clkdlybuf", self.master(instance)) is not None
-
     def is_pass_through(self, instance):
         return re.search(r"__(clk)?(buf|inv)|__dlygate|__clkdlybuf", self.master(instance)) is not None
 

@@ -76,7 +76,7 @@ set channel_count [channel_blockages $narrow_channel]
 puts "soft blockages: $channel_count"
 
 # TAPS
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source [file join $flow_dir pins.tcl]

@@ -53,6 +53,7 @@ set macro_halo 5.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8                      ;# top edge above a gcell line
 set narrow_channel 100.0                      ;# channels narrower than this get soft blockages
+set tap_distance 14.0                         ;# the kit's, for taps within 15 um of every cell
 
 # PIN SETTINGS
 set south_layer met2
