@@ -27,7 +27,7 @@ this folder.
      - +0.030 (ideal clocks)
      - 211
      - not routed
-     - die 3,883,600
+     - die 3,883,586
      - place_first.rst
    * - synth_first
      - 5444cef
@@ -49,3 +49,13 @@ this folder.
      - not routed
      - cells 277,368
      - synth_first.rst
+   * - place_depth12
+     - 3692695
+     - placement
+     - 0 (slack +0.220)
+     - 0
+     - +0.030 (ideal clocks)
+     - 988
+     - not routed
+     - die 3,994,671
+     - place_depth12.rst
