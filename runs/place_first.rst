@@ -65,6 +65,13 @@ Every channel is 60.26 um, the channel between the buffer rows 239 um, and
 the logic strip west of the banks 119.6 um. Soft blockages cover the six
 channels under 100 um.
 
+The grid has met1 rails of 0.48 um on every row, met4 straps of 1.6 um at
+27.14 um, cut around the macros and their halos, and met5 straps of 1.6 um
+at 27.2 um over the whole core, which are the block's supply pins
+(``vccd1``, ``vssd1``). The met5 straps drop vias onto each SRAM's met4 ring
+every 27.2 um (at 675.39 and 671.99 um on ``u_fbuf0``), and
+``check_power_grid`` finds every shape of both nets connected.
+
 Results
 -------
 
