@@ -704,11 +704,21 @@ module mbisr_tb;
     u_fuse.load({case_root, name, "/fused.hex"});
   endtask
 
+  function automatic string describe_line(input logic enable, input int value);
+    string text;
+    text = $sformatf("%0d", value);
+    if (!enable) text = "off";
+    return text;
+  endfunction
+
   function automatic string describe_word(input logic [63:0] word);
-    return $sformatf("rows %s%0d %s%0d columns %s%0d %s%0d%s%s",
-                     word[10] ? "" : "-", word[9:0], word[21] ? "" : "-", word[20:11],
-                     word[29] ? "" : "-", word[28:22], word[37] ? "" : "-", word[36:30],
-                     word[38] ? " out of spares" : "", word[39] ? " unrepairable" : "");
+    string text;
+    text = $sformatf("rows %s %s, columns %s %s",
+                     describe_line(word[10], int'(word[9:0])), describe_line(word[21], int'(word[20:11])),
+                     describe_line(word[29], int'(word[28:22])), describe_line(word[37], int'(word[36:30])));
+    if (word[38]) text = {text, ", out of spares"};
+    if (word[39]) text = {text, ", unrepairable"};
+    return text;
   endfunction
 
   task automatic wait_cycles(input longint count);
@@ -1295,11 +1305,11 @@ module mbisr_tb;
   // MAIN
   initial begin
     string  name;
-    real    limit_us;
+    int     limit_cycles;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("case_root=%s", name)) case_root = {name, "/"};
-    limit_us = 20000.0;
-    void'($value$plusargs("watchdog_us=%f", limit_us));
+    limit_cycles = 250000;
+    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
 
     // both resets from the start, at their minimum length
     #(1.0);
@@ -1312,8 +1322,8 @@ module mbisr_tb;
 
     fork
       begin
-        #(limit_us * 1000.0);
-        complain($sformatf("watchdog: test %s still running after %0.0f us", test, limit_us));
+        repeat (limit_cycles) @(posedge clk);
+        complain($sformatf("watchdog: test %s still running after %0d cycles", test, limit_cycles));
         stop_failed();
       end
     join_none
