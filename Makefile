@@ -40,7 +40,7 @@ PLACED_NETLIST = $(BUILD)/2_place.v
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: all synth equiv-synth equiv-place signoff-early test test-bench test-lint ci model views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place signoff-early test test-bench test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -104,21 +104,6 @@ ci:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
-
-# MODELS
-# Murphi models run outside CI; each is compiled by rumur and run to completion.
-MODELS = $(wildcard model/*.m)
-MODEL_BUILD = $(BUILD)/model
-
-model:
-	@test -n "$(MODELS)" || { echo "model: no Murphi model (model/*.m) exists yet"; exit 1; }
-	mkdir -p $(MODEL_BUILD)
-	set -e; for source in $(MODELS); do \
-		name=$$(basename $$source .m); \
-		rumur --output $(MODEL_BUILD)/$$name.c $$source; \
-		cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
-		$(MODEL_BUILD)/$$name; \
-	done
 
 # LAYOUT
 ifeq ($(wildcard flow/layout.mk),)

@@ -11,7 +11,7 @@ package mbisr_pkg;
   localparam int BIT_WIDTH   = 7;
   localparam int INST_WIDTH  = 7;
   localparam int SLOT_WIDTH  = 5;
-  localparam int CAND_DEPTH  = 8;   // candidate-table entries, 6 to 12 accepted
+  localparam int CAND_DEPTH  = 12;  // candidate-table entries, 6 to 12 accepted
 
   localparam logic [BIT_WIDTH-1:0] NO_BIT = 7'd127;
 

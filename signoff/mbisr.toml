@@ -24,6 +24,57 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# SHIFT-MODE PORT BUDGETS
+# The specification gives budgets for the functional mode only. In shift mode
+# the functional ports keep their functional delays, and the scan ports get
+# 40% of the 50 ns shift period.
+[[timing.port]]
+name = ["tp*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["fuse_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["rc_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.6]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_fbuf*.u_sram/addr0*", "u_fbuf*.u_sram/addr1*", "u_fbuf*.u_sram/wmask0*", "u_bank*.u_sram/addr0*", "u_bank*.u_sram/addr1*", "u_bank*.u_sram/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the constraints hold these pins to the design's slew limit"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
