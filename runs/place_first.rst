@@ -159,10 +159,25 @@ Tried and dropped
 - Regions for the flops of ``u_ana2`` and ``u_ana3`` north of the upper
   buffers. Only the flops carry the unit's name in the flat netlist, so the
   logic stayed behind: worst slack -1.13 ns and 46,408 tracks of overflow.
-- A stock clock tree on this placement, as a look ahead: 449 buffers in up to
-  11 levels, insertion delay 3.53 to 3.88 ns at ss and 355 ps of skew. That
-  is over the 3.5 ns limit, so the tree needs the trunk, the strong buffers
-  and the wide met3 and met4 wires that the architecture plans.
+
+Look ahead
+----------
+
+Clock tree and routing were tried on this placement in a scratch session,
+to learn whether the floorplan serves them. Neither is part of the flow yet.
+
+- A stock tree with ``clkbuf_4`` to ``clkbuf_16``: 449 buffers in up to 11
+  levels, and by the placement estimate an insertion delay of 3.53 to
+  3.88 ns at ss with 355 ps of skew, over the 3.5 ns limit.
+- With ``clkbuf_8`` and ``clkbuf_16`` only, a ``clkbuf_16`` root, 30 sinks
+  a cluster and non-default rules on the whole tree: 3.10 to 3.37 ns by the
+  tree builder's estimate, and 1.72 to 2.58 ns at ss once routed and
+  extracted with the platform's rules (the SRAM clock pins earliest).
+- That tree, global and detailed routing on met1 to met4 took 10 s in all and
+  left no router violations. The off-track south pins and the SRAM pins were
+  all reached, and nothing was routed on met5. After extraction, setup slack
+  was +2.94 ns and hold at the fast corner -0.024 ns (TNS -0.91 ns) before
+  any hold repair.
 
 Open
 ----
