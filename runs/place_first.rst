@@ -192,4 +192,9 @@ Open
   constraints now time them, and the stage passes. The early sign-off still
   fails ``sdc``, on port budgets (the ``func`` chain ends and the shift-mode
   ports) that no ``[[timing.port]]`` entry of the limits covers.
-- Clock tree and routing were not run; the slack above uses ideal clocks.
+- The flow has no clock tree or routing stage yet, so the slack in the
+  results uses ideal clocks. The port registers are FIRM (FIXED in the DEF),
+  which keeps the later steps from moving or sizing them; the clock stage
+  must decide whether to free them for hold repair.
+- The placement and its parasitics use the platform's layer values, not the
+  ``*.calibre`` rules that sign-off extracts with.
