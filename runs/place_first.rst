@@ -194,7 +194,8 @@ Open
   ports) that no ``[[timing.port]]`` entry of the limits covers.
 - The flow has no clock tree or routing stage yet, so the slack in the
   results uses ideal clocks. The port registers are FIRM (FIXED in the DEF),
-  which keeps the later steps from moving or sizing them; the clock stage
-  must decide whether to free them for hold repair.
+  so later placement steps leave them where they are; whether repairs may
+  size them was not checked, and the clock stage must decide whether to free
+  them for hold repair.
 - The placement and its parasitics use the platform's layer values, not the
   ``*.calibre`` rules that sign-off extracts with.
