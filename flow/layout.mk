@@ -63,7 +63,7 @@ check-floorplan-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
 	$(PYTHON) tests/cases/floorplan_faults.py --def $(LAYOUT_DIR)/2_place.def --settings flow/mbisr/setup.tcl --out $(FAULT_DIR)
-	set -e; for fault in $(FAULT_DIR)/*.def; do \
+	@set -e; for fault in $(FAULT_DIR)/*.def; do \
 		name=$$(basename $$fault .def); \
 		settings=$(FAULT_DIR)/$$name.tcl; test -f $$settings || settings=flow/mbisr/setup.tcl; \
 		if $(CHECK_FLOORPLAN) --def $$fault --settings $$settings > $(FAULT_DIR)/$$name.log; then \
