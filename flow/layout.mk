@@ -26,7 +26,7 @@ endef
 
 .PHONY: floorplan scan stitch place check-modes check-floorplan check-floorplan-fault layout-picture
 
-floorplan: $(SRAM_LIBS)
+floorplan: $(SRAM_LIBS) $(if $(filter $(SYNTH_NETLIST),$(LAYOUT_NETLIST)),synth)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
 		$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def)
 
