@@ -50,7 +50,7 @@ this folder.
      - cells 277,368
      - synth_first.rst
    * - place_depth12
-     - ab370fe
+     - 5f7bcd0
      - placement
      - 0 (slack +0.220)
      - 0

@@ -2,10 +2,11 @@ Placement at candidate depth 12
 ===============================
 
 Synthesis found that ``CAND_DEPTH`` 12, the largest accepted, comes nearest
-the planned 36,000 cells. Its netlist from the depth trials (27,902 cells,
-6,158 registers, 277,369 um2) was taken through the same layout flow as
-``place_first``, to see what the floorplan and the analyzer loop make of it
-before the depth is chosen.
+the planned 36,000 cells, and the package now sets it. The netlist has
+27,902 cells, 6,158 registers and 277,369 um2 of cells. It was first taken
+through the layout from the depth trials, before the depth was chosen, and
+then again by ``make place`` once the package set it; both runs gave the
+same figures. The placed layout is in ``place_depth12.png``.
 
 At this size the 46% core is 2,165.2 x 1,806.1 um (aspect 1.199) with a die
 of 2,185.46 x 1,827.84 um, so the macro row fits without widening. The SRAMs
@@ -20,6 +21,9 @@ keep their rows and move 18.9 um east with the wider core.
    * - setup worst slack, ideal clocks (ns)
      - +0.935
      - +0.220
+   * - hold worst slack, fast corner, ideal clocks (ns)
+     - +0.030
+     - +0.030
    * - cells after repair (no taps)
      - 26,058
      - 34,862
@@ -28,18 +32,25 @@ keep their rows and move 18.9 um east with the wider core.
      - 49.05%
    * - global-route overflow (tracks)
      - 211
-     - 988
+     - 988 (met2 444, met1 362, met3 153, met4 29)
    * - wire, global route (m)
      - 2.60
      - 3.39
 
-The floorplan check passed. The worst paths are again the analyzers' match
-and update, now 25 gates from ``head_row`` to ``fail_map``: 6.8 ns of logic,
-1.9 to 2.2 ns of buffers and 1.8 to 1.9 ns of wire, +0.22 ns at ``u_ana1``
-and +0.29 ns at ``u_ana3``. Timing-driven placement added 14.5% of area in
-buffers and sizes. The tightest gcell, at 106%, is in the strip west of the
-banks beside the middle of the west pins; the router's estimate still says
-the design will route.
+The floorplan check passed (14,714 items), eqcheck proved ``2_place.v``
+equal to the RTL, and the early sign-off passed every check it runs: lock,
+sdc, constrained, exceptions and the tap rule.
 
-Not run: equivalence, the early sign-off and the clock tree, since this
-netlist is a trial and not the design's.
+The worst paths are again the analyzers' match and update, now 25 gates from
+``head_row`` to ``fail_map``: 6.8 ns of logic, 1.9 to 2.2 ns of buffers and
+1.8 to 1.9 ns of wire. By unit, the least slack is +0.22 ns in ``u_ana1``,
++0.29 ns in ``u_ana3``, +0.68 ns in ``u_ana0``, +0.84 ns in ``u_ana2`` and
++1.20 ns in ``u_seq``; nothing crosses units within 2 ns of the clock.
+Timing-driven placement added 14.5% of area in buffers and sizes, so the
+analyzer loop leaves little for the clock tree's skew and the routed wires.
+
+The congestion map shows part of the analyzer logic north of the upper
+buffers now, beside ``u_fbuf2``, and the hottest spots in the row channel
+and in the strip west of the banks. The tightest gcell, at 106%, is in that
+strip beside the middle of the west pins; the router's estimate still says
+the design will route.

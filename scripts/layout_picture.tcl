@@ -6,10 +6,11 @@ foreach lef [lsort [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/le
 }
 read_def [file normalize $::env(PICTURE_DEF)]
 
+# Cells under a pixel are not drawn, so a row is never less than a pixel high.
 proc picture_resolution {} {
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
     set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1000}]
-    return [expr {$height / $pixels}]
+    return [expr {min($height / $pixels, 2.5)}]
 }
 
 proc draw_pictures {} {
