@@ -54,3 +54,12 @@ buffers now, beside ``u_fbuf2``, and the hottest spots in the row channel
 and in the strip west of the banks. The tightest gcell, at 106%, is in that
 strip beside the middle of the west pins; the router's estimate still says
 the design will route.
+
+The same trial clock tree and route as in ``place_first`` (``clkbuf_8`` and
+``clkbuf_16``, 30 sinks a cluster, non-default rules on the whole tree), run
+in a scratch session, routed with no router violations and 2.58 m of wire.
+Extracted with the platform's rules, setup slack was +2.44 ns and hold at
+the fast corner -0.025 ns (TNS -4.60 ns) before hold repair, with the core
+clock's insertion delay 1.74 to 2.52 ns at ss. The placement estimate is
+therefore about 2 ns more pessimistic than the extraction on the analyzer
+loop.
