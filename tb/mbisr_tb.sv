@@ -850,6 +850,42 @@ module mbisr_tb;
     restart();
     wait_run_done(longint'(case_status[1][3]));
     check_case(1, 3);
+    check_geometry();
+  endtask
+
+  // Slots on both sides of each change of geometry from slot 11 on, with an
+  // address limit between their sizes, a row-stripe background and a
+  // descending read, on memories without faults. Every merged word must be
+  // the fused word.
+  task automatic check_geometry();
+    logic [31:0] values [20];
+    logic [63:0] word;
+    values[0] = 32'd3;
+    values[1] = 32'h2;
+    values[2] = (1 << 11) | (1 << 12) | (1 << 15) | (1 << 16) | (1 << 19) | (1 << 20);
+    values[3] = 32'd4096;
+    values[4] = 32'h8000;
+    values[5] = 32'hC002;
+    for (int i = 6; i < 20; i++) values[i] = 32'h0;
+    u_hub0.clear_faults();
+    u_hub1.clear_faults();
+    u_hub2.clear_faults();
+    u_hub3.clear_faults();
+    configure(values);
+    restart();
+    wait_run_done(2 * 17409);
+    if (done_ops != 2 * 17409)
+      complain($sformatf("geometry run: %0d operations per port, expected %0d", done_ops, 2 * 17409));
+    for (int instance_number = 0; instance_number < 96; instance_number++) begin
+      word = chain_repair[instance_number / 24][64 * (instance_number % 24) +: 64];
+      if (word !== case_fused[0][instance_number])
+        complain($sformatf("geometry run, instance %0d: chains hold 0x%016h (%s), expected the fused 0x%016h",
+                           instance_number, word, describe_word(word), case_fused[0][instance_number]));
+    end
+    if (rc_fail !== 1'b0) complain("geometry run: rc_fail high with no faults");
+    register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
+    register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
+    $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
   endtask
 
   task automatic test_ring();
