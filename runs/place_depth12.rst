@@ -60,6 +60,6 @@ The same trial clock tree and route as in ``place_first`` (``clkbuf_8`` and
 in a scratch session, routed with no router violations and 2.58 m of wire.
 Extracted with the platform's rules, setup slack was +2.44 ns and hold at
 the fast corner -0.025 ns (TNS -4.60 ns) before hold repair, with the core
-clock's insertion delay 1.74 to 2.52 ns at ss. The placement estimate is
-therefore about 2 ns more pessimistic than the extraction on the analyzer
-loop.
+clock's insertion delay 1.74 to 2.52 ns at ss. The extraction thus reads about
+2 ns more slack than the placement estimate. Sign-off extracts with the
+``*.calibre`` rules instead, which this trial did not use.
