@@ -77,7 +77,7 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # PLACEMENT SETTINGS
-set place_density [setting PLACE_DENSITY 0.35]
+set place_density [setting PLACE_DENSITY 0.28]
 set band_fill 0.5                             ;# share of each row in the port register band
 set max_fanout 40
 set scan_chains 8
