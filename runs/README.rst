@@ -59,3 +59,13 @@ this folder.
      - not routed
      - die 3,994,671
      - place_depth12.rst
+   * - place_density
+     - 65531e9
+     - placement
+     - 0 (slack +1.419)
+     - 0
+     - +0.030 (ideal clocks)
+     - 131
+     - not routed
+     - die 3,994,671
+     - place_density.rst
