@@ -89,3 +89,10 @@ the analyzers' match and update: ``u_ana3.fail_map`` to ``fail_map`` at
 +1.42 ns (27 gates, 7.1 ns of logic, 1.6 ns of buffers, 1.0 ns of wire),
 then ``u_ana1`` at +1.46 ns, ``u_ana2`` at +1.52 ns and ``u_ana0`` at
 +1.53 ns, and ``u_seq.cur`` at +1.61 ns.
+
+The trial clock tree and route of the earlier records, run on this
+placement in a scratch session, routed with no router violations and 2.75 m
+of wire. The tree builder estimated 3.50 to 3.81 ns of insertion delay, and
+the extraction with the platform's rules read 1.92 to 2.71 ns at ss, with
+setup slack +2.52 ns and hold -0.054 ns (TNS -11.7 ns) before hold repair.
+The more spread placement costs the tree about 0.2 ns of insertion delay.
