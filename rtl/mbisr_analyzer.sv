@@ -889,10 +889,15 @@ module mbisr_analyzer
   assert property (@(posedge clk) disable iff (!rst_n) FBUF_PTR_WIDTH'(write_ptr_copy - fetch_ptr) <= FBUF_PTR_WIDTH'(FBUF_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) FBUF_PTR_WIDTH'(fetch_ptr - read_ptr) <= FBUF_PTR_WIDTH'(FBUF_DEPTH));
 
+  // The tables hold power-up values until the first seed, so entries are only compared while an instance is open.
+  logic table_live;
+
+  assign table_live = !unrepairable && (state == STATE_OPEN || state == STATE_SEARCH);
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_unique
     for (genvar k = i + 1; k < DEPTH; k++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n) !unrepairable && row_used[i] && row_used[k] |-> row_table[i] != row_table[k]);
-      assert property (@(posedge clk) disable iff (!rst_n) !unrepairable && col_used[i] && col_used[k] |-> column_table[i] != column_table[k]);
+      assert property (@(posedge clk) disable iff (!rst_n) table_live && row_used[i] && row_used[k] |-> row_table[i] != row_table[k]);
+      assert property (@(posedge clk) disable iff (!rst_n) table_live && col_used[i] && col_used[k] |-> column_table[i] != column_table[k]);
     end
   end
 
