@@ -11,6 +11,11 @@ PNR = laypnr -no_splash -threads $(THREADS) -exit
 # SIMULATION
 SIM = poppy sim
 
+# Four-state runs with the kit's functional cell models and no timing, for the project's own checks.
+# $(call check_sim,top,cell libraries,sources,plusargs)
+check_sim = $(SIM) --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	--top $(1) $(foreach library,$(2),-v $(library)) $(3) $(4)
+
 # EQUIVALENCE
 # The reference is read with the SRAM views as boxes, so the macros are compared at their pins.
 EQUIV = python3 tools/equiv.py --top $(TOP) --threads $(THREADS) --wall $(EQUIV_WALL) \
