@@ -3,7 +3,7 @@ CHECK_THREADS ?= 4
 CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_SRAMS = $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 
-.PHONY: check-scan check-scan-fault
+.PHONY: check-scan check-scan-fault check-xprop check-xprop-fault
 
 # SCAN SHIFT
 # The chains are traced in a copy of the netlist, so that a layout run in progress cannot change
@@ -52,3 +52,45 @@ check-scan-fault: check-scan
 		echo "check-scan-fault: $$name caught: $$(grep -m1 -hE 'FAIL: |SCAN MISMATCH' $$base.log)"; \
 		echo "check-scan-fault: $$name caught by the simulation alone: $$(grep -m1 'SCAN MISMATCH' $$base.intact.log)"; \
 	done
+
+# FOUR-STATE RESET CHECK
+# RTL and the synthesized netlist, from unknown registers through both resets at their minimum
+# length. The run covers the fuse timeout (4,096 cycles), the chain clear and the first writes of
+# the March test.
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_CYCLES ?= 8000
+
+# $(call xprop,sources,log)
+xprop = $(call check_sim,xcheck_tb,$(CELL_MODELS),$(BENCH_SRAMS) $(1) scripts/xcheck/xcheck_tb.sv,+cycles=$(XPROP_CYCLES)) \
+	> $(2) 2>&1 && grep -q "^XCHECK PASS" $(2)
+
+# Both runs go ahead even when the first fails, so one report shows both.
+check-xprop:
+	test -f $(XPROP_NETLIST) || { echo "check-xprop: $(XPROP_NETLIST) is missing"; exit 1; }
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)
+	cp $(XPROP_NETLIST) $(XPROP_DIR)/netlist.v
+	@status=0; \
+	for run in rtl netlist; do \
+		if [ $$run = rtl ]; then sources="$(RTL_FILES)"; else sources=$(XPROP_DIR)/netlist.v; fi; \
+		if $(call xprop,$$sources,$(XPROP_DIR)/$$run.log); then result=PASS; else result=FAIL; status=1; fi; \
+		echo "check-xprop: $$run $$result"; grep -E "^(resets|control|data|state|XCHECK)" $(XPROP_DIR)/$$run.log | sed 's/^/  /'; \
+		grep -E "ERROR|error:" $(XPROP_DIR)/$$run.log | head -10; \
+	done; exit $$status
+
+# A copy of one RTL file without the reset of a control register must fail the check on that output.
+XPROP_FAULT_DIR = $(CHECKS_DIR)/xprop_fault
+XPROP_FAULT_FILE = rtl/mbisr_chain_loader.sv
+XPROP_FAULT_REGISTER = rc_done
+check-xprop-fault:
+	rm -rf $(XPROP_FAULT_DIR)
+	mkdir -p $(XPROP_FAULT_DIR)
+	$(PYTHON) scripts/xcheck/drop_reset.py --file $(XPROP_FAULT_FILE) --register $(XPROP_FAULT_REGISTER) \
+		--out $(XPROP_FAULT_DIR)/$(notdir $(XPROP_FAULT_FILE))
+	@if $(call xprop,$(patsubst $(XPROP_FAULT_FILE),$(XPROP_FAULT_DIR)/$(notdir $(XPROP_FAULT_FILE)),$(RTL_FILES)),$(XPROP_FAULT_DIR)/rtl.log); then \
+		echo "check-xprop-fault: $(XPROP_FAULT_REGISTER) without reset was not caught"; exit 1; \
+	fi
+	@grep -q "^control $(XPROP_FAULT_REGISTER) UNKNOWN" $(XPROP_FAULT_DIR)/rtl.log || \
+		{ echo "check-xprop-fault: failed for another reason"; grep -v warning $(XPROP_FAULT_DIR)/rtl.log | tail -20; exit 1; }
+	@echo "check-xprop-fault: caught: $$(grep '^control $(XPROP_FAULT_REGISTER) UNKNOWN' $(XPROP_FAULT_DIR)/rtl.log)"
