@@ -21,6 +21,8 @@ module hub_model (
 
   // MEMORIES AND FAULTS
   // Keys: slot * 32768 + word address for words and cells, slot * 1024 + row for rows.
+  // Read a map only inside an if on exists(). The simulator evaluates both arms
+  // of a ?:, and a read of a missing key adds that key with the random fill.
   logic [71:0] words [int];
   logic [71:0] cell_mask [int];
   logic [71:0] cell_value [int];
@@ -121,8 +123,12 @@ module hub_model (
           logic [71:0] mask;
           logic [71:0] stuck;
           key = slot * 32768 + place;
-          mask = cell_mask.exists(key) ? cell_mask[key] : '0;
-          stuck = cell_value.exists(key) ? cell_value[key] : '0;
+          mask = '0;
+          stuck = '0;
+          if (cell_mask.exists(key)) begin
+            mask = cell_mask[key];
+            stuck = cell_value[key];
+          end
           mask[bit_index] = 1'b1;
           stuck[bit_index] = value;
           cell_mask[key] = mask;
@@ -154,7 +160,8 @@ module hub_model (
     int          row;
     key = slot * 32768 + address;
     row = address >> mux_log2(slot);
-    stored = words.exists(key) ? words[key] : '0;
+    stored = '0;
+    if (words.exists(key)) stored = words[key];
     faulty = (stored & ~column_mask[slot]) | (column_value[slot] & column_mask[slot]);
     if (row_value.exists(slot * 1024 + row))
       faulty = row_value[slot * 1024 + row] ? ALL_ONES : '0;
