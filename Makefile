@@ -40,6 +40,7 @@ PLACED_NETLIST = $(BUILD)/2_place.v
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: all synth equiv-synth equiv-place signoff-early test test-bench test-lint ci views tool-versions depth-trials
 

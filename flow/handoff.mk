@@ -1,0 +1,35 @@
+HANDOFF_DB ?= $(BUILD)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+
+HANDOFF_BLOCK_VIEWS = $(addprefix $(HANDOFF_DIR)/,mbisr.lef mbisr.v mbisr_pg.v mbisr.sdc) $(HANDOFF_WORK)/views.sdc
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	SDC_FUNC=$(FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS)
+
+# $(call handoff_stage,name,inputs,outputs,more environment)
+define handoff_stage
+	mkdir -p $(HANDOFF_WORK)
+	$(STAGE) --name handoff_$(1) --stamp $(HANDOFF_WORK)/$(1).key \
+		$(foreach file,flow/mbisr/handoff.tcl $(2),--input $(file)) $(foreach file,$(3),--output $(file)) \
+		-- bash -o pipefail -c '$(HANDOFF_ENV) $(4) $(PNR) flow/mbisr/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1).log'
+endef
+
+.PHONY: handoff handoff-views handoff-block handoff-gds
+
+# The views come from the final database, so the default input brings the layout up to date first.
+handoff: $(SRAM_LIBS) $(if $(filter $(BUILD)/6_final.odb,$(HANDOFF_DB)),gds)
+	$(MAKE) --no-print-directory -j 1 handoff-views THREADS=$(HANDOFF_THREADS)
+
+handoff-views: handoff-block handoff-gds
+
+handoff-block: $(SRAM_LIBS)
+	test -f $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_DB) is missing"; exit 1; }
+	$(call handoff_stage,block,$(HANDOFF_DB) $(SYNTH_NETLIST) flow/mbisr/setup.tcl $(wildcard flow/lib/*.tcl) constraints $(SRAM_LIBS),\
+		$(HANDOFF_BLOCK_VIEWS),HANDOFF_STEP=block)
+
+handoff-gds:
+	test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing"; exit 1; }
+	$(STAGE) --name handoff_gds --stamp $(HANDOFF_WORK)/gds.key --input $(HANDOFF_GDS) --output $(HANDOFF_DIR)/mbisr.gds \
+		-- cp $(HANDOFF_GDS) $(HANDOFF_DIR)/mbisr.gds
