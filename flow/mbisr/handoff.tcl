@@ -250,3 +250,73 @@ if {$step eq "block"} {
     lappend check_lines "netlist: mbisr.v [llength $netlist_ports] ports, mbisr_pg.v [llength $netlist_pg_ports], synthesized [llength $synthesized_ports]"
     finish_checks block $faults $work/block_checks.txt
 }
+
+if {$step eq "corner"} {
+    set corner $::env(HANDOFF_CORNER)
+    set_thread_count $::env(THREADS)
+
+    # One corner a session, because with several loaded a view can take the slow corner's
+    # clock-to-output. The SRAMs have a typical view only, which the constraints derate.
+    read_liberty $::env(HANDOFF_LIB)
+    foreach view [lsort [glob $::env(SRAM_VIEWS)/sky130_sram_*.lib]] {
+        read_liberty $view
+    }
+    read_db $database
+    read_constraints $work/views.sdc
+    set untimed [unconstrained_endpoints]
+    if {[llength $untimed]} {
+        lappend faults "[llength $untimed] endpoints are unconstrained, such as [lrange $untimed 0 4]"
+    }
+
+    # PARASITICS
+    extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+    write_spef $handoff/mbisr_$corner.spef
+    read_spef $handoff/mbisr_$corner.spef
+
+    # Unread outputs, such as the SRAMs' unused read port and the idle side of a tie cell, drive no
+    # wire and get no parasitics. Any other driver without them fails.
+    tee -variable annotation {report_parasitic_annotation -report_unannotated}
+    set section ""
+    set dangling 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line - count partial]} {
+            set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+            if {$partial ne "" && $count > 0} {
+                lappend faults "$count drivers are partly annotated"
+            }
+            continue
+        }
+        set name [string trim $line]
+        if {$section ne "unannotated" || $name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet [list $name]]
+        if {$pin eq ""} {
+            lappend faults "unannotated driver $name is not found in the design"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {$net ni {"" NULL}} {
+            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                           [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {[llength $loads]} {
+            lappend faults "driver $name has [llength $loads] loads and no parasitics"
+        } else {
+            incr dangling
+        }
+    }
+    set nets [llength [get_nets *]]
+    lappend check_lines "spef $corner: [file tail $::env(HANDOFF_RC_RULES)], $nets nets, $dangling unannotated drivers without a load"
+
+    # TIMING MODEL
+    write_timing_model -library_name mbisr_$corner $handoff/mbisr_$corner.lib
+
+    # INTEGRATION CONSTRAINTS
+    # The integration copy must resolve with this corner's library alone. It is read last, so that
+    # its drivers stay out of the model.
+    read_constraints $handoff/mbisr.sdc
+    lappend check_lines "sdc $corner: mbisr.sdc reads with this corner's library alone, [llength $untimed] endpoints unconstrained"
+    finish_checks $corner $faults $work/corner_checks_$corner.txt
+}
