@@ -38,7 +38,20 @@ proc port_bits {ports} {
     return [lsort $bits]
 }
 
-# CHECK HELPERS
+# TIMING AND CHECK HELPERS
+# Rising-edge arrival at a port: {clock rise_early rise_late fall_early fall_late}, empty if none.
+proc rising_arrival {port {scene ""}} {
+    set options [list -digits 6]
+    if {$scene ne ""} {
+        lappend options -scene $scene
+    }
+    tee -quiet -variable text [list report_arrival {*}$options $port]
+    if {[regexp {\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $text - clock rise_early rise_late fall_early fall_late]} {
+        return [list $clock $rise_early $rise_late $fall_early $fall_late]
+    }
+    return {}
+}
+
 proc same_sets {label first second} {
     set only_first {}
     set only_second {}
@@ -313,10 +326,163 @@ if {$step eq "corner"} {
     # TIMING MODEL
     write_timing_model -library_name mbisr_$corner $handoff/mbisr_$corner.lib
 
+    # FLAT CLOCK TO OUTPUT
+    # The model holds delays without derates, so the flat arrivals that the check compares it with are
+    # taken without them too.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells *]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells *]
+    set handle [open $work/flat_arrival_$corner.txt w]
+    foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
+        set arrival [rising_arrival [get_ports [list $port]]]
+        if {[llength $arrival]} {
+            puts $handle "$port $arrival"
+        }
+    }
+    close $handle
+
     # INTEGRATION CONSTRAINTS
     # The integration copy must resolve with this corner's library alone. It is read last, so that
-    # its drivers stay out of the model.
+    # its drivers stay out of the model and the flat arrivals.
     read_constraints $handoff/mbisr.sdc
     lappend check_lines "sdc $corner: mbisr.sdc reads with this corner's library alone, [llength $untimed] endpoints unconstrained"
     finish_checks $corner $faults $work/corner_checks_$corner.txt
+}
+
+if {$step eq "check"} {
+    set_thread_count $::env(THREADS)
+    set corners $::env(HANDOFF_CORNERS)
+
+    # READ BACK
+    # The views are read as a chip would read them: the abstract beside the technology LEF, and the
+    # three models, each as its own corner, under a wrapper that instantiates the block.
+    read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+    read_lef $handoff/mbisr.lef
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $handoff/mbisr_$corner.lib
+        set cells [get_lib_cells -quiet mbisr_$corner/mbisr]
+        if {[llength $cells] != 1} {
+            lappend faults "mbisr_$corner.lib holds no cell mbisr"
+        }
+    }
+
+    set ports [verilog_ports $handoff/mbisr.v]
+    set names [lmap port $ports {lindex $port 1}]
+    set handle [open $work/handoff_check.v w]
+    puts $handle "module handoff_check ([join $names {, }]);"
+    foreach port $ports {
+        lassign $port direction name msb lsb
+        puts $handle [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
+    }
+    puts $handle "  mbisr block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $work/handoff_check.v
+    link_design handoff_check
+
+    set bits [port_bits $ports]
+    set pins [lsort [lmap pin [get_pins block/*] {get_full_name $pin}]]
+    set expected [lmap bit $bits {string cat block/ $bit}]
+    lappend faults {*}[same_sets "model pins against the ports of mbisr.v" $pins $expected]
+
+    # Clocks, propagated, and loads as the views were written with; no driver, as there.
+    set in [open $work/views.sdc]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^(create_clock|set_propagated_clock|set_load) } $line]} {
+            eval $line
+        }
+    }
+    close $in
+
+    # CLOCK TO OUTPUT
+    # Each output's clock-to-output in each model matches the flat timing of its own corner, and the
+    # corners are ordered, slow over typical over fast. Table interpolation leaves gaps under 8 ps,
+    # and a clock driver counted in, or another corner's delays, leave 0.1 ns or more.
+    set tolerance 0.015
+    foreach corner $corners {
+        set flat($corner) [dict create]
+        set in [open $work/flat_arrival_$corner.txt]
+        foreach line [split [read $in] \n] {
+            if {[llength $line] == 6} {
+                dict set flat($corner) [lindex $line 0] [lrange $line 1 end]
+            }
+        }
+        close $in
+    }
+    set compared 0
+    set worst_gap 0.0
+    set table {}
+    foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
+        set row {}
+        foreach corner $corners {
+            set model [rising_arrival [get_ports [list $port]] $corner]
+            set known [dict exists $flat($corner) $port]
+            if {![llength $model] && !$known} {
+                continue
+            }
+            if {![llength $model] || !$known} {
+                lappend faults "$port has a clock-to-output in [expr {$known ? "the flat timing" : "the model"}] alone at $corner"
+                continue
+            }
+            set reference [dict get $flat($corner) $port]
+            if {[lindex $model 0] ne [lindex $reference 0]} {
+                lappend faults "$port is clocked by [lindex $model 0] in the model and [lindex $reference 0] in the layout at $corner"
+            }
+            foreach index {1 2 3 4} {
+                set gap [expr {abs([lindex $model $index] - [lindex $reference $index])}]
+                set worst_gap [expr {max($worst_gap, $gap)}]
+                if {$gap > $tolerance} {
+                    lappend faults [format "%s at %s: model %.3f ns, flat %.3f ns" $port $corner [lindex $model $index] [lindex $reference $index]]
+                }
+            }
+            lappend row [lindex $model 2]
+        }
+        if {[llength $row] == [llength $corners]} {
+            incr compared
+            dict set table $port $row
+            if {!([lindex $row 0] > [lindex $row 1] && [lindex $row 1] > [lindex $row 2])} {
+                lappend faults "$port clock-to-output is not ordered slow over typical over fast: $row"
+            }
+        }
+    }
+    # PARASITICS BY CORNER
+    # Every corner's file holds the same nets, and the total capacitance follows the RC rules, maximum
+    # at the slow corner and minimum at the fast one.
+    set totals {}
+    set counts {}
+    foreach corner $corners {
+        set in [open $handoff/mbisr_$corner.spef]
+        set count 0
+        set total 0.0
+        while {[gets $in line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                incr count
+                set total [expr {$total + [lindex $line 2]}]
+            }
+        }
+        close $in
+        lappend counts $count
+        lappend totals $total
+    }
+    if {[llength [lsort -unique $counts]] != 1} {
+        lappend faults "the SPEF files hold different numbers of nets: $counts"
+    }
+    if {!([lindex $totals 0] > [lindex $totals 1] && [lindex $totals 1] > [lindex $totals 2])} {
+        lappend faults "total net capacitance is not ordered slow over typical over fast: $totals"
+    }
+    lappend check_lines "spef: [lindex $counts 0] nets in each file, total capacitance [join [lmap total $totals {format %.2f $total}] {, }] pF"
+
+    if {$compared == 0} {
+        lappend faults "no output has a clock-to-output to compare"
+    }
+    lappend check_lines "models: [llength $pins] pins, $compared clocked outputs compared at [join $corners {, }], worst gap to flat timing [format %.4f $worst_gap] ns"
+    lappend check_lines "clock-to-output, late rise, ns: [join $corners {, }]"
+    foreach port {tp0_we tp3_wdata[71] fuse_req rc_done ring_out_valid} {
+        if {[dict exists $table $port]} {
+            lappend check_lines [format "  %-16s %s" $port [join [lmap value [dict get $table $port] {format %.3f $value}] "  "]]
+        }
+    }
+    finish_checks check $faults $work/checks.txt
 }
