@@ -124,8 +124,17 @@ if {$step eq "block"} {
     lappend check_lines "sdc: $drivers driving cells, kept without their library in mbisr.sdc, left out of the views' constraints"
 
     # NETLISTS
-    write_verilog $handoff/mbisr.v
-    write_verilog -include_pwr_gnd $handoff/mbisr_pg.v
+    # Fill and tap cells carry no logic and no devices that LVS compares, so both netlists leave them out.
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $handoff/mbisr.v
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $handoff/mbisr_pg.v
 
     # ABSTRACT
     write_abstract_lef -bloat_occupied_layers $work/abstract.lef
@@ -398,7 +407,7 @@ if {$step eq "check"} {
 
     # CLOCK TO OUTPUT
     # Each output's clock-to-output in each model matches the flat timing of its own corner, and the
-    # corners are ordered, slow over typical over fast. Table interpolation leaves gaps under 8 ps,
+    # corners are ordered, slow over typical over fast. Table interpolation leaves gaps under 10 ps,
     # and a clock driver counted in, or another corner's delays, leave 0.1 ns or more.
     set tolerance 0.015
     foreach corner $corners {
