@@ -296,6 +296,82 @@ def repair():
                 config, fused, faults, expected=expected)
 
 
+@case
+def tables():
+    # Each slot holds one pattern, repeated on every port with its bits moved,
+    # so every analyzer has to take its soft lines from its own tables.
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(15, 24)), addr_limit=63)
+    fused = [0] * NUM_INST
+    faults = []
+    expected = {}
+    for port in range(NUM_PORTS):
+        def at(slot):
+            return model.slot_instance(port, slot)
+
+        # a third row entry that only its own row may match
+        instance = at(15)
+        fused[instance] = fused_word(columns=(66 + port,))
+        faults += [cell(instance, 1, 8 + port, 1), cell(instance, 3, 28 + port, 1, column=2),
+                   cell(instance, 5, 48 + port, 1, column=4), cell(instance, 7, 8 + port, 1, column=6)]
+        expected[instance] = ([3, 5], [8 + port, 66 + port], 0)
+
+        # the search passes over pairs that leave three columns
+        instance = at(16)
+        bits = [10 + port, 20 + port, 30 + port, 40 + port, 50 + port, 60 + port]
+        faults += [cell(instance, 1, bits[0], 1), cell(instance, 1, bits[1], 1), cell(instance, 3, bits[2], 1),
+                   cell(instance, 5, bits[3], 1), cell(instance, 7, bits[4], 1), cell(instance, 7, bits[5], 1)]
+        expected[instance] = ([1, 7], [bits[2], bits[3]], 0)
+
+        # one row from the table and the columns of the other
+        instance = at(17)
+        low = 1 + 3 * port
+        faults += [cell(instance, 10, low, 1, column=1), cell(instance, 10, low + 1, 1, column=1),
+                   cell(instance, 11, low + 2, 1, column=2), cell(instance, 11, low + 3, 1, column=2)]
+        expected[instance] = ([10], [low + 2, low + 3], 0)
+
+        # a column commit frees a row entry that the same record takes
+        instance = at(18)
+        fused[instance] = fused_word(rows=(6,))
+        faults += [cell(instance, 2, 17 + port, 1), cell(instance, 9, 50 + port, 1, column=1),
+                   cell(instance, 13, 17 + port, 1, column=2), cell(instance, 13, 61 + port, 1, column=2)]
+        expected[instance] = ([6, 13], [17 + port, 50 + port], 0)
+
+        # the second bit takes the column entry that the first bit's commit freed
+        instance = at(19)
+        faults += [cell(instance, 1, 20 + port, 1), cell(instance, 2, 20 + port, 1, column=3),
+                   cell(instance, 3, 20 + port, 1, column=1), cell(instance, 3, 40 + port, 1, column=1)]
+        expected[instance] = ([], [20 + port, 40 + port], 0)
+
+        # six row and six column entries, covered by the last pair of the first row
+        instance = at(20)
+        bits = [3 + port, 13 + port, 23 + port, 33 + port, 43 + port, 53 + port]
+        faults += [cell(instance, 0, bits[0], 1), cell(instance, 0, bits[1], 1), cell(instance, 2, bits[2], 1),
+                   cell(instance, 4, bits[3], 1, column=1), cell(instance, 6, bits[2], 1, column=2),
+                   cell(instance, 8, bits[3], 1, column=3), cell(instance, 10, bits[4], 1),
+                   cell(instance, 10, bits[5], 1)]
+        expected[instance] = ([0, 10], [bits[2], bits[3]], 0)
+
+        # the column table overflows on the second bit of a record
+        instance = at(21)
+        faults += [cell(instance, row, 5 * row + port, 1) for row in range(11)]
+        faults += [cell(instance, 11, 56 + port, 1, column=2), cell(instance, 11, 62 + port, 1, column=2)]
+        expected[instance] = ([], [], 1)
+
+        # settling a row after a column commit
+        instance = at(22)
+        faults += [cell(instance, 1, 10 + port, 1, column=3), cell(instance, 1, 11 + port, 1, column=3)]
+        faults += [cell(instance, row, 20 + port, 1) for row in (2, 3, 4)]
+        expected[instance] = ([1], [20 + port], 0)
+
+        # settling a column after a row commit
+        instance = at(23)
+        faults += [cell(instance, 1, 30 + port, 1), cell(instance, 2, 30 + port, 1), row_fault(instance, 5, 1)]
+        expected[instance] = ([5], [30 + port], 0)
+
+    return Case("tables", "analyzer table patterns, one per slot, repeated on every port",
+                config, fused, faults, expected=expected)
+
+
 RESERVE_ELEMENTS = elements(
     model.element_word(False, "w0"),
     model.element_word(False, "r0 r0 r0 r0"),
@@ -393,10 +469,10 @@ def fuse_fail():
 
 @case
 def restart():
-    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 21)), addr_limit=127)
+    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 23)), addr_limit=127)
     fused = [0] * NUM_INST
     fused[38] = fused_word(rows=(None, 2))
-    fused[69] = fused_word(columns=(71,))
+    fused[71] = fused_word(columns=(71,))
     faults = [
         column_fault(14, 12, 1),
         row_fault(38, 9, 0),
@@ -411,9 +487,10 @@ def restart():
         cell(68, 30, 8, 0, column=1),
         cell(68, 30, 9, 1, column=1),
         cell(68, 30, 10, 1, column=1),
-        column_fault(69, 3, 0),
-        cell(93, 17, 59, 1, column=0),
-        column_fault(45, 22, 1),
+        column_fault(71, 3, 0),
+        cell(95, 17, 59, 1, column=0),
+        column_fault(47, 22, 1),
+        cell(23, 9, 33, 0, column=2),
     ]
     return Case("restart", "soft repairs that hide every fault if left active in a second run",
                 config, fused, faults, hidden_by_repairs=True)

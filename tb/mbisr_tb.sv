@@ -813,6 +813,7 @@ module mbisr_tb;
 
   task automatic test_repair();
     run_case("repair");
+    run_case("tables");
   endtask
 
   // Every read fails on one bit, at the longest and the shortest read latency.
@@ -1133,12 +1134,33 @@ module mbisr_tb;
     bit          held;
     longint      waited;
 
-    // a completed run, then a restart that must clear the chains first,
-    // because the repairs that the receivers hold would hide every fault
-    run_case("restart");
+    // a restart while the merger copies the fused words of the masked slots
+    // at the start of the March; the next run must count none of the words
+    // left over, or its load would take slot 23 before it is merged
+    load_case("restart");
+    core_reset();
+    wait_boot_start();
+    configure(case_config[0]);
     restart();
+    waited = 0;
+    while (!(run_active && clear_cycle > restart_cycle)) begin
+      @(posedge clk);
+      if (++waited > 20000) begin
+        complain("no March after the restart");
+        break;
+      end
+    end
+    restart();
+    $display("restart answered %0d cycles into the March, after %0d operations",
+             restart_cycle - clear_cycle, run_ops);
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 3);
+
+    // a completed run, then a restart that must clear the chains first,
+    // because the repairs that the receivers hold would hide every fault
+    restart();
+    wait_run_done(longint'(case_status[0][3]));
+    check_case(0, 4);
 
     // a restart during the chain clear of the run that the last one started
     restart();
@@ -1152,7 +1174,7 @@ module mbisr_tb;
     end
     restart();
     wait_run_done(longint'(case_status[0][3]));
-    check_case(0, 5);
+    check_case(0, 6);
 
     // a restart during the load
     restart();
@@ -1167,7 +1189,7 @@ module mbisr_tb;
     restart();
     if (rc_done === 1'b1) complain("load ended before the restart was answered; the restart did not land in it");
     wait_run_done(longint'(case_status[0][3]));
-    check_case(0, 7);
+    check_case(0, 8);
 
     // a restart in the middle of the March, with instances open in the analyzers
     restart();
@@ -1176,7 +1198,7 @@ module mbisr_tb;
     if (!(march_open && run_ops > 0)) complain("run left its March before the restart in the middle of it");
     restart();
     wait_run_done(longint'(case_status[0][3]));
-    check_case(0, 9);
+    check_case(0, 10);
 
     // core reset alone: the receivers keep the image, so the next run must
     // clear them; the restart is written during a slow fuse phase
