@@ -358,13 +358,32 @@ module mbisr_tb;
   longint run_ops = 0;
   longint run_first_op = -1;
   longint run_last_op = -1;
-  longint run_slot_gaps = 0;       // idle cycles between operations of one slot
+  longint run_stalls = 0;          // cycles without an operation, end-of-slot cycles aside
   int     run_last_slot = -1;
+  longint run_reads = 0;
+  longint run_failing [4] = '{0, 0, 0, 0};   // reads whose data differs from the pattern
+  longint run_single [4] = '{0, 0, 0, 0};    // of those, reads with one failing bit
+  longint run_ends = 0;            // slots finished, so end records written
   longint done_ops = 0;
   longint done_first_op = -1;
   longint done_last_op = -1;
-  longint done_slot_gaps = 0;
+  longint done_stalls = 0;
+  longint done_reads = 0;
+  longint done_failing [4] = '{0, 0, 0, 0};
+  longint done_single [4] = '{0, 0, 0, 0};
   longint done_total = 0;
+
+  // A fail buffer holds no more records than the failing reads and end
+  // records of the run, so a stall before 496 of them is a design error.
+  localparam int NEAR_FULL = 496;
+
+  function automatic longint most_records();
+    longint most;
+    most = 0;
+    for (int p = 0; p < 4; p++)
+      if (run_failing[p] > most) most = run_failing[p];
+    return most + run_ends;
+  endfunction
 
   task automatic check_reset_outputs();
     if ({tp0_we, tp1_we, tp2_we, tp3_we, tp0_re, tp1_re, tp2_re, tp3_re} !== '0
@@ -424,9 +443,42 @@ module mbisr_tb;
                          run_ops, data[0], slot, address, expected));
     stream_advance();
 
-    if (run_first_op < 0) run_first_op = cycle;
-    else if (slot == run_last_slot) run_slot_gaps += cycle - run_last_op - 1;
+    // stalls, and the end-of-slot cycle between slots
+    if (run_first_op < 0) begin
+      run_first_op = cycle;
+    end else begin
+      longint idle;
+      idle = cycle - run_last_op - 1;
+      if (slot != run_last_slot) begin
+        run_ends++;
+        if (idle < 1)
+          complain($sformatf("slot %0d starts in the cycle after the last operation of slot %0d, with no end-of-slot cycle",
+                             slot, run_last_slot));
+        else
+          idle--;
+      end
+      if (idle > 0 && most_records() < NEAR_FULL)
+        complain($sformatf("%0d stall cycles before slot %0d address %0d, when no fail buffer can hold more than %0d records",
+                           idle, slot, address, most_records()));
+      if (idle > 0) run_stalls += idle;
+    end
     run_last_op = cycle;
+
+    // failing reads, as the hubs answer them
+    if (read) begin
+      logic [71:0] answers [4];
+      logic [71:0] difference;
+      answers[0] = u_hub0.read_word(slot, address);
+      answers[1] = u_hub1.read_word(slot, address);
+      answers[2] = u_hub2.read_word(slot, address);
+      answers[3] = u_hub3.read_word(slot, address);
+      run_reads++;
+      for (int p = 0; p < 4; p++) begin
+        difference = answers[p] ^ expected;
+        if (difference != '0) run_failing[p]++;
+        if ($countones(difference) == 1) run_single[p]++;
+      end
+    end
     run_last_slot = slot;
     run_ops++;
   endtask
@@ -480,7 +532,10 @@ module mbisr_tb;
           done_ops = run_ops;
           done_first_op = run_first_op;
           done_last_op = run_last_op;
-          done_slot_gaps = run_slot_gaps;
+          done_stalls = run_stalls;
+          done_reads = run_reads;
+          done_failing = run_failing;
+          done_single = run_single;
           done_total = stream_total;
         end else begin
           if (!u_chains.update_zero)
@@ -501,8 +556,12 @@ module mbisr_tb;
           run_ops = 0;
           run_first_op = -1;
           run_last_op = -1;
-          run_slot_gaps = 0;
+          run_stalls = 0;
           run_last_slot = -1;
+          run_reads = 0;
+          run_failing = '{0, 0, 0, 0};
+          run_single = '{0, 0, 0, 0};
+          run_ends = 0;
           run_active = 1'b1;
           march_open = 1'b1;
         end
@@ -768,8 +827,8 @@ module mbisr_tb;
     logic [63:0] word;
     logic [31:0] value;
     int          wrong;
-    $display("case %s: %0d operations per port in %0d cycles, %0d idle cycles inside slots",
-             case_name[slot], done_ops, done_last_op - done_first_op + 1, done_slot_gaps);
+    $display("case %s: %0d operations per port in %0d cycles, %0d stall cycles",
+             case_name[slot], done_ops, done_last_op - done_first_op + 1, done_stalls);
     wrong = 0;
     for (int instance_number = 0; instance_number < 96; instance_number++) begin
       word = chain_repair[instance_number / 24][64 * (instance_number % 24) +: 64];
@@ -818,12 +877,23 @@ module mbisr_tb;
 
   // Every read fails on one bit, at the longest and the shortest read latency.
   // The analyzers take one record per cycle, so the fail buffers may never
-  // reach the nearly-full mark; the stall cycles seen are printed.
+  // reach the nearly-full mark. The fill is not visible at the ports: only a
+  // stall shows that some buffer held 496 records or more.
   task automatic test_reserve();
-    run_case("reserve_lat8");
-    $display("reserve_lat8: %0d stall cycles inside slots", done_slot_gaps);
-    run_case("reserve_lat2");
-    $display("reserve_lat2: %0d stall cycles inside slots", done_slot_gaps);
+    string names [2];
+    names = '{"reserve_lat8", "reserve_lat2"};
+    foreach (names[i]) begin
+      run_case(names[i]);
+      for (int p = 0; p < 4; p++)
+        if (done_failing[p] != done_reads || done_single[p] != done_reads)
+          complain($sformatf("%s port %0d: %0d of %0d reads fail, %0d of them on one bit",
+                             names[i], p, done_failing[p], done_reads, done_single[p]));
+      $display("%s: %0d reads per port, each failing on one bit, %0d stall cycles", names[i], done_reads, done_stalls);
+      if (done_stalls == 0)
+        $display("%s: no stall, so no fail-buffer fill of %0d or more can be inferred", names[i], NEAR_FULL);
+      else
+        $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
+    end
   endtask
 
   // Configuration B is written while A runs, so A must finish on its own copy.
