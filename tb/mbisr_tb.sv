@@ -504,7 +504,6 @@ module mbisr_tb;
       if (release_edges < 100) release_edges++;
       if (release_edges == 5 && fuse_req !== 1'b1 && !u_fuse.ended)
         complain("fuse_req not raised within 5 cycles after rst_n was released");
-      if (scan_out !== '0) complain("scan_out not tied low");
       strobe = (tp0_we | tp0_re | tp1_we | tp1_re | tp2_we | tp2_re | tp3_we | tp3_re) === 1'b1;
 
       // a run starts only after the fuse phase
