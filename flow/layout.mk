@@ -24,7 +24,7 @@ define layout_stage
 		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
 endef
 
-.PHONY: floorplan scan stitch place check-modes check-floorplan check-floorplan-fault layout-picture
+.PHONY: floorplan scan stitch place cts check-modes check-floorplan check-floorplan-fault layout-picture
 
 floorplan: $(SRAM_LIBS) $(if $(filter $(SYNTH_NETLIST),$(LAYOUT_NETLIST)),synth)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
@@ -78,3 +78,7 @@ check-floorplan-fault:
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE_PNG=$(LAYOUT_DIR)/2_place.png \
 		PICTURE_CONGESTION_PNG=$(LAYOUT_DIR)/2_place_congestion.png openroad -no_init -exit scripts/layout_picture.tcl
+
+# CLOCK TREE
+cts: place
+	$(call layout_stage,cts,clock.tcl,$(LAYOUT_DIR)/2_place.odb constraints,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def)

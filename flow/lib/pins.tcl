@@ -85,3 +85,41 @@ proc unplaced_ports {} {
     }
     return $names
 }
+
+# Ports whose net meets a cell other than a buffer: an input with any other load, an output with
+# any other driver.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+            if {$output == $input} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {__(clk)?buf_[0-9]+$|__diode_} $master]} {
+                lappend ports [$bterm getName]
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# A buffer between a port and the cells on its net, placed in the core beside the pin.
+proc buffer_port {port master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    lassign [core_box] x0 y0 x1 y1
+    set x [expr {min(max([to_um [expr {([$box xMin] + [$box xMax]) / 2}]], $x0 + 2.0), $x1 - 2.0)}]
+    set y [expr {min(max([to_um [expr {([$box yMin] + [$box yMax]) / 2}]], $y0 + 2.0), $y1 - 2.0)}]
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]+} $port _]
+    return [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $master -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+}
