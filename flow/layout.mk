@@ -24,7 +24,7 @@ define layout_stage
 		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
 endef
 
-.PHONY: floorplan scan stitch place cts check-modes check-floorplan check-floorplan-fault layout-picture
+.PHONY: floorplan scan stitch place cts route check-modes check-floorplan check-floorplan-fault layout-picture
 
 floorplan: $(SRAM_LIBS) $(if $(filter $(SYNTH_NETLIST),$(LAYOUT_NETLIST)),synth)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
@@ -82,3 +82,17 @@ layout-picture:
 # CLOCK TREE
 cts: place
 	$(call layout_stage,cts,clock.tcl,$(LAYOUT_DIR)/2_place.odb constraints,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def)
+
+# ROUTING
+# Run-time copies of the SRAM LEFs give every input pin a gate area, so that the antenna check and
+# repair see the nets into the macros.
+SRAM_ANTENNA_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+
+$(SRAM_VIEWS)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
+	mv $@.tmp $@
+
+route: cts $(SRAM_ANTENNA_LEFS)
+	$(call layout_stage,route,route.tcl,$(LAYOUT_DIR)/3_cts.odb constraints $(SRAM_ANTENNA_LEFS),\
+		$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def)
