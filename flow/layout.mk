@@ -24,7 +24,7 @@ define layout_stage
 		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
 endef
 
-.PHONY: floorplan scan stitch place cts route check-modes check-floorplan check-floorplan-fault layout-picture
+.PHONY: floorplan scan stitch place cts route final gds final-picture check-modes check-floorplan check-floorplan-fault layout-picture
 
 floorplan: $(SRAM_LIBS) $(if $(filter $(SYNTH_NETLIST),$(LAYOUT_NETLIST)),synth)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
@@ -96,3 +96,27 @@ $(SRAM_VIEWS)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 route: cts $(SRAM_ANTENNA_LEFS)
 	$(call layout_stage,route,route.tcl,$(LAYOUT_DIR)/3_cts.odb constraints $(SRAM_ANTENNA_LEFS),\
 		$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def)
+
+# FINISH
+final: route
+	$(call layout_stage,final,finish.tcl,$(LAYOUT_DIR)/5_route.odb,\
+		$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v)
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts and the SRAMs' own GDS.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+GDS_MERGE = $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DIR)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) --out $(LAYOUT_DIR)/6_final.gds
+
+gds: final
+	$(STAGE) --name gds --stamp $(LAYOUT_STAMPS)/gds.key \
+		$(foreach file,scripts/gds_merge.py $(LAYOUT_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/sky130hd.lyt,--input $(file)) \
+		--output $(LAYOUT_DIR)/6_final.gds -- bash -o pipefail -c '$(GDS_MERGE) 2>&1 | tee $(LAYOUT_LOGS)/gds.log'
+
+# ROUTED PICTURE
+final-picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/6_final.png PICTURE_PIXELS=900 \
+		openroad -no_init -exit scripts/layout_picture.tcl
