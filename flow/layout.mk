@@ -24,7 +24,7 @@ define layout_stage
 		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'
 endef
 
-.PHONY: floorplan scan stitch place cts route final gds final-picture check-modes check-floorplan check-floorplan-fault layout-picture
+.PHONY: floorplan scan stitch place cts route final gds clock-report final-picture check-modes check-floorplan check-floorplan-fault layout-picture
 
 floorplan: $(SRAM_LIBS) $(if $(filter $(SYNTH_NETLIST),$(LAYOUT_NETLIST)),synth)
 	$(call layout_stage,floorplan,floorplan.tcl,$(LAYOUT_NETLIST) constraints flow/mbisr/pins.tcl flow/mbisr/pdn.tcl,\
@@ -115,6 +115,19 @@ gds: final
 	$(STAGE) --name gds --stamp $(LAYOUT_STAMPS)/gds.key \
 		$(foreach file,scripts/gds_merge.py $(LAYOUT_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/sky130hd.lyt,--input $(file)) \
 		--output $(LAYOUT_DIR)/6_final.gds -- bash -o pipefail -c '$(GDS_MERGE) 2>&1 | tee $(LAYOUT_LOGS)/gds.log'
+
+# CLOCK FIGURES
+# Insertion delay, skew and the spread of the south port registers at every corner, from the
+# final DEF; a limit set below the measured figure makes the check fail.
+CLOCK_MAX_LATENCY ?= 3.5
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_SPEF_DIR ?=
+CLOCK_DIR = $(LAYOUT_DIR)/clock
+clock-report: final
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_OUT=$(CLOCK_DIR) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
+		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DIR)/clock_report.log'
 
 # ROUTED PICTURE
 final-picture: final
