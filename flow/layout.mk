@@ -131,5 +131,5 @@ clock-report: final
 
 # ROUTED PICTURE
 final-picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/6_final.png PICTURE_PIXELS=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/6_final.png PICTURE_PIXELS=600 \
 		openroad -no_init -exit scripts/layout_picture.tcl

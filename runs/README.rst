@@ -69,3 +69,23 @@ this folder.
      - not routed
      - die 3,994,671
      - place_density.rst
+   * - route_first
+     - draft of e53594d
+     - GDS, first sign-off of timing and layout
+     - 0 (sign-off slack +1.317)
+     - 0
+     - -0.049 (sign-off, shift, ff)
+     - 0
+     - 0
+     - die 3,994,671
+     - route_signoff.rst
+   * - route_signoff
+     - 4a069ad
+     - GDS, sign-off of timing and layout partial with no failure
+     - 0 (sign-off slack +1.174)
+     - 0
+     - +0.077 (sign-off, shift, ff)
+     - 0
+     - 0
+     - die 3,994,671, cells 394,910
+     - route_signoff.rst, clock_tree.rst
