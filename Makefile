@@ -42,7 +42,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 
-.PHONY: all synth equiv-synth equiv-place signoff-early test test-bench test-lint ci views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place power-sources signoff signoff-early test test-bench test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -89,6 +89,30 @@ equiv-place: $(SRAM_LIBS)
 signoff-early:
 	test -f $(BUILD)/2_place.def || { echo "signoff-early: $(BUILD)/2_place.def is missing; run make place first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff-early -j $(THREADS)
+
+# WHOLE SIGN-OFF
+# Every stage to GDS, then the sign-off command on that layout, then the project's own checks on
+# the same layout. The command exits 0 on an open verdict, so its last line is read as well.
+SIGNOFF_OUT = build/signoff/$(TOP)
+FINAL_NETLIST = $(BUILD)/6_final.v
+
+# The drop analysis feeds the grid where the chip grid meets it, at both ends of every met5 strap.
+POWER_SOURCES = signoff/$(TOP)_power.toml
+power-sources: final
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/6_final.def --out $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from the final DEF's straps; copy $(BUILD)/power_sources.toml over it"; exit 1; }
+
+signoff: gds power-sources
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
+	tail -3 build/signoff_$(TOP).log; \
+	tail -1 build/signoff_$(TOP).log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # TESTS
 # Both checks run even when the first fails, so one report shows all.

@@ -1,4 +1,4 @@
-include = "signoff/mbisr.limits.toml"
+include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
 design = "design.json"
 
 [files]
@@ -18,10 +18,12 @@ sdc = ["constraints/mbisr_shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/mbisr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/mbisr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # SHIFT-MODE PORT BUDGETS
