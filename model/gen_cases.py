@@ -372,34 +372,36 @@ def tables():
                 config, fused, faults, expected=expected)
 
 
+# One word per slot, so each slot is two writes and 56 reads per background.
+# Every read fails, and the records come faster than the analyzers take them
+# while they wait for their seeds and results between instances, so the fail
+# buffers fill up to the nearly-full mark.
 RESERVE_ELEMENTS = elements(
     model.element_word(False, "w0"),
-    model.element_word(False, "r0 r0 r0 r0"),
-    model.element_word(True, "r0 r0 r0 r0"),
+    *[model.element_word(index % 2 == 1, "r0 r0 r0 r0") for index in range(7)],
     model.element_word(False, "r0 r0 r0 w1"),
-    model.element_word(True, "r1 r1 r1 r1"),
-    model.element_word(False, "r1 r1 r1 r1"),
+    *[model.element_word(index % 2 == 1, "r1 r1 r1 r1") for index in range(7)],
 )
 
 
-def reserve(name, latency, backgrounds, slots):
-    config = Config(rd_latency=latency, backgrounds=backgrounds, slot_mask=slot_mask(slots),
-                    addr_limit=63, elements=list(RESERVE_ELEMENTS))
+def reserve(name, latency):
+    config = Config(rd_latency=latency, backgrounds=0xF, slot_mask=0xFFFFFF, addr_limit=0,
+                    elements=list(RESERVE_ELEMENTS))
     faults = []
     for instance in tested_instances(config):
         faults += [column_fault(instance, 0, 0), column_fault(instance, 2, 1)]
-    return Case(name, f"RD_LATENCY {latency}, every read fails on one bit, mostly reads",
+    return Case(name, f"RD_LATENCY {latency}, every read fails on one bit, one word per slot",
                 config, [0] * NUM_INST, faults, every_read_fails=True)
 
 
 @case
 def reserve_lat8():
-    return reserve("reserve_lat8", 8, 0x1, (2, 6, 10, 14, 18, 22))
+    return reserve("reserve_lat8", 8)
 
 
 @case
 def reserve_lat2():
-    return reserve("reserve_lat2", 2, 0x2, (1, 5, 9, 13, 17, 21))
+    return reserve("reserve_lat2", 2)
 
 
 def config_faults():

@@ -875,9 +875,11 @@ module mbisr_tb;
   endtask
 
   // Every read fails on one bit, at the longest and the shortest read latency.
-  // The analyzers take one record per cycle, so the fail buffers may never
-  // reach the nearly-full mark. The fill is not visible at the ports: only a
-  // stall shows that some buffer held 496 records or more.
+  // With one word per slot the records pile up while the analyzers wait for
+  // their seeds and results, so the sequencer must stall on the nearly-full
+  // mark. The fill is not visible at the ports: a stall shows that some
+  // buffer held 496 records or more, and the exact results show that none
+  // was lost to a write into a full buffer.
   task automatic test_reserve();
     string names [2];
     names = '{"reserve_lat8", "reserve_lat2"};
@@ -889,7 +891,7 @@ module mbisr_tb;
                              names[i], p, done_failing[p], done_reads, done_single[p]));
       $display("%s: %0d reads per port, each failing on one bit, %0d stall cycles", names[i], done_reads, done_stalls);
       if (done_stalls == 0)
-        $display("%s: no stall, so no fail-buffer fill of %0d or more can be inferred", names[i], NEAR_FULL);
+        complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
       else
         $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
     end
