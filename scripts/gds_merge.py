@@ -52,6 +52,23 @@ def main(argv):
         print(f"gds_merge: no layout for {len(missing)} cells, such as {missing[:5]}", file=sys.stderr)
         return 1
 
+    # MACRO LAYOUTS
+    # The DEF reader leaves the SRAMs as their LEF abstracts, so each macro cell is refilled with
+    # the whole tree of its own GDS.
+    refilled = []
+    for path in args.gds:
+        library = db.Layout()
+        library.read(path)
+        for source in library.top_cells():
+            if not layout.has_cell(source.name) or source.name.startswith("sky130_fd_sc_"):
+                continue
+            target = layout.cell(source.name)
+            if not target.is_leaf():
+                continue
+            target.clear()
+            target.copy_tree(source)
+            refilled.append(source.name)
+
     # PINS
     copied = 0
     for number in PIN_LAYERS:
@@ -64,6 +81,7 @@ def main(argv):
             copied += 1
 
     layout.write(args.out)
+    print(f"gds_merge: macros from their own layouts: {', '.join(refilled) or 'none'}")
     print(f"gds_merge: {top.name} with {layout.cells()} cells, {copied} pin shapes copied to datatype "
           f"{DRAWING_DATATYPE}, written to {args.out}")
     return 0
