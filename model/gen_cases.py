@@ -300,13 +300,19 @@ def repair():
 def tables():
     # Each slot holds one pattern, repeated on every port with its bits moved,
     # so every analyzer has to take its soft lines from its own tables.
-    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(15, 24)), addr_limit=63)
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(14, 24)), addr_limit=63)
     fused = [0] * NUM_INST
     faults = []
     expected = {}
     for port in range(NUM_PORTS):
         def at(slot):
             return model.slot_instance(port, slot)
+
+        # the second bit's column is committed, and the first bit takes the entries that it freed
+        instance = at(14)
+        faults += [cell(instance, 1, 20 + port, 1), cell(instance, 2, 20 + port, 1, column=5),
+                   cell(instance, 3, 5 + port, 1, column=2), cell(instance, 3, 20 + port, 1, column=2)]
+        expected[instance] = ([], [5 + port, 20 + port], 0)
 
         # a third row entry that only its own row may match
         instance = at(15)

@@ -1425,6 +1425,38 @@ module mbisr_tb;
     restart();
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 2);
+
+    // test_mode takes the two synchronizer flops out of the core reset, so
+    // fuse_req follows the release two edges sooner
+    begin
+      int synchronized;
+      int direct;
+      edges_to_fuse_req(synchronized);
+      test_mode = 1'b1;
+      edges_to_fuse_req(direct);
+      test_mode = 1'b0;
+      $display("fuse_req %0d edges after the core reset's release, %0d in test_mode", synchronized, direct);
+      if (synchronized - direct != 2)
+        complain($sformatf("fuse_req %0d edges after the release, and %0d in test_mode: the bypass does not save two flops",
+                           synchronized, direct));
+      core_reset();
+      wait_boot_start();
+    end
+  endtask
+
+  // Core reset released 3 ns after a clock edge; counts the edges until
+  // fuse_req is seen high just after one.
+  task automatic edges_to_fuse_req(output int edges);
+    @(posedge clk);
+    #(3.0);
+    core_reset();
+    edges = 0;
+    while (edges < 20) begin
+      @(posedge clk);
+      #(1.0);
+      edges++;
+      if (fuse_req === 1'b1) break;
+    end
   endtask
 
   task automatic test_case(input string name);
