@@ -42,7 +42,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 
-.PHONY: all synth equiv-synth equiv-place power-sources signoff signoff-early test test-bench test-lint ci views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place power-sources signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -59,7 +59,7 @@ $(SRAM_VIEWS)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 synth: $(SRAM_LIBS)
 	mkdir -p $(SYNTH_DIR)
 	$(STAGE) --name synth --stamp $(SYNTH_DIR)/stage.key \
-		$(foreach file,design.json $(RTL_FILES) constraints tools/synth.tcl $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS),--input $(file)) \
+		$(foreach file,$(RTL_FILES) constraints tools/synth.tcl $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS),--input $(file)) \
 		$(foreach setting,$(PARAMETERS),--setting $(setting)) --output $(SYNTH_NETLIST) --output $(SYNTH_DIR)/stats.txt \
 		-- bash -o pipefail -c '$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
@@ -121,6 +121,10 @@ test:
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+# Coverage and mutants repeat every bench run many times, so they stand apart from the quick test.
+test-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(THREADS) --out build/signoff-mutants
 
 test-lint:
 	$(LINT) $(RTL_FILES)
