@@ -42,7 +42,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 
-.PHONY: all synth equiv-synth equiv-place power-sources signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -113,6 +113,11 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+# README PICTURE
+# A small copy of the routed picture, reduced with ImageMagick's convert.
+readme-picture: final-picture
+	convert $(BUILD)/6_final.png -resize 420x -colors 64 PNG8:runs/route_small.png
 
 # TESTS
 # Both checks run even when the first fails, so one report shows all.

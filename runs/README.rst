@@ -89,3 +89,21 @@ this folder.
      - 0
      - die 3,994,671, cells 394,910
      - route_signoff.rst, clock_tree.rst
+   * - signoff_first
+     - f6bfb8f
+     - whole sign-off, SIGNOFF FAIL (mutants, lvs, record)
+     - 0 (sign-off slack +1.174)
+     - 0
+     - +0.077 (shift, ff)
+     - 0
+     - 0
+     - die 3,994,671, cells 394,910
+     - signoff_first.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0e2e07e``, after the first routed sign-off of
+timing and layout (``route_signoff``) and with every bench run passing. The
+last changes before it set ``CAND_DEPTH`` to 12 and limited two analyzer
+assertions to open instances. Revision B changes no RTL.
