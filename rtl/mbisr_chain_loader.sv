@@ -140,7 +140,7 @@ module mbisr_chain_loader
   end
 
   // Each group is in its buffers before the words ahead of it have been shifted out.
-  assert property (@(posedge clk) !((state == CHAIN_SHIFT) && load_mode && word_end && !last_shift && !buffer_ready));
+  assert property (@(posedge clk) disable iff (!rst_n) !((state == CHAIN_SHIFT) && load_mode && word_end && !last_shift && !buffer_ready));
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin

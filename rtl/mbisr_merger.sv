@@ -445,7 +445,7 @@ module mbisr_merger
   assign load_word = {bank1_rd_data, bank0_rd_data};
 
   // The loader starts after image_done, when every job has ended.
-  assert property (@(posedge clk) !(fused_rd_en && load_rd_en));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fused_rd_en && load_rd_en));
 
   // RUN COUNTS
   logic [6:0] merged_count;
