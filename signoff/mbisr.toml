@@ -1,5 +1,7 @@
 include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
 design = "design.json"
+# The mutant proofs of the analyzer tables need about twice the default time at this size.
+patience = 2
 
 [files]
 synth = "build/mbisr/synth/mbisr.v"
