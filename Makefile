@@ -94,6 +94,7 @@ signoff-early:
 # Every stage to GDS, then the sign-off command on that layout, then the project's own checks on
 # the same layout. The command exits 0 on an open verdict, so its last line is read as well.
 SIGNOFF_OUT = build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(BUILD)/6_final.v
 
 # The drop analysis feeds the grid where the chip grid meets it, at both ends of every met5 strap.
@@ -105,7 +106,7 @@ power-sources: final
 signoff: gds power-sources
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
 	tail -3 build/signoff_$(TOP).log; \
 	tail -1 build/signoff_$(TOP).log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \

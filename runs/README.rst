@@ -103,7 +103,8 @@ this folder.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``0e2e07e``, after the first routed sign-off of
-timing and layout (``route_signoff``) and with every bench run passing. The
-last changes before it set ``CAND_DEPTH`` to 12 and limited two analyzer
-assertions to open instances. Revision B changes no RTL.
+The RTL was frozen at commit ``4a1b663``, after the first whole sign-off
+(``signoff_first``) and with every bench run passing. The last changes before
+it set ``CAND_DEPTH`` to 12 and touched assertions only: two analyzer
+assertions compare table entries only while an instance is open, and two
+merger and loader assertions are disabled during reset. Revision B changes no RTL.
