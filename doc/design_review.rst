@@ -55,7 +55,10 @@ First review
      - Fixed reserve of 16 (nearly full at 496), an assertion against a
        write into a full buffer, and an end-of-slot operation that writes
        the end record.
-     - ``test=reserve`` at ``RD_LATENCY`` 8 and 2 with every read failing
+     - ``test=reserve`` at ``RD_LATENCY`` 8 and 2: one word per slot and
+       every read failing, so the analyzers fall behind at each instance
+       change and the sequencer stalls (82 and 77 stall cycles) with exact
+       results. The fill level itself is not visible at the ports
    * - DR5
      - Ring writes landed in a running boot run. A changed ``RD_LATENCY``
        moved the compare tap under reads in flight, and a slot mask changed
@@ -146,8 +149,9 @@ Second review
      - The row and column tests come before allocation, counting the new
        fail, and overflow is reported only for a fail that is still
        uncovered and needs an entry.
-     - model tests at depth 6; ``test=repair`` carries the case at the
-       design's depth
+     - model tests at depth 6. The design runs at depth 12, where the case
+       cannot overflow, so ``test=repair`` carries it without showing the
+       overflow rule, and no committed RTL run covers depth 6
    * - DR14
      - A restart during the fuse phase started a run with half the fused
        image unwritten.
