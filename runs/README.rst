@@ -99,6 +99,16 @@ this folder.
      - 0
      - die 3,994,671, cells 394,910
      - signoff_first.rst
+   * - signoff_a
+     - 2d6c870
+     - whole sign-off, SIGNOFF PASS
+     - 0 (sign-off slack +1.174)
+     - 0
+     - +0.077 (shift, ff)
+     - 0
+     - 0
+     - die 3,994,671, cells 394,910
+     - signoff_a.rst
 
 RTL freeze
 ----------
@@ -108,3 +118,6 @@ The RTL was frozen at commit ``4a1b663``, after the first whole sign-off
 it set ``CAND_DEPTH`` to 12 and touched assertions only: two analyzer
 assertions compare table entries only while an instance is open, and two
 merger and loader assertions are disabled during reset. Revision B changes no RTL.
+
+``runs/signoff.csv`` holds the figures of the last recorded whole sign-off
+(``make signoff SIGNOFF_FLAGS=--record``), which the sign-off command writes.

@@ -1,0 +1,15 @@
+name,figure,value
+mbisr,bench_port_ops_per_cycle,3.9985
+mbisr,cell_area_um2,394910
+mbisr,core_area_um2,3.91056e+06
+mbisr,die_area_um2,3.99467e+06
+mbisr,excepted_endpoints,4872
+mbisr,exceptions,9
+mbisr,hold_slack_ns,0.077476
+mbisr,max_delays_ns,12.5
+mbisr,period_ns,12.5
+mbisr,power_mw,89.6103
+mbisr,setup_slack_ns,1.17419
+mbisr,synth_cells,27902
+mbisr,timed_endpoints,32487
+mbisr,wire_length_um,2.73413e+06
