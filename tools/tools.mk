@@ -6,7 +6,8 @@ SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC)
 
 # PLACE AND ROUTE
-PNR = laypnr -no_splash -threads $(THREADS) -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR = PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -threads $(THREADS) -exit
 
 # SIMULATION
 SIM = poppy sim
