@@ -38,7 +38,7 @@ handoff-views: handoff-check handoff-gds
 
 handoff-block: $(SRAM_LIBS)
 	test -f $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_DB) is missing"; exit 1; }
-	$(call handoff_stage,block,$(HANDOFF_DB) $(SYNTH_NETLIST) flow/mbisr/setup.tcl $(wildcard flow/lib/*.tcl) constraints $(SRAM_LIBS),\
+	$(call handoff_stage,block,$(HANDOFF_DB) $(SYNTH_NETLIST) flow/mbisr/setup.tcl $(wildcard flow/lib/*.tcl) $(PNR_HOOKS) constraints $(SRAM_LIBS),\
 		$(HANDOFF_BLOCK_VIEWS),HANDOFF_STEP=block)
 
 $(addprefix handoff-corner-,$(HANDOFF_CORNERS)): handoff-corner-%: handoff-block

@@ -18,7 +18,7 @@ endef
 define layout_stage
 	mkdir -p $(LAYOUT_LOGS) $(LAYOUT_STAMPS)
 	$(STAGE) --name $(1) --stamp $(LAYOUT_STAMPS)/$(1).key \
-		$(foreach file,flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(SRAM_LIBS) flow/mbisr/$(2) $(3),--input $(file)) \
+		$(foreach file,flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(PNR_HOOKS) $(SRAM_LIBS) flow/mbisr/$(2) $(3),--input $(file)) \
 		$(foreach setting,$(LAYOUT_SETTINGS),--setting $(setting)=$($(setting))) $(foreach setting,$(5),--setting $(setting)) \
 		$(foreach file,$(4),--output $(file)) \
 		-- bash -o pipefail -c '$(LAYOUT_ENV) $(5) $(PNR) flow/mbisr/$(2) 2>&1 | tee $(LAYOUT_LOGS)/$(1).log'

@@ -76,7 +76,7 @@ Results of ``make place`` at 0.28:
    * - wire, global route
      - 3.61 m
 
-The floorplan check passed, eqcheck proved ``2_place.v`` equal to the RTL,
+The floorplan check passed, the equivalence check proved ``2_place.v`` equal to the RTL,
 and the early sign-off passed lock, sdc, constrained, exceptions and the tap
 rule.
 

@@ -37,7 +37,7 @@ keep their rows and move 18.9 um east with the wider core.
      - 2.60
      - 3.39
 
-The floorplan check passed (14,714 items), eqcheck proved ``2_place.v``
+The floorplan check passed (14,714 items), the equivalence check proved ``2_place.v``
 equal to the RTL, and the early sign-off passed every check it runs: lock,
 sdc, constrained, exceptions and the tap rule.
 

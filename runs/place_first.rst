@@ -97,7 +97,7 @@ Results
    * - wire length, global route
      - 2.60 m
 
-The floorplan check passed (13,512 items), eqcheck proved ``2_place.v``
+The floorplan check passed (13,512 items), the equivalence check proved ``2_place.v``
 equal to the RTL with ``scan_en`` and ``test_mode`` at 0 in 5 s, and the
 early sign-off passed lock and the tap rule.
 

@@ -154,7 +154,7 @@ Results
 The flow's own timing reads the project's extraction at the slow corner for
 setup and at the fast corner for hold, one corner of each; sign-off reads
 all three. The routed repair added 1,599 hold buffers for its 0.05 ns hold
-margin although no end missed hold. eqcheck proved the final netlist
+margin although no end missed hold. the equivalence check proved the final netlist
 (``6_final.v``) equal to the RTL with ``scan_en`` and ``test_mode`` at 0 (91
 diodes let off as loads only).
 

@@ -29,8 +29,7 @@ proc report_stage {stage figures} {
         -digits 3 > $reports/${stage}_setup.txt
     report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${stage}_hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
-    report_failing_paths -format tsv -slack_max 0.0 -file $reports/${stage}_failing.tsv
-    report_failing_paths -format tsv -slack_max 2.0 -file $reports/${stage}_near.tsv
+    pnr_failing_paths $reports/${stage}
     set handle [open $reports/${stage}_figures.txt w]
     puts $handle [format "setup_wns_ns %.3f" [expr {min(0.0, [worst_slack -max -corner slow])}]]
     puts $handle [format "setup_worst_slack_ns %.3f" [worst_slack -max -corner slow]]

@@ -142,7 +142,7 @@ assign_ndr -ndr clock_trunk -net [$trunk getName]
 global_connect
 detailed_placement
 # The trunk and the inner nets keep to the clock layers, as the router will lay them.
-set_net_routing -layers $clock_layers [clock_tree_inner_nets]
+pnr_net_layers $clock_layers [clock_tree_inner_nets]
 
 # BALANCING
 # Branches are evened out against the slow corner on global routes; pads are clock buffers and

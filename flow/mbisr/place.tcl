@@ -58,7 +58,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $reports/2_place_congestion.rpt}
 set overflow [route_overflow $route_log]
-check_routability -allow_congestion -report_file $reports/2_place_crowded.rpt
+pnr_routability $reports/2_place_crowded.rpt
 
 # CHECKS
 check_macros_legal

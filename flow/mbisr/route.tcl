@@ -19,7 +19,7 @@ foreach lef [lsort [glob $sram_views/sky130_sram_*.lef]] {
 # CLOCK LAYERS
 # Without a rule of their own the router lays long stretches of the trunk and the inner clock nets
 # on met1, whose resistance made branches up to half a nanosecond later than their estimate.
-set_net_routing -layers $clock_layers [clock_tree_inner_nets]
+pnr_net_layers $clock_layers [clock_tree_inner_nets]
 
 # GLOBAL ROUTE
 # The placement's adjustments (0.45 and 0.35 on met1 and met2, 0.1 above) left about 120 tracks
@@ -76,15 +76,13 @@ set_dont_touch [dict keys [clock_tree_cells]]
 # ROUTED REPAIR
 # Slew limits and hold are mended on the extracted wires of the slow corner, with the route redone
 # around each change.
-repair_routed_timing -rounds 3 -setup_margin 0.1 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rc_rules/rules.openrcx.sky130A.max.calibre] \
-    -repair_args {-skip_pin_swap} -route_args [list -output_drc $reports/5_route_drc.rpt]
+pnr_routed_repair 3 0.1 0.05 $rc_rules/rules.openrcx.sky130A.max.calibre $reports/5_route_drc.rpt
 
 # CHECKS
 detailed_route -check_only -output_drc $reports/5_route_drc_check.rpt
 set router_violations [route_markers $reports/5_route_drc_check.rpt]
 set antenna_violations [check_antennas -report_file $reports/5_route_antennas.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [pnr_check_wiring]
 check_placement -verbose
 
 # The database is written ahead of extraction, which drops the router's patches.

@@ -22,6 +22,7 @@ set sdc_func [setting SDC_FUNC $project/constraints/mbisr_func.sdc]
 foreach library [lsort [glob $project/flow/lib/*.tcl]] {
     source $library
 }
+source $::env(PNR_HOOKS)
 
 set_thread_count [setting THREADS 8]
 
