@@ -634,5 +634,5 @@ RTL with ``scan_out`` tied low, and the chains are stitched after placement.
 Floorplan and clocking
 ----------------------
 
-The floorplan derivation, pin order and clock tree plan are in the floorplan
-notes of the physical design (``doc/floorplan.rst``).
+The floorplan derivation, pin order and clock tree plan are in the notes
+Floorplan and clocking.
