@@ -6,7 +6,13 @@ boot. It reads the repairs fused at production test, runs a March test on every
 instance with its spares disabled, analyzes the fails on chip, merges the new
 repairs with the fused ones and shifts the result into the memories' repair
 chains before the cores leave reset. It is one flat block, ``mbisr``, in
-sky130hd at 80 MHz, with about 36,000 standard cells and six SRAM macros.
+sky130hd at 80 MHz, with about 28,000 standard cells and six SRAM macros.
+
+The planned size is 28,000 cells. The first plan estimated about 36,000,
+but trial synthesis at the largest accepted candidate-table depth
+(``CAND_DEPTH`` 12) gives 27,902 cells, and the table depth is the only
+parameter that moves the size. The estimate was therefore corrected to the
+synthesis figure, and no logic was added to reach the earlier one.
 
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench are written from. The port and register

@@ -1,7 +1,7 @@
 # MBISR engine, the specification's limits
 kind = "block"
 kit = "sky130hd"
-cells = 72000                    # ceiling: twice the planned 36,000
+cells = 28000                    # planned size after trial synthesis at the largest candidate-table depth
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_port_ops_per_cycle"
 min = 3.96
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilization at 1.2:1 gives a die of 2,185.46 x 1,827.84 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3975000
+max = 4015000
