@@ -30,8 +30,8 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=repair", "+test=reserve", "+test=config", "+test=ring", "+test=fuse",
-                 "+test=restart", "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+    "plusargs": ["+test=workload", "+test=repair", "+test=table_full", "+test=reserve", "+test=config", "+test=ring",
+                 "+test=fuse", "+test=restart", "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
                  "+test=rand +case=rand1", "+test=rand +case=rand3"]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,7 @@ class Case:
     faults: list = field(default_factory=list)
     fuse_failed: bool = False
     expected: dict = field(default_factory=dict)   # instance: (rows, columns, unrepairable)
+    reasons: dict = field(default_factory=dict)    # instance: why the model finds it unrepairable
     every_read_fails: bool = False
     hidden_by_repairs: bool = False
 
@@ -378,6 +379,65 @@ def tables():
                 config, fused, faults, expected=expected)
 
 
+@case
+def table_full():
+    # Every cell is stuck at 1, so the first read element gives the fails in address order.
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(16, 22)), addr_limit=63)
+    fused = [0] * NUM_INST
+    faults = []
+    expected = {}
+    reasons = {}
+    for port in range(NUM_PORTS):
+        def at(slot):
+            return model.slot_instance(port, slot)
+
+        # 13 cells in distinct rows and columns, next to a fused column
+        instance = at(16)
+        fused[instance] = fused_word(columns=(71,))
+        faults += [cell(instance, row, 5 * row + port, 1) for row in range(13)]
+        expected[instance] = ([], [71], 1)
+        reasons[instance] = "row table overflow at row 12"
+
+        # three cells after the overflow, which need the tables that the seed emptied
+        instance = at(17)
+        faults += [cell(instance, 1, 10 + port, 1), cell(instance, 5, 20 + port, 1, column=2),
+                   cell(instance, 9, 30 + port, 1, column=3)]
+        expected[instance] = ([1], [20 + port, 30 + port], 0)
+
+        # 13 rows over seven columns of two cells each, so the column table keeps room
+        instance = at(18)
+        faults += [cell(instance, row, 2 + 9 * (row // 2) + port, 1, column=row % 4) for row in range(13)]
+        expected[instance] = ([], [], 1)
+        reasons[instance] = "row table overflow at row 12"
+
+        # six rows of two cells in one word, then a single cell in a thirteenth column
+        instance = at(19)
+        for row in range(6):
+            faults += [cell(instance, row, 6 * row + port, 1), cell(instance, row, 6 * row + 3 + port, 1)]
+        faults.append(cell(instance, 6, 40 + port, 1, column=1))
+        expected[instance] = ([], [], 1)
+        reasons[instance] = f"column table overflow at bit {40 + port}"
+
+        # the row table is full when row 12 makes column 60 must-repair, and rows 13 and 14
+        # take the entries that the commit freed
+        instance = at(20)
+        faults += [cell(instance, 0, 60 + port, 1), cell(instance, 1, 60 + port, 1, column=1)]
+        faults += [cell(instance, row, 4 * row + port, 1, column=row % 4) for row in range(2, 12)]
+        faults += [cell(instance, 12, 60 + port, 1, column=2), cell(instance, 13, 49 + port, 1),
+                   cell(instance, 14, 53 + port, 1, column=3)]
+        expected[instance] = ([], [], 1)
+        reasons[instance] = "no cover in the search"
+
+        # a row and a column after a full table
+        instance = at(21)
+        faults += [cell(instance, 0, 44 + port, 1), cell(instance, 1, 44 + port, 1, column=1),
+                   cell(instance, 5, 8 + port, 1, column=2), cell(instance, 5, 16 + port, 1, column=2)]
+        expected[instance] = ([5], [44 + port], 0)
+
+    return Case("table_full", "candidate tables filled at CAND_DEPTH 12, one pattern per slot, repeated on every port",
+                config, fused, faults, expected=expected, reasons=reasons)
+
+
 # One word per slot, so each slot is two writes and 56 reads per background.
 # Every read fails, and the records come faster than the analyzers take them
 # while they wait for their seeds and results between instances, so the fail
@@ -564,6 +624,9 @@ def check_case(built, result):
     for instance, want in built.expected.items():
         if spares_of(result.merged_image[instance]) != want:
             problems.append(f"instance {instance}: {spares_of(result.merged_image[instance])}, expected {want}")
+    for instance, want in built.reasons.items():
+        if result.results[instance].reason != want:
+            problems.append(f"instance {instance}: unrepairable for '{result.results[instance].reason}', expected '{want}'")
     if built.every_read_fails:
         reads = sum(1 for is_read, _, _, _ in
                     (op for slot in config.enabled_slots() for op in model.slot_operations(config, slot)) if is_read)

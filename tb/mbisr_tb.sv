@@ -874,6 +874,12 @@ module mbisr_tb;
     run_case("tables");
   endtask
 
+  // Tables filled at the design's depth: overflow of either table, and
+  // instances after each overflow that need the tables that the seed emptied.
+  task automatic test_table_full();
+    run_case("table_full");
+  endtask
+
   // Every read fails on one bit, at the longest and the shortest read latency.
   // With one word per slot the records pile up while the analyzers wait for
   // their seeds and results, so the sequencer must stall on the nearly-full
@@ -1490,14 +1496,15 @@ module mbisr_tb;
     join_none
 
     case (test)
-      "workload": test_workload();
-      "repair":   test_repair();
-      "reserve":  test_reserve();
-      "config":   test_config();
-      "ring":     test_ring();
-      "fuse":     test_fuse();
-      "restart":  test_restart();
-      "resets":   test_resets();
+      "workload":   test_workload();
+      "repair":     test_repair();
+      "table_full": test_table_full();
+      "reserve":    test_reserve();
+      "config":     test_config();
+      "ring":       test_ring();
+      "fuse":       test_fuse();
+      "restart":    test_restart();
+      "resets":     test_resets();
       default: begin
         if ($value$plusargs("case=%s", name)) test_case(name);
         else complain($sformatf("unknown test %s", test));
