@@ -3,7 +3,7 @@ CHECK_THREADS ?= 4
 CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_SRAMS = $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 
-.PHONY: check-scan check-scan-fault check-xprop check-xprop-fault
+.PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-analyzer-depth6 check-analyzer-depth6-fault
 
 # SCAN SHIFT
 # The chains are traced in a copy of the netlist, so that a layout run in progress cannot change
@@ -94,3 +94,46 @@ check-xprop-fault:
 	@grep -q "^control $(XPROP_FAULT_REGISTER) UNKNOWN" $(XPROP_FAULT_DIR)/rtl.log || \
 		{ echo "check-xprop-fault: failed for another reason"; grep -v warning $(XPROP_FAULT_DIR)/rtl.log | tail -20; exit 1; }
 	@echo "check-xprop-fault: caught: $$(grep '^control $(XPROP_FAULT_REGISTER) UNKNOWN' $(XPROP_FAULT_DIR)/rtl.log)"
+
+# ANALYZER AT CAND_DEPTH 6
+# The design runs at depth 12, where a full table already means an unrepairable instance. Four
+# analyzers at depth 6 replay the records of two cases, and the model's state before every record
+# and its results at that depth are compared with them. The repair case must reach the review's
+# table-full case on instance 42.
+ANALYZER_DIR = $(CHECKS_DIR)/analyzer_depth6
+ANALYZER_EXPECT = $(PYTHON) scripts/analyzer/expect.py --depth 6
+ANALYZER_SOURCES = $(BENCH_SRAMS) rtl/mbisr_pkg.sv rtl/mbisr_clock_gate.sv rtl/mbisr_fail_buffer.sv \
+	rtl/mbisr_analyzer.sv scripts/analyzer/analyzer_tb.sv
+
+# $(call analyzer_replay,expected files,log)
+analyzer_replay = $(call check_sim,analyzer_tb,$(CELL_MODELS),$(ANALYZER_SOURCES),+expect_dir=$(1)) \
+	> $(2) 2>&1 && grep -q "^ANALYZER PASS" $(2)
+
+check-analyzer-depth6:
+	rm -rf $(ANALYZER_DIR)
+	mkdir -p $(ANALYZER_DIR)
+	$(ANALYZER_EXPECT) --case tests/cases/repair --full-table-commit 42 --out $(ANALYZER_DIR)/repair \
+		> $(ANALYZER_DIR)/repair.model.txt || { cat $(ANALYZER_DIR)/repair.model.txt; exit 1; }
+	$(ANALYZER_EXPECT) --case tests/cases/table_full --out $(ANALYZER_DIR)/table_full \
+		> $(ANALYZER_DIR)/table_full.model.txt || { cat $(ANALYZER_DIR)/table_full.model.txt; exit 1; }
+	@grep "row table full" $(ANALYZER_DIR)/repair.model.txt
+	@status=0; \
+	for case in repair table_full; do \
+		if $(call analyzer_replay,$(ANALYZER_DIR)/$$case,$(ANALYZER_DIR)/$$case.log); then result=PASS; else result=FAIL; status=1; fi; \
+		echo "check-analyzer-depth6: $$case $$result"; grep -E "^records" $(ANALYZER_DIR)/$$case.log | sed 's/^/  /'; \
+		grep -E "ERROR|error:" $(ANALYZER_DIR)/$$case.log | head -10; \
+	done; exit $$status
+
+# The same replay against a result of instance 42 inverted to unrepairable, as the overflow
+# would give it, must fail on that instance.
+ANALYZER_FAULT_DIR = $(CHECKS_DIR)/analyzer_depth6_fault
+check-analyzer-depth6-fault:
+	rm -rf $(ANALYZER_FAULT_DIR)
+	mkdir -p $(ANALYZER_FAULT_DIR)
+	$(ANALYZER_EXPECT) --case tests/cases/repair --wrong-result 42 --out $(ANALYZER_FAULT_DIR)/repair > /dev/null
+	@if $(call analyzer_replay,$(ANALYZER_FAULT_DIR)/repair,$(ANALYZER_FAULT_DIR)/repair.log); then \
+		echo "check-analyzer-depth6-fault: the wrong result of instance 42 was not caught"; exit 1; \
+	fi
+	@grep -q "port 1 instance 42: result .*, expected instance 42 unrepairable" $(ANALYZER_FAULT_DIR)/repair.log || \
+		{ echo "check-analyzer-depth6-fault: failed for another reason"; grep -v warning $(ANALYZER_FAULT_DIR)/repair.log | tail -20; exit 1; }
+	@echo "check-analyzer-depth6-fault: caught: $$(grep -m1 'instance 42: result' $(ANALYZER_FAULT_DIR)/repair.log)"
