@@ -149,9 +149,16 @@ Second review
      - The row and column tests come before allocation, counting the new
        fail, and overflow is reported only for a fail that is still
        uncovered and needs an entry.
-     - model tests at depth 6. The design runs at depth 12, where the case
-       cannot overflow, so ``test=repair`` carries it without showing the
-       overflow rule, and no committed RTL run covers depth 6
+     - model tests at depth 6. ``test=repair`` runs the case at the
+       design's depth of 12, where it cannot overflow.
+       ``make check-analyzer-depth6`` (in CI) replays the records of the
+       repair and table_full cases into the four analyzers at depth 6 and
+       compares the state before every record and every result with the
+       model at that depth. There instance 42 fills the row table and then commits column
+       30 without an overflow. ``test=table_full`` fills the row or the
+       column table at depth 12 on every port. A full table at that depth
+       always leaves the instance unrepairable, so the overflow rule itself
+       shows only in the depth-6 replay
    * - DR14
      - A restart during the fuse phase started a run with half the fused
        image unwritten.
