@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 

@@ -71,6 +71,9 @@ east:
 - 35 empty slots, which revision B fills with the fuse group so that no
   test-port pin moves.
 
+The ECO that makes revision B, with the new place of the fuse link's logic,
+its clock leaves and its budgets, is described in the Revision B ECO plan.
+
 The clocks, resets, repair chains, ring and scan ports are on the west edge
 (met3). Each test-port register is placed over its pin.
 

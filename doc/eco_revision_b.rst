@@ -1,0 +1,236 @@
+Revision B ECO plan
+===================
+
+Revision B is the MBISR engine for the chip's final floorplan, in which the
+test hub's registers sit farther from the block and the fuse controller
+joins the block at the east end of the south edge. The RTL is frozen, so
+revision B is made by an ECO on revision A's routed database
+(``build/mbisr/6_final.odb``). The script, its constraints and its checks are
+in ``eco/``, and make runs them into ``build/mbisr_revb/``. Revision A's RTL,
+constraints and scripts are not changed, and make still rebuilds revision A's
+database from them.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - test read-data inputs (``tp*_rdata``), input delay
+     - 5.0 ns
+     - 6.8 ns
+   * - test command outputs (``tp*_we``, ``tp*_re``, ``tp*_sel``,
+       ``tp*_wdata``), output delay
+     - 5.0 ns
+     - 6.25 ns
+   * - fuse link, input and output delay
+     - 4.4 ns
+     - 4.4 ns
+   * - fuse pins, south row slots
+     - 0 to 34, x = 18.28 to 116.88 um
+     - 707 to 741, x = 2,068.58 to 2,167.18 um
+
+The fuse group keeps its order from west to east: ``fuse_req``,
+``fuse_valid``, ``fuse_ready``, then ``fuse_data[0]`` to ``fuse_data[31]``.
+The 35 slots at the east end were left empty in revision A for this, so the
+move takes exactly those slots and leaves slots 0 to 34 free. The other
+budgets, the clocks and the exceptions are those of revision A. The
+constraints of revision B (``eco/constraints/``) read revision A's clock,
+crossing, derate and scan files and change only the test-port delays.
+
+What stays
+----------
+
+- The RTL, frozen at commit ``4a1b663``. The final netlist must be proved
+  equal to it.
+- The outline, the macros, the power grid and the rows.
+- Every clock-tree cell, with its cell type and place. The script marks them
+  don't-touch before any repair.
+- Every test-port pin and every port register. The test-port budgets
+  tighten, but the slack of revision A already covers them (see Budgets).
+- The scan chains and their order. A moved register keeps its chain
+  neighbours, so its scan wires get longer, which the 50 ns shift period
+  covers.
+
+Where the fuse link goes
+------------------------
+
+In revision A the fuse link's logic sits in the west strip beside the image
+banks, between 680 and 1,160 um up the die, and its pins are in the south-west
+corner. The worst fuse path (``fuse_data[30]`` through the beat-order compare
+to ``fuse_ready``) already crosses about 900 um of wire and has +1.55 ns at the
+slow corner. Moving only the pins 2,050 um east would add about 2 ns of
+buffered wire at the slow corner to that path, so the logic that decides the
+handshake in the same cycle moves with the pins.
+
+Revision B moves these cells into the south band at the east end, between the
+core's east edge and the fuse pins (x from about 1,910 to 2,173 um, y from 16
+to 130 um), under the fail buffer ``u_fbuf1``:
+
+- the 22 registers of the handshake: ``fuse_req``, ``fuse_ready``,
+  ``beat_count[7:0]`` and ``idle_count[11:0]``;
+- every gate in the fan-in of those registers' data and enable pins, back to
+  the registers and ports that feed them (the order compare, the timeout and
+  last-beat tests, the counters' increments), 125 gates in the trial run;
+- the cell on each fuse pin (the port buffer, or the hold buffer that
+  revision A put ahead of it), placed beside its new pin.
+
+The script finds all of them by query: the registers by name, the gates by
+tracing the netlist back from the registers, and the pin cells from the pins'
+nets. It places each gate at the mean centre of the nets it touches, held
+inside the band, and legalizes only the moved cells with every other cell
+locked.
+
+These registers stay in the west strip, next to the logic that reads them:
+``fuse_done`` and ``fuse_failed`` (``fuse_failed`` feeds the merge of the fused
+image, which has +2.86 ns in revision A and would lose about 2 ns if it moved),
+``low_half[23:0]``, and the image write registers ``image_wr_en``,
+``image_wr_addr``, ``image_wr_low`` and ``image_wr_high``.
+
+Clock leaves
+~~~~~~~~~~~~
+
+The moved registers are clocked from the ungated branch of ``clk`` in
+revision A (leaves ``clk_leaf_140`` to ``clk_leaf_144``, ``clk_leaf_164``,
+``clk_leaf_165`` and ``clk_leaf_201``). Each one joins the nearest leaf with the
+same root and no clock gate above it, and no leaf takes more than six. In the
+trial run these were ``clk_leaf_85`` to ``clk_leaf_88``, the leaves of the
+south port band under ``u_fbuf1``, which drive 29 or 30 registers each in
+revision A and 34 to 37 after the ECO. The extra load of six registers and
+their wire is under 30 fF on a ``clkinv_16``, a few picoseconds at the slow
+corner, so these leaves' port registers stay within the 300 ps spread. The
+leaves that lose registers get a few picoseconds earlier. No clock cell is
+added, resized or moved, and the sign-off configuration names these sinks as
+the only change to the clock tree.
+
+Long nets
+---------
+
+About a hundred nets now cross from the east band to the west strip, each
+about 2,900 um of Manhattan wire:
+
+- ``fuse_data[0]`` to ``fuse_data[23]`` from the pins to ``low_half`` and the
+  image write registers, and the beat-taken enable to ``low_half`` and
+  ``image_wr_en``;
+- ``fuse_req`` (east) to the select of the 45 image write registers;
+- the error and completion terms (east) to ``fuse_done`` and ``fuse_failed``
+  (west), and ``fuse_done`` back to ``fuse_req``;
+- the moved registers' scan and reset wires.
+
+No net of the fuse link carries a multicycle or false path: every one is timed
+in one core cycle. The slew and load repair buffers them, setup repair mends
+the paths that the buffering leaves short, and the routed repair does the
+same on extracted wires. Only cells of failing paths are changed, so that the
+rest of the routed block stays as it was. Hold repair keeps no margin beyond
+the constraints' own uncertainty, because with any margin the router's
+repair pads about 570 endpoints that already meet hold.
+
+Budgets
+-------
+
+Budgets count from the mean clock arrival at the registers, as in revision A
+(MBISR engine specification, section Clocks). At the slow corner the core
+period is 12.5 ns with 0.38 ns of setup uncertainty, so a path from a pin to a
+register has 12.5 - 0.38 - d ns less the register's setup time, where d is the
+input delay. Hold is checked with the minimum delays of 0 ns at the fast
+corner. The revision A figures come from the final layout of revision A with
+the parasitics of sign-off run ``signoff_a2``, one corner a session
+(``scripts/path_groups.tcl``). The revision B figures are those of the ECO's
+trial run, on the flow's own extraction or estimate as marked, and estimates
+where they read "about".
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at ss
+     - A setup ss
+     - B setup ss (trial)
+     - A hold ff
+   * - ``tp*_rdata`` to the port read registers
+     - 12.5 - 0.38 - 6.8 = 5.32 ns
+     - +4.99 (at 5.0 ns)
+     - about +3.2 (A less 1.8)
+     - +0.11
+   * - port command registers to ``tp*`` outputs
+     - 12.5 - 0.38 - 6.25 = 5.87 ns
+     - +4.91 (at 5.0 ns)
+     - about +3.7 (A less 1.25)
+     - +0.15
+   * - fuse pins to the moved handshake registers
+     - 12.5 - 0.38 - 4.4 = 7.72 ns
+     - +1.55
+     - +2.2 (placement estimate)
+     - +0.40
+   * - fuse pins to ``fuse_done`` and ``fuse_failed`` (west)
+     - 7.72 ns
+     - +2.45
+     - +0.76 (extracted, after routed repair)
+     - +0.43
+   * - fuse pins to ``low_half`` and the image write registers (west)
+     - 7.72 ns
+     - +3.12
+     - about +2
+     - +0.15
+   * - ``fuse_req`` and ``fuse_ready`` to their pins
+     - 7.72 ns
+     - +5.91
+     - +5.57
+     - +0.33
+   * - ``fuse_req`` (east) to the image write registers (west)
+     - 12.12 ns, register to register
+     - +3.81
+     - about +1.8
+     - +0.57
+
+The path into ``fuse_done`` and ``fuse_failed`` is the critical one of the
+ECO: about 2.3 ns of the order compare in the east band, then the full width
+of the die. The routed repair aims at a setup margin of 0.5 ns on it. The test
+ports lose 1.8 and 1.25 ns against revision A and keep over 3 ns. Their hold
+does not change, since the minimum delays stay at 0 ns and no test-port cell
+moves.
+
+Touched cells
+-------------
+
+The limit is 1,500 cells added, resized or moved, counted as the sign-off
+command counts them (``cells_added``, ``cells_resized``, ``cells_moved``).
+The expected count is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - moved: registers, gates, pin cells
+     - 22 + about 125 + 35 = about 180
+   * - added: buffers on the long nets
+     - about 400, at 3 to 6 buffers on each of about 100 nets
+   * - added: antenna diodes on the rerouted nets
+     - about 30
+   * - resized: by the repairs
+     - about 40
+   * - in all
+     - about 650
+
+Filler cells are taken out before the edit and laid again at the end, and
+they are not counted. The sign-off configuration of revision B carries its
+own goal, ``cells_touched`` of at most 1,500.
+
+Checks of revision B
+--------------------
+
+- The sign-off command with ``signoff/mbisr_revb.toml``: the same locked limits
+  as revision A, a ``[frozen]`` table whose start is revision A's final layout
+  and which keeps the logic, the ports, the outline and the clock tree, the
+  constraints of revision B, and the goal on touched cells.
+- Equivalence of revision B's final netlist with the frozen RTL.
+- The project's own checks on revision B's layout: the scan shift through
+  every chain of its final netlist, the four-state reset check on that
+  netlist, the clock report, and the floorplan and scan check with revision B's
+  pin order (fuse group in the last 35 slots in bit order, and every other pin
+  exactly where revision A has it). That last check is run once on a copy with
+  the fuse group reversed, and must fail.
