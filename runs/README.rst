@@ -4,7 +4,10 @@ Runs
 One row per run that reached a stage worth recording. Slack is at ss
 1.60 V 100 C in the ``func`` mode unless the record says otherwise, and hold
 at the fast corner. Each run that decided something has its own record in
-this folder.
+this folder. The sign-off slack is the command's ``setup_slack_ns``, the
+least over both modes with recovery checks counted. In every sign-off run so
+far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
+(+1.174 ns); register-to-register setup in shift mode has +4.310 ns.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +112,16 @@ this folder.
      - 0
      - die 3,994,671, cells 394,910
      - signoff_a.rst
+   * - signoff_a2
+     - f7336c5
+     - whole sign-off under the updated limits, SIGNOFF PASS
+     - 0 (sign-off slack +1.174)
+     - 0
+     - +0.077 (shift, ff)
+     - 0
+     - 0
+     - die 3,994,671, cells 394,910
+     - signoff_a2.rst
 
 RTL freeze
 ----------

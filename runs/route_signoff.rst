@@ -128,7 +128,10 @@ Results
      - +0.106 ns (``ring_in_data[1]`` to ``u_ring.hold_data[1]``)
    * - setup, shift, ss
      - +1.144 ns
-     - +4.310 ns
+     - +4.310 ns register to register (``u_ring.hold_addr[2]`` to
+       ``u_ring.result_data[2]``); +1.174 ns for the recovery of ``rst_n``
+       at ``u_port3.fb_wr_en``, which is the figure
+       ``setup_slack_shift_ss_100C_1v60_ns`` and the run's ``setup_slack_ns``
    * - hold, shift, ff
      - +0.109 ns
      - +0.077 ns (``scan_in[4]`` to a ring register's SCD)

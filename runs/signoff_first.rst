@@ -27,7 +27,8 @@ Every timing, layout and logic check passed:
    * - hold slack, func, ff
      - +0.106 ns
    * - setup slack, shift, ss
-     - +1.174 ns
+     - +1.174 ns, the recovery of ``rst_n`` at ``u_port3.fb_wr_en``
+       (register to register +4.310 ns)
    * - hold slack, shift, ff
      - +0.077 ns
    * - clock latency (sign-off's figure, ss)
