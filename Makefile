@@ -96,6 +96,8 @@ signoff-early:
 # the same layout. The command exits 0 on an open verdict, so its last line is read as well.
 SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
+# Layout stages are keyed on their thread count, so the sign-off's jobs are set apart from it.
+SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLIST = $(BUILD)/6_final.v
 
 # The drop analysis feeds the grid where the chip grid meets it, at both ends of every met5 strap.
@@ -107,7 +109,7 @@ power-sources: final
 signoff: gds power-sources
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
 	tail -3 build/signoff_$(TOP).log; \
 	tail -1 build/signoff_$(TOP).log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -106,7 +106,7 @@ eco-check-xprop: eco-final
 eco-signoff: eco-gds eco-power-sources
 	mkdir -p $(ECO_SIGNOFF_OUT)
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_$(TOP)_revb.log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_$(TOP)_revb.log 2>&1 || status=1; \
 	tail -3 build/signoff_$(TOP)_revb.log; \
 	tail -1 build/signoff_$(TOP)_revb.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) --no-print-directory eco-check-scan || status=1; \
