@@ -1,7 +1,35 @@
-HANDOFF_DB ?= $(BUILD)/6_final.odb
-HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
-HANDOFF_DIR = $(BUILD)/handoff
+# REVISIONS
+# Revision A comes from the final database of the flow and revision B from the ECO on it. Each has
+# its own constraints and its own folder of views, and make handoff builds both.
+HANDOFF_LAYOUT_a ?= $(BUILD)
+HANDOFF_LAYOUT_b ?= $(ECO_BUILD)
+HANDOFF_DIR_a ?= $(BUILD)/handoff
+HANDOFF_DIR_b ?= $(ECO_BUILD)/handoff
+HANDOFF_SDC_a_func ?= $(FUNC_SDC)
+HANDOFF_SDC_a_shift ?= $(SHIFT_SDC)
+HANDOFF_SDC_b_func ?= eco/constraints/$(TOP)_revb_func.sdc
+HANDOFF_SDC_b_shift ?= eco/constraints/$(TOP)_revb_shift.sdc
+
+# The default layouts are brought up to date first, revision A by the flow and B by the ECO.
+HANDOFF_BUILDS_a = $(if $(filter $(BUILD),$(HANDOFF_LAYOUT_a)),gds)
+HANDOFF_BUILDS_b = $(if $(filter $(ECO_BUILD),$(HANDOFF_LAYOUT_b)),eco)
+
+# Revision B's abstract is held to revision A's, in which only the fuse group moves.
+HANDOFF_REFERENCE_b = a
+
+HANDOFF_REVISION ?= a
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
+HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_REVISION))
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DB = $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_DEF = $(HANDOFF_LAYOUT)/6_final.def
+HANDOFF_NETLIST = $(HANDOFF_LAYOUT)/6_final.v
+HANDOFF_GDS = $(HANDOFF_LAYOUT)/6_final.gds
+HANDOFF_SYNTH ?= $(SYNTH_NETLIST)
+HANDOFF_MODES = func shift
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(HANDOFF_REVISION)_$(mode)))
+HANDOFF_REFERENCE = $(HANDOFF_REFERENCE_$(HANDOFF_REVISION))
+HANDOFF_REFERENCE_LEF = $(HANDOFF_DIR_$(HANDOFF_REFERENCE))/$(TOP).lef
 HANDOFF_THREADS ?= 4
 
 # CORNERS
@@ -14,43 +42,117 @@ HANDOFF_RC_ff_n40C_1v95 = min
 handoff_lib = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 handoff_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(HANDOFF_RC_$(1)).calibre
 
-HANDOFF_BLOCK_VIEWS = $(addprefix $(HANDOFF_DIR)/,mbisr.lef mbisr.v mbisr_pg.v mbisr.sdc) $(HANDOFF_WORK)/views.sdc
-HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mbisr_$(corner).lib \
-	$(HANDOFF_DIR)/mbisr_$(corner).spef $(HANDOFF_WORK)/flat_arrival_$(corner).txt)
-HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	SDC_FUNC=$(FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS)
+HANDOFF_BLOCK_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP).v $(TOP)_pg.v)
+HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	$(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/flat_arrival_$(corner).txt $(HANDOFF_WORK)/flat_slack_$(corner).txt)
+HANDOFF_READS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)-$(corner)))
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS)
+HANDOFF_SCRIPT_INPUTS = flow/mbisr/handoff.tcl flow/lib/checks.tcl
 
-# $(call handoff_stage,name,inputs,outputs,more environment)
+# $(call handoff_session,views folder,log,more environment)
+handoff_session = bash -o pipefail -c '$(HANDOFF_ENV) HANDOFF_DIR=$(1) $(3) $(PNR) flow/mbisr/handoff.tcl 2>&1 | tee $(2)'
+
+# $(call handoff_stage,name,inputs,outputs,command)
 define handoff_stage
 	mkdir -p $(HANDOFF_WORK)
-	$(STAGE) --name handoff_$(1) --stamp $(HANDOFF_WORK)/$(1).key \
-		$(foreach file,flow/mbisr/handoff.tcl $(2),--input $(file)) $(foreach file,$(3),--output $(file)) \
-		-- bash -o pipefail -c '$(HANDOFF_ENV) $(4) $(PNR) flow/mbisr/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1).log'
+	$(STAGE) --name handoff_$(HANDOFF_REVISION)_$(1) --stamp $(HANDOFF_WORK)/$(1).key \
+		$(foreach file,$(2),--input $(file)) $(foreach file,$(3),--output $(file)) -- $(4)
 endef
 
-.PHONY: handoff handoff-views handoff-block handoff-check handoff-gds $(addprefix handoff-corner-,$(HANDOFF_CORNERS))
+# READ-BACKS
+# Each takes the folder of views that it reads, so that the fault test can point it at a copy.
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py
+HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
-# The views come from the final database, so the default input brings the layout up to date first.
-handoff: $(SRAM_LIBS) $(if $(filter $(BUILD)/6_final.odb,$(HANDOFF_DB)),gds)
-	$(MAKE) --no-print-directory -j 1 handoff-views THREADS=$(HANDOFF_THREADS)
+# $(call handoff_read_lef,views folder,report)
+handoff_read_lef = $(HANDOFF_CHECK) lef --lef $(1)/$(TOP).lef --def $(HANDOFF_DEF) --settings flow/mbisr/setup.tcl --report $(2)
+# $(call handoff_read_revision,views folder,report)
+handoff_read_revision = $(HANDOFF_CHECK) revision --lef $(1)/$(TOP).lef --reference $(HANDOFF_REFERENCE_LEF) \
+	--settings flow/mbisr/setup.tcl --report $(2)
+# $(call handoff_read_netlist,views folder,report)
+handoff_read_netlist = $(HANDOFF_CHECK) netlist --netlist $(1)/$(TOP).v --physical $(1)/$(TOP)_pg.v \
+	--final $(HANDOFF_NETLIST) --synthesized $(HANDOFF_SYNTH) --def $(HANDOFF_DEF) \
+	$(foreach lef,$(HANDOFF_CELL_LEFS),--lef $(lef)) --report $(2)
+# $(call handoff_read_models,views folder,log)
+handoff_read_models = $(call handoff_session,$(1),$(2),HANDOFF_STEP=models HANDOFF_CORNERS="$(HANDOFF_CORNERS)")
+# $(call handoff_read_sdc,views folder,log,mode,corner)
+handoff_read_sdc = $(call handoff_session,$(1),$(2),HANDOFF_STEP=sdc HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	HANDOFF_LIB=$(call handoff_lib,$(4)))
+
+.PHONY: handoff handoff-a handoff-b handoff-views handoff-inputs handoff-block handoff-check handoff-gds \
+	handoff-reference \
+	$(addprefix handoff-constraints-,$(HANDOFF_MODES)) $(addprefix handoff-corner-,$(HANDOFF_CORNERS)) \
+	$(addprefix handoff-read-,$(HANDOFF_READS))
+
+# Both revisions are tried, so that one report shows both.
+handoff:
+	status=0; $(MAKE) --no-print-directory handoff-a || status=1; $(MAKE) --no-print-directory handoff-b || status=1; exit $$status
+
+handoff-a: $(HANDOFF_BUILDS_a)
+handoff-b: $(HANDOFF_BUILDS_b)
+handoff-a handoff-b: handoff-%: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory -j 1 handoff-views HANDOFF_REVISION=$* THREADS=$(HANDOFF_THREADS)
 
 handoff-views: handoff-check handoff-gds
 
-handoff-block: $(SRAM_LIBS)
-	test -f $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_DB) is missing"; exit 1; }
-	$(call handoff_stage,block,$(HANDOFF_DB) $(SYNTH_NETLIST) flow/mbisr/setup.tcl $(wildcard flow/lib/*.tcl) $(PNR_HOOKS) constraints $(SRAM_LIBS),\
-		$(HANDOFF_BLOCK_VIEWS),HANDOFF_STEP=block)
+handoff-inputs:
+	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(HANDOFF_SYNTH); do \
+		test -f $$file || { echo "handoff-$(HANDOFF_REVISION): $$file is missing"; exit 1; }; \
+	done
 
-$(addprefix handoff-corner-,$(HANDOFF_CORNERS)): handoff-corner-%: handoff-block
-	$(call handoff_stage,$*,$(HANDOFF_DB) flow/lib/checks.tcl $(HANDOFF_WORK)/views.sdc $(SRAM_LIBS) $(call handoff_lib,$*) $(call handoff_rules,$*),\
-		$(HANDOFF_DIR)/mbisr_$*.lib $(HANDOFF_DIR)/mbisr_$*.spef $(HANDOFF_WORK)/flat_arrival_$*.txt,\
-		HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIB=$(call handoff_lib,$*) HANDOFF_RC_RULES=$(call handoff_rules,$*))
+# VIEWS
+$(addprefix handoff-constraints-,$(HANDOFF_MODES)): handoff-constraints-%: handoff-inputs $(SRAM_LIBS)
+	$(call handoff_stage,constraints_$*,$(HANDOFF_SCRIPT_INPUTS) $(HANDOFF_DB) $(HANDOFF_SDC_$(HANDOFF_REVISION)_$*) \
+		$(sort constraints $(dir $(HANDOFF_SDCS))) flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(PNR_HOOKS) $(SRAM_LIBS),\
+		$(HANDOFF_DIR)/$(TOP)_$*.sdc $(HANDOFF_WORK)/views_$*.sdc,\
+		$(call handoff_session,$(HANDOFF_DIR),$(HANDOFF_WORK)/constraints_$*.log,\
+			HANDOFF_STEP=constraints HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_SDC_$(HANDOFF_REVISION)_$*)))
 
-handoff-check: $(addprefix handoff-corner-,$(HANDOFF_CORNERS))
-	$(call handoff_stage,check,flow/lib/checks.tcl $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_CORNER_VIEWS),$(HANDOFF_WORK)/checks.txt,\
-		HANDOFF_STEP=check HANDOFF_CORNERS="$(HANDOFF_CORNERS)")
+handoff-block: handoff-inputs $(SRAM_LIBS)
+	$(call handoff_stage,block,$(HANDOFF_SCRIPT_INPUTS) $(HANDOFF_DB) flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(PNR_HOOKS) $(SRAM_LIBS),\
+		$(HANDOFF_BLOCK_VIEWS),$(call handoff_session,$(HANDOFF_DIR),$(HANDOFF_WORK)/block.log,HANDOFF_STEP=block))
 
-handoff-gds:
-	test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing"; exit 1; }
-	$(STAGE) --name handoff_gds --stamp $(HANDOFF_WORK)/gds.key --input $(HANDOFF_GDS) --output $(HANDOFF_DIR)/mbisr.gds \
-		-- cp $(HANDOFF_GDS) $(HANDOFF_DIR)/mbisr.gds
+# One corner a session, so that no view takes another corner's delays.
+$(addprefix handoff-corner-,$(HANDOFF_CORNERS)): handoff-corner-%: handoff-constraints-func
+	$(call handoff_stage,$*,$(HANDOFF_SCRIPT_INPUTS) $(HANDOFF_DB) $(HANDOFF_WORK)/views_func.sdc $(SRAM_LIBS) \
+		$(call handoff_lib,$*) $(call handoff_rules,$*),\
+		$(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef $(HANDOFF_WORK)/flat_arrival_$*.txt $(HANDOFF_WORK)/flat_slack_$*.txt,\
+		$(call handoff_session,$(HANDOFF_DIR),$(HANDOFF_WORK)/$*.log,HANDOFF_STEP=corner HANDOFF_CORNER=$* \
+			HANDOFF_LIB=$(call handoff_lib,$*) HANDOFF_RC_RULES=$(call handoff_rules,$*)))
+
+handoff-gds: handoff-inputs
+	$(call handoff_stage,gds,$(HANDOFF_GDS),$(HANDOFF_DIR)/$(TOP).gds,cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds)
+
+# READ BACK
+# Every integration SDC is read with each corner's library alone.
+$(addprefix handoff-read-,$(HANDOFF_READS)): handoff-read-%: $(addprefix handoff-constraints-,$(HANDOFF_MODES))
+	$(call handoff_stage,read_$*,$(HANDOFF_SCRIPT_INPUTS) $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP)_$(word 1,$(subst -, ,$*)).sdc $(SRAM_LIBS) \
+		$(call handoff_lib,$(word 2,$(subst -, ,$*))),\
+		$(HANDOFF_WORK)/sdc_$(subst -,_,$*).txt,\
+		$(call handoff_read_sdc,$(HANDOFF_DIR),$(HANDOFF_WORK)/read_$*.log,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))))
+
+# The reference revision's abstract, for the comparison of pins.
+handoff-reference:
+	$(if $(HANDOFF_REFERENCE),$(MAKE) --no-print-directory handoff-block HANDOFF_REVISION=$(HANDOFF_REFERENCE))
+
+HANDOFF_REPORTS = $(addprefix $(HANDOFF_WORK)/,$(foreach mode,$(HANDOFF_MODES),constraints_$(mode).txt) block.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),corner_$(corner).txt) lef.txt netlist.txt $(if $(HANDOFF_REFERENCE),revision.txt) \
+	models.txt $(foreach read,$(HANDOFF_READS),sdc_$(subst -,_,$(read)).txt))
+
+handoff-check: handoff-block $(addprefix handoff-corner-,$(HANDOFF_CORNERS)) $(addprefix handoff-read-,$(HANDOFF_READS)) \
+		$(if $(HANDOFF_REFERENCE),handoff-reference)
+	$(call handoff_stage,lef,scripts/handoff_check.py flow/mbisr/setup.tcl $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DEF),\
+		$(HANDOFF_WORK)/lef.txt,$(call handoff_read_lef,$(HANDOFF_DIR),$(HANDOFF_WORK)/lef.txt))
+	$(call handoff_stage,netlist,scripts/handoff_check.py $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_NETLIST) $(HANDOFF_SYNTH) \
+		$(HANDOFF_DEF) $(HANDOFF_CELL_LEFS),$(HANDOFF_WORK)/netlist.txt,\
+		$(call handoff_read_netlist,$(HANDOFF_DIR),$(HANDOFF_WORK)/netlist.txt))
+	$(if $(HANDOFF_REFERENCE),$(call handoff_stage,revision,scripts/handoff_check.py flow/mbisr/setup.tcl \
+		$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/revision.txt,\
+		$(call handoff_read_revision,$(HANDOFF_DIR),$(HANDOFF_WORK)/revision.txt)))
+	$(call handoff_stage,models,$(HANDOFF_SCRIPT_INPUTS) $(HANDOFF_BLOCK_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_WORK)/views_func.sdc,\
+		$(HANDOFF_WORK)/models.txt,$(call handoff_read_models,$(HANDOFF_DIR),$(HANDOFF_WORK)/models.log))
+	cat $(HANDOFF_REPORTS) > $(HANDOFF_WORK)/checks.txt
+	@if grep -q "^FAIL" $(HANDOFF_WORK)/checks.txt; then grep "^FAIL" $(HANDOFF_WORK)/checks.txt; exit 1; fi
+	echo "HANDOFF revision $(HANDOFF_REVISION) PASS" >> $(HANDOFF_WORK)/checks.txt
+	@grep "^HANDOFF" $(HANDOFF_WORK)/checks.txt
+

@@ -39,13 +39,14 @@ proc port_bits {ports} {
 }
 
 # TIMING AND CHECK HELPERS
-# Rising-edge arrival at a port: {clock rise_early rise_late fall_early fall_late}, empty if none.
-proc rising_arrival {port {scene ""}} {
+# Arrivals (report_arrival) or slacks (report_slack) at a port for a rising clock edge:
+# {clock rise_early rise_late fall_early fall_late}, empty if none.
+proc rising_times {command port {scene ""}} {
     set options [list -digits 6]
     if {$scene ne ""} {
         lappend options -scene $scene
     }
-    tee -quiet -variable text [list report_arrival {*}$options $port]
+    tee -quiet -variable text [list $command {*}$options $port]
     if {[regexp {\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $text - clock rise_early rise_late fall_early fall_late]} {
         return [list $clock $rise_early $rise_late $fall_early $fall_late]
     }
@@ -71,6 +72,53 @@ proc same_sets {label first second} {
     return {}
 }
 
+# Input ports of a written SDC with the clocks of their delays, and the ports that a path exception
+# names.
+proc input_clocks {file} {
+    set handle [open $file]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set clocks [dict create]
+    set excepted {}
+    foreach line [split $text \n] {
+        if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$} $line - clock port]} {
+            if {![dict exists $clocks $port] || $clock ni [dict get $clocks $port]} {
+                dict lappend clocks $port $clock
+            }
+        } elseif {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line]} {
+            foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+                lappend excepted $port
+            }
+        }
+    }
+    return [list $clocks [lsort -unique $excepted]]
+}
+
+# Holds a model's times at a port, {clock early late early late}, to the flat ones. The model may
+# be lower by up to below and higher by up to above, in ns.
+proc compare_times {label edges port corner model reference below above} {
+    upvar faults faults worst_gap worst_gap
+    if {[lindex $model 0] ne [lindex $reference 0]} {
+        lappend faults "$port $label is clocked by [lindex $model 0] in the model and [lindex $reference 0] in the layout at $corner"
+        return
+    }
+    foreach index {1 2 3 4} edge $edges {
+        set model_value [lindex $model $index]
+        set flat_value [lindex $reference $index]
+        if {![string is double -strict $model_value] || ![string is double -strict $flat_value]} {
+            if {$model_value ne $flat_value} {
+                lappend faults "$port $label $edge at $corner: model $model_value, flat $flat_value"
+            }
+            continue
+        }
+        set gap [expr {$model_value - $flat_value}]
+        dict set worst_gap $label [expr {max([dict get $worst_gap $label], abs($gap))}]
+        if {$gap < -$below || $gap > $above} {
+            lappend faults [format "%s %s %s at %s: model %.3f ns, flat %.3f ns" $port $label $edge $corner $model_value $flat_value]
+        }
+    }
+}
+
 # Writes the step's findings beside the views and stops the step on any fault.
 proc finish_checks {step faults report} {
     set lines $::check_lines
@@ -90,23 +138,23 @@ proc finish_checks {step faults report} {
 set check_lines {}
 set faults {}
 
-if {$step eq "block"} {
+if {$step eq "constraints"} {
+    set mode $::env(HANDOFF_MODE)
     source $flow_dir/setup.tcl
     read_db $database
 
-    # CONSTRAINTS
     # The layout is final, so the constraints see the built tree and the port budgets count from the
     # registers' mean clock arrival, as at sign-off.
     set ::clock_tree_built 1
-    read_constraints $sdc_func
-    write_sdc $work/func_written.sdc
+    read_constraints $::env(HANDOFF_SDC)
+    write_sdc $work/${mode}_written.sdc
 
     # The written drivers name the slow library, which a session of another corner lacks, so the
     # integration copy keeps them without it. The timing views get none, because the model can count
     # the clock port's driver into every arc.
-    set in [open $work/func_written.sdc]
-    set integration [open $handoff/mbisr.sdc w]
-    set views [open $work/views.sdc w]
+    set in [open $work/${mode}_written.sdc]
+    set integration [open $handoff/mbisr_$mode.sdc w]
+    set views [open $work/views_$mode.sdc w]
     set drivers 0
     while {[gets $in line] >= 0} {
         if {[string match "set_driving_cell *" $line]} {
@@ -121,10 +169,18 @@ if {$step eq "block"} {
     foreach handle [list $in $integration $views] {
         close $handle
     }
-    lappend check_lines "sdc: $drivers driving cells, kept without their library in mbisr.sdc, left out of the views' constraints"
+    lappend check_lines "sdc $mode: [file tail $::env(HANDOFF_SDC)], $drivers driving cells, kept without their library in mbisr_$mode.sdc, left out of the views' constraints"
+    finish_checks $mode $faults $work/constraints_$mode.txt
+}
+
+if {$step eq "block"} {
+    source $flow_dir/setup.tcl
+    read_db $database
 
     # NETLISTS
-    # Fill and tap cells carry no logic and no devices that LVS compares, so both netlists leave them out.
+    # The logical netlist leaves out the cells without logic, found by their LEF class, and so holds
+    # the instances of the final netlist. The physical one holds every instance of the layout with
+    # its supply pins.
     set physical_only {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -134,7 +190,14 @@ if {$step eq "block"} {
         }
     }
     write_verilog -remove_cells $physical_only $handoff/mbisr.v
-    write_verilog -include_pwr_gnd -remove_cells $physical_only $handoff/mbisr_pg.v
+    write_verilog -include_pwr_gnd $handoff/mbisr_pg.v
+    set physical_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $physical_only} {
+            incr physical_count
+        }
+    }
+    lappend check_lines "netlist: [llength [[ord::get_db_block] getInsts]] instances in mbisr_pg.v, of which $physical_count fill and tap cells are left out of mbisr.v"
 
     # ABSTRACT
     write_abstract_lef -bloat_occupied_layers $work/abstract.lef
@@ -162,115 +225,7 @@ if {$step eq "block"} {
     }
     close $in
     close $out
-
-    # ABSTRACT CHECKS
-    set pins [dict create]
-    set obstruction_layers {}
-    set in [open $handoff/mbisr.lef]
-    set section ""
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\s*PIN\s+(\S+)} $line - name]} {
-            set section $name
-            dict set pins $name [dict create use "" layers {} shapes 0]
-        } elseif {[regexp {^\s*OBS\s*$} $line]} {
-            set section OBS
-        } elseif {$section ne "" && [regexp {^\s*END\s+(\S+)} $line - name] && $name eq $section} {
-            set section ""
-        } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
-            set section ""
-        } elseif {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line - layer]} {
-            lappend obstruction_layers $layer
-        } elseif {$section ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line - use]} {
-            dict set pins $section use $use
-        } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line - layer]} {
-            if {$layer ni [dict get $pins $section layers]} {
-                dict set pins $section layers [lsort [concat [dict get $pins $section layers] $layer]]
-            }
-        } elseif {$section ni {"" OBS} && [regexp {^\s*RECT\s} $line]} {
-            dict set pins $section shapes [expr {[dict get $pins $section shapes] + 1}]
-        }
-    }
-    close $in
-
-    set block [ord::get_db_block]
-    set signal_pins {}
-    set supply_pins {}
-    dict for {name pin} $pins {
-        if {[dict get $pin use] in {POWER GROUND}} {
-            lappend supply_pins $name
-        } else {
-            lappend signal_pins $name
-        }
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} {
-            lappend faults "LEF pin $name is no port of the block"
-            continue
-        }
-        set layers {}
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend layers [[$box getTechLayer] getName]
-            }
-        }
-        if {[lsort -unique $layers] ne [dict get $pin layers]} {
-            lappend faults "LEF pin $name lies on [dict get $pin layers], its port on [lsort -unique $layers]"
-        }
-    }
-
-    set block_signals {}
-    set block_supplies {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            lappend block_supplies [$bterm getName]
-        } else {
-            lappend block_signals [$bterm getName]
-        }
-    }
-    set netlist_ports [port_bits [verilog_ports $handoff/mbisr.v]]
-    set netlist_pg_ports [port_bits [verilog_ports $handoff/mbisr_pg.v]]
-    set synthesized_ports [port_bits [verilog_ports [setting SYNTH_NETLIST $project/build/mbisr/synth/mbisr.v]]]
-    lappend faults {*}[same_sets "LEF pins against the block's ports" [lsort [dict keys $pins]] [lsort [concat $block_signals $block_supplies]]]
-    lappend faults {*}[same_sets "LEF pins against the ports of mbisr_pg.v" [lsort [dict keys $pins]] $netlist_pg_ports]
-    lappend faults {*}[same_sets "LEF signal pins against the ports of mbisr.v" [lsort $signal_pins] $netlist_ports]
-    lappend faults {*}[same_sets "LEF signal pins against the synthesized netlist's ports" [lsort $signal_pins] $synthesized_ports]
-
-    # Every supply pin is a set of met5 straps, one shape for each strap of its net.
-    foreach name $supply_pins {
-        set straps 0
-        foreach swire [[$block findNet $name] getSWires] {
-            foreach wire [$swire getWires] {
-                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "met5"} {
-                    incr straps
-                }
-            }
-        }
-        if {[dict get $pins $name layers] ne "met5"} {
-            lappend faults "supply pin $name lies on [dict get $pins $name layers], not on met5 alone"
-        }
-        if {[dict get $pins $name shapes] != $straps || $straps == 0} {
-            lappend faults "supply pin $name has [dict get $pins $name shapes] shapes for $straps met5 straps"
-        }
-        lappend check_lines "lef: supply pin $name, [dict get $pins $name use], [dict get $pins $name shapes] shapes on [dict get $pins $name layers]"
-    }
-    if {[llength $supply_pins] != 2} {
-        lappend faults "LEF has supply pins [list $supply_pins], not one power and one ground"
-    }
-    foreach layer {met1 met2 met3 met4} {
-        if {$layer ni $obstruction_layers} {
-            lappend faults "LEF leaves $layer unobstructed"
-        }
-    }
-    if {"met5" in $obstruction_layers} {
-        lappend faults "LEF obstructs met5"
-    }
-    set by_layer [dict create]
-    foreach name $signal_pins {
-        dict incr by_layer [dict get $pins $name layers]
-    }
-    lappend check_lines "lef: [dict size $pins] pins for [llength [concat $block_signals $block_supplies]] ports, signal pins by layer: $by_layer"
-    lappend check_lines "lef: obstructions on [lsort -unique $obstruction_layers]"
-    lappend check_lines "netlist: mbisr.v [llength $netlist_ports] ports, mbisr_pg.v [llength $netlist_pg_ports], synthesized [llength $synthesized_ports]"
-    finish_checks block $faults $work/block_checks.txt
+    finish_checks block $faults $work/block.txt
 }
 
 if {$step eq "corner"} {
@@ -284,7 +239,7 @@ if {$step eq "corner"} {
         read_liberty $view
     }
     read_db $database
-    read_constraints $work/views.sdc
+    read_constraints $work/views_func.sdc
     set untimed [unconstrained_endpoints]
     if {[llength $untimed]} {
         lappend faults "[llength $untimed] endpoints are unconstrained, such as [lrange $untimed 0 4]"
@@ -335,31 +290,74 @@ if {$step eq "corner"} {
     # TIMING MODEL
     write_timing_model -library_name mbisr_$corner $handoff/mbisr_$corner.lib
 
+    # FLAT SETUP AND HOLD
+    # The budgets count from a register's clock pin, which the model hides, so both sides take each
+    # input at its clock's source with no delay. The model's setup and hold arcs carry the derates of
+    # the constraints, so these slacks are taken before the derates are cleared.
+    lassign [input_clocks $work/views_func.sdc] clocks excepted
+    set inputs {}
+    dict for {port clock} $clocks {
+        if {$port ni $excepted && [llength $clock] == 1} {
+            unset_input_delay [get_ports [list $port]]
+            set_input_delay 0.0 -clock [get_clocks $clock] [get_ports [list $port]]
+            lappend inputs $port
+        }
+    }
+    set handle [open $work/flat_slack_$corner.txt w]
+    set compared 0
+    foreach port [lsort $inputs] {
+        set slack [rising_times report_slack [get_ports [list $port]]]
+        if {[llength $slack]} {
+            puts $handle "$port $slack"
+            incr compared
+        }
+    }
+    close $handle
+    lappend check_lines "flat $corner: setup and hold at $compared of [dict size $clocks] inputs with a budget, $excepted left out for their path exceptions"
+
     # FLAT CLOCK TO OUTPUT
-    # The model holds delays without derates, so the flat arrivals that the check compares it with are
-    # taken without them too.
+    # The model's clock-to-output arcs hold delays without derates, so the flat arrivals that the
+    # check compares them with are taken without them too.
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells *]
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells *]
     set handle [open $work/flat_arrival_$corner.txt w]
     foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
-        set arrival [rising_arrival [get_ports [list $port]]]
+        set arrival [rising_times report_arrival [get_ports [list $port]]]
         if {[llength $arrival]} {
             puts $handle "$port $arrival"
         }
     }
     close $handle
-
-    # INTEGRATION CONSTRAINTS
-    # The integration copy must resolve with this corner's library alone. It is read last, so that
-    # its drivers stay out of the model and the flat arrivals.
-    read_constraints $handoff/mbisr.sdc
-    lappend check_lines "sdc $corner: mbisr.sdc reads with this corner's library alone, [llength $untimed] endpoints unconstrained"
-    finish_checks $corner $faults $work/corner_checks_$corner.txt
+    finish_checks $corner $faults $work/corner_$corner.txt
 }
 
-if {$step eq "check"} {
+if {$step eq "sdc"} {
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set_thread_count $::env(THREADS)
+
+    # The integration copy must resolve with one corner's library alone and time every endpoint.
+    read_liberty $::env(HANDOFF_LIB)
+    foreach view [lsort [glob $::env(SRAM_VIEWS)/sky130_sram_*.lib]] {
+        read_liberty $view
+    }
+    read_db $database
+    if {[catch {read_constraints $handoff/mbisr_$mode.sdc} message]} {
+        lappend faults "mbisr_$mode.sdc does not read at $corner: [string range [join [split $message \n] { }] 0 240]"
+    } else {
+        set untimed [unconstrained_endpoints]
+        if {[llength $untimed]} {
+            lappend faults "mbisr_$mode.sdc leaves [llength $untimed] endpoints unconstrained at $corner, such as [lrange $untimed 0 4]"
+        }
+        set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
+        lappend check_lines "sdc $mode $corner: mbisr_$mode.sdc reads with this corner's library alone, clocks $clocks, [llength $untimed] endpoints unconstrained"
+    }
+    finish_checks "$mode $corner" $faults $work/sdc_${mode}_$corner.txt
+}
+
+if {$step eq "models"} {
     set_thread_count $::env(THREADS)
     set corners $::env(HANDOFF_CORNERS)
 
@@ -396,38 +394,48 @@ if {$step eq "check"} {
     set expected [lmap bit $bits {string cat block/ $bit}]
     lappend faults {*}[same_sets "model pins against the ports of mbisr.v" $pins $expected]
 
-    # Clocks, propagated, and loads as the views were written with; no driver, as there.
-    set in [open $work/views.sdc]
+    # Clocks, propagated, with their uncertainty, and loads as the views were written with; no
+    # driver, as there.
+    set in [open $work/views_func.sdc]
     foreach line [split [read $in] \n] {
-        if {[regexp {^(create_clock|set_propagated_clock|set_load) } $line]} {
+        if {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_load) } $line]} {
             eval $line
         }
     }
     close $in
 
+    # FLAT TIMING
+    foreach corner $corners {
+        foreach kind {arrival slack} {
+            set flat($kind,$corner) [dict create]
+            set in [open $work/flat_${kind}_$corner.txt]
+            foreach line [split [read $in] \n] {
+                if {[llength $line] == 6} {
+                    dict set flat($kind,$corner) [lindex $line 0] [lrange $line 1 end]
+                }
+            }
+            close $in
+        }
+    }
+
+    # Inputs at their clock's source with no delay, as the flat slacks were taken.
+    set inputs [lsort [dict keys $flat(slack,[lindex $corners 0])]]
+    foreach port $inputs {
+        set_input_delay 0.0 -clock [get_clocks [lindex [dict get $flat(slack,[lindex $corners 0]) $port] 0]] [get_ports [list $port]]
+    }
+
     # CLOCK TO OUTPUT
     # Each output's clock-to-output in each model matches the flat timing of its own corner, and the
     # corners are ordered, slow over typical over fast. Table interpolation leaves gaps under 10 ps,
     # and a clock driver counted in, or another corner's delays, leave 0.1 ns or more.
-    set tolerance 0.015
-    foreach corner $corners {
-        set flat($corner) [dict create]
-        set in [open $work/flat_arrival_$corner.txt]
-        foreach line [split [read $in] \n] {
-            if {[llength $line] == 6} {
-                dict set flat($corner) [lindex $line 0] [lrange $line 1 end]
-            }
-        }
-        close $in
-    }
+    set worst_gap [dict create clock-to-output 0.0 slack 0.0]
     set compared 0
-    set worst_gap 0.0
     set table {}
     foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
         set row {}
         foreach corner $corners {
-            set model [rising_arrival [get_ports [list $port]] $corner]
-            set known [dict exists $flat($corner) $port]
+            set model [rising_times report_arrival [get_ports [list $port]] $corner]
+            set known [dict exists $flat(arrival,$corner) $port]
             if {![llength $model] && !$known} {
                 continue
             }
@@ -435,17 +443,7 @@ if {$step eq "check"} {
                 lappend faults "$port has a clock-to-output in [expr {$known ? "the flat timing" : "the model"}] alone at $corner"
                 continue
             }
-            set reference [dict get $flat($corner) $port]
-            if {[lindex $model 0] ne [lindex $reference 0]} {
-                lappend faults "$port is clocked by [lindex $model 0] in the model and [lindex $reference 0] in the layout at $corner"
-            }
-            foreach index {1 2 3 4} {
-                set gap [expr {abs([lindex $model $index] - [lindex $reference $index])}]
-                set worst_gap [expr {max($worst_gap, $gap)}]
-                if {$gap > $tolerance} {
-                    lappend faults [format "%s at %s: model %.3f ns, flat %.3f ns" $port $corner [lindex $model $index] [lindex $reference $index]]
-                }
-            }
+            compare_times clock-to-output {"rise early" "rise late" "fall early" "fall late"} $port $corner $model [dict get $flat(arrival,$corner) $port] 0.015 0.015
             lappend row [lindex $model 2]
         }
         if {[llength $row] == [llength $corners]} {
@@ -456,6 +454,33 @@ if {$step eq "check"} {
             }
         }
     }
+    if {$compared == 0} {
+        lappend faults "no output has a clock-to-output to compare"
+    }
+
+    # SETUP AND HOLD
+    # Each input's setup and hold slack in each model matches the flat slack of its own corner. Most
+    # agree to 2 ps. The model may be tighter by up to 0.15 ns, because it can pair one edge's path
+    # with the other edge's setup time; fuse_valid's rising setup comes out 70 to 100 ps tighter so.
+    # A model looser than the layout fails beyond 15 ps, as for the outputs.
+    foreach port $inputs {
+        foreach corner $corners {
+            set model [rising_times report_slack [get_ports [list $port]] $corner]
+            if {![dict exists $flat(slack,$corner) $port]} {
+                lappend faults "$port has setup and hold slacks at [lindex $corners 0] and none at $corner in the flat timing"
+                continue
+            }
+            if {![llength $model]} {
+                lappend faults "$port has no setup or hold slack in the model at $corner"
+                continue
+            }
+            compare_times slack {"rise hold" "rise setup" "fall hold" "fall setup"} $port $corner $model [dict get $flat(slack,$corner) $port] 0.15 0.015
+        }
+    }
+    if {[llength $inputs] == 0} {
+        lappend faults "no input has a setup or hold slack to compare"
+    }
+
     # PARASITICS BY CORNER
     # Every corner's file holds the same nets, and the total capacitance follows the RC rules, maximum
     # at the slow corner and minimum at the fast one.
@@ -483,15 +508,14 @@ if {$step eq "check"} {
     }
     lappend check_lines "spef: [lindex $counts 0] nets in each file, total capacitance [join [lmap total $totals {format %.2f $total}] {, }] pF"
 
-    if {$compared == 0} {
-        lappend faults "no output has a clock-to-output to compare"
-    }
-    lappend check_lines "models: [llength $pins] pins, $compared clocked outputs compared at [join $corners {, }], worst gap to flat timing [format %.4f $worst_gap] ns"
+    lappend check_lines "models: [llength $pins] pins at [join $corners {, }]"
+    lappend check_lines [format "models: %d clocked outputs, worst clock-to-output gap to flat timing %.4f ns" $compared [dict get $worst_gap clock-to-output]]
+    lappend check_lines [format "models: %d inputs, worst setup or hold slack gap to flat timing %.4f ns" [llength $inputs] [dict get $worst_gap slack]]
     lappend check_lines "clock-to-output, late rise, ns: [join $corners {, }]"
     foreach port {tp0_we tp3_wdata[71] fuse_req rc_done ring_out_valid} {
         if {[dict exists $table $port]} {
             lappend check_lines [format "  %-16s %s" $port [join [lmap value [dict get $table $port] {format %.3f $value}] "  "]]
         }
     }
-    finish_checks check $faults $work/checks.txt
+    finish_checks models $faults $work/models.txt
 }
