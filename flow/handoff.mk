@@ -80,7 +80,7 @@ handoff_read_sdc = $(call handoff_session,$(1),$(2),HANDOFF_STEP=sdc HANDOFF_MOD
 	HANDOFF_LIB=$(call handoff_lib,$(4)))
 
 .PHONY: handoff handoff-a handoff-b handoff-views handoff-inputs handoff-block handoff-check handoff-gds \
-	handoff-reference \
+	handoff-reference handoff-check-fault handoff-check-fault-a handoff-check-fault-b handoff-faults \
 	$(addprefix handoff-constraints-,$(HANDOFF_MODES)) $(addprefix handoff-corner-,$(HANDOFF_CORNERS)) \
 	$(addprefix handoff-read-,$(HANDOFF_READS))
 
@@ -156,3 +156,58 @@ handoff-check: handoff-block $(addprefix handoff-corner-,$(HANDOFF_CORNERS)) $(a
 	echo "HANDOFF revision $(HANDOFF_REVISION) PASS" >> $(HANDOFF_WORK)/checks.txt
 	@grep "^HANDOFF" $(HANDOFF_WORK)/checks.txt
 
+# FAULT TEST
+# Each copy of the views carries one planted fault, and the read-back named beside it must reject
+# it. Revision A has no reference, so its abstract is moved as revision B's must be: once in
+# order, which the pin comparison must pass, and once reversed, which it must reject.
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+HANDOFF_FAULT_READS = lef_pin_moved:lef lef_strap_missing:lef lib_output_arc:models lib_setup_arc:models \
+	netlist_missing_cell:netlist physical_missing_cell:netlist sdc_func_broken:sdc_func sdc_shift_broken:sdc_shift \
+	$(if $(HANDOFF_REFERENCE),revision_reversed:revision revision_pin_moved:revision,revision_control_reversed:control)
+HANDOFF_CONTROL_READS = $(if $(HANDOFF_REFERENCE),,revision_control_moved:control)
+
+# $(call handoff_fault_KIND,fault folder)
+handoff_fault_lef = $(call handoff_read_lef,$(1),$(1)/report.txt)
+handoff_fault_netlist = $(call handoff_read_netlist,$(1),$(1)/report.txt)
+handoff_fault_models = $(call handoff_read_models,$(1),$(1)/session.log)
+handoff_fault_sdc_func = $(call handoff_read_sdc,$(1),$(1)/session.log,func,$(firstword $(HANDOFF_CORNERS)))
+handoff_fault_sdc_shift = $(call handoff_read_sdc,$(1),$(1)/session.log,shift,$(firstword $(HANDOFF_CORNERS)))
+handoff_fault_revision = $(HANDOFF_CHECK) revision --lef $(1)/$(TOP).lef --reference $(HANDOFF_REFERENCE_LEF) \
+	--settings flow/mbisr/setup.tcl --report $(1)/report.txt
+handoff_fault_control = $(HANDOFF_CHECK) revision --lef $(1)/$(TOP).lef --reference $(HANDOFF_DIR)/$(TOP).lef \
+	--settings flow/mbisr/setup.tcl --report $(1)/report.txt
+
+# $(call handoff_fault,name,kind)
+define handoff_fault
+	@if $(call handoff_fault_$(2),$(HANDOFF_FAULTS)/$(1)) > $(HANDOFF_FAULTS)/$(1)/log 2>&1; then \
+		echo "handoff-check-fault: $(1) was not caught"; exit 1; fi; \
+	grep -qE "FAIL: .*$$(cat $(HANDOFF_FAULTS)/$(1)/expect)" $(HANDOFF_FAULTS)/$(1)/log || \
+		{ echo "handoff-check-fault: $(1) failed for another reason"; grep -v WARNING $(HANDOFF_FAULTS)/$(1)/log | tail -20; exit 1; }; \
+	echo "handoff-check-fault: $(1) caught: $$(grep -m1 -E "FAIL: .*$$(cat $(HANDOFF_FAULTS)/$(1)/expect)" $(HANDOFF_FAULTS)/$(1)/log)"
+
+endef
+
+# $(call handoff_control,name,kind)
+define handoff_control
+	@$(call handoff_fault_$(2),$(HANDOFF_FAULTS)/$(1)) > $(HANDOFF_FAULTS)/$(1)/log 2>&1 || \
+		{ echo "handoff-check-fault: the control $(1) was rejected"; tail -20 $(HANDOFF_FAULTS)/$(1)/log; exit 1; }; \
+	echo "handoff-check-fault: the control $(1) passed: $$(grep -m1 '^pins:' $(HANDOFF_FAULTS)/$(1)/log)"
+
+endef
+
+handoff_pairs = $(foreach pair,$(1),$(call $(2),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
+
+handoff-check-fault:
+	status=0; $(MAKE) --no-print-directory handoff-check-fault-a || status=1; \
+		$(MAKE) --no-print-directory handoff-check-fault-b || status=1; exit $$status
+
+handoff-check-fault-a handoff-check-fault-b: handoff-check-fault-%: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory -j 1 handoff-faults HANDOFF_REVISION=$* THREADS=$(HANDOFF_THREADS)
+
+handoff-faults: handoff-views
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --settings flow/mbisr/setup.tcl --out $(HANDOFF_FAULTS) \
+		--corner $(firstword $(HANDOFF_CORNERS)) $(foreach pair,$(HANDOFF_FAULT_READS) $(HANDOFF_CONTROL_READS),--fault $(word 1,$(subst :, ,$(pair))))
+	$(call handoff_pairs,$(HANDOFF_FAULT_READS),handoff_fault)
+	$(call handoff_pairs,$(HANDOFF_CONTROL_READS),handoff_control)
