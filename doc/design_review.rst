@@ -172,3 +172,80 @@ Second review
      - A different access drops a held result and starts itself. A write
        without a final answer may be repeated.
      - ``test=ring``
+
+Revision B ECO plan
+-------------------
+
+The Revision B ECO plan was reviewed by a reviewer who had no part in it and
+read only the requirements, the specification and the plan. The findings,
+with the fix that followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB1
+     - The moved registers lose about 900 um of wire on their fuse inputs
+       and change leaves, and revision A's fuse hold was +0.40 ns at ff. The
+       plan gave no hold figure for revision B, at ss or ff, in either mode,
+       and repairs hold with no margin.
+     - medium
+     - The budget table gives revision B's hold at ss and ff, and the clock
+       report gives the moved registers' arrival in both revisions. Hold is
+       repaired to the constraints' own uncertainty and 5% derates, the
+       terms that sign-off times.
+     - sign-off ``slack`` (hold and output hold in both modes at every
+       corner) in run ``signoff_b``; ``make eco-path-groups``;
+       ``make eco-clock-report``
+   * - RB2
+     - The ``[frozen]`` table as described keeps "the ports" while 35 pins
+       move 2,050.3 um, and "the logic" while 400 buffers are added.
+     - medium
+     - The plan states what each kept entry compares: ports by name and
+       direction, logic up to sizes and buffers, the clock tree's cells and
+       places with the 22 moved sinks named under ``except``. Pin shapes and
+       order are not kept; the floorplan check holds every other pin to
+       revision A's place.
+     - sign-off ``frozen`` in run ``signoff_b``; ``make eco-check-floorplan``
+   * - RB3
+     - With at most six added to leaves of 29 or 30 registers, a leaf cannot
+       reach the 37 registers that the plan gave.
+     - low
+     - The plan lists each leaf's count before and after (36, 36, 36, 34).
+     - edit log of the ECO (``clock:`` lines)
+   * - RB4
+     - The plan cites a specification section Clocks that does not exist, and
+       neither the mean-arrival reference nor the port-register spread was
+       stated in the specification.
+     - low
+     - The specification's section Clocks and modes states both, with the
+       500 ps that sign-off allows a block with macros.
+     - sign-off ``clocks`` (port skew) in runs ``signoff_a2`` and
+       ``signoff_b``
+   * - RB5
+     - The plan's estimates for the paths to the west strip were optimistic
+       (about +1.2 ns, not +2), and it left out the instance number that
+       ``image_wr_addr`` takes from ``fuse_data[31:25]``.
+     - low
+     - The long-net list names every fuse data bit that goes west, and the
+       budget table gives measured figures for every group.
+     - ``make eco-path-groups`` on run ``signoff_b``'s parasitics
+   * - RB6
+     - The critical path's figure was on the flow's own extraction, not
+       on sign-off's terms.
+     - medium
+     - Every figure of revision B in the budget table is timed with the
+       constraints' 5% derates on the parasitics of the sign-off run.
+     - ``make eco-path-groups``; sign-off ``slack``
+   * - RB7
+     - The plan placed the band between the core's east edge and the fuse
+       pins, which is 8 um wide; the band lies under and west of the pins,
+       among locked port registers.
+     - low
+     - The plan describes the band and the free sites under the empty slots.
+     - ECO edit log (legalization of the moved cells)

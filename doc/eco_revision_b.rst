@@ -66,9 +66,12 @@ slow corner. Moving only the pins 2,050 um east would add about 2 ns of
 buffered wire at the slow corner to that path, so the logic that decides the
 handshake in the same cycle moves with the pins.
 
-Revision B moves these cells into the south band at the east end, between the
-core's east edge and the fuse pins (x from about 1,910 to 2,173 um, y from 16
-to 130 um), under the fail buffer ``u_fbuf1``:
+Revision B moves these cells into the south band at the east end, under and
+west of the new fuse pins (x from about 1,910 to 2,173 um, y from 16 to 130 um),
+below the fail buffer ``u_fbuf1``. The band there also holds the port
+registers of the last data slots, which stay where they are. The free sites
+under the 35 empty slots alone are about 107 by 114 um (12,000 um2), against
+about 3,000 um2 of moved cells.
 
 - the 22 registers of the handshake: ``fuse_req``, ``fuse_ready``,
   ``beat_count[7:0]`` and ``idle_count[11:0]``;
@@ -96,13 +99,41 @@ Clock leaves
 The moved registers are clocked from the ungated branch of ``clk`` in
 revision A (leaves ``clk_leaf_140`` to ``clk_leaf_144``, ``clk_leaf_164``,
 ``clk_leaf_165`` and ``clk_leaf_201``). Each one joins the nearest leaf with the
-same root and no clock gate above it, and no leaf takes more than six. In the
-trial run these were ``clk_leaf_85`` to ``clk_leaf_88``, the leaves of the
-south port band under ``u_fbuf1``, which drive 29 or 30 registers each in
-revision A and 34 to 37 after the ECO. The extra load of six registers and
-their wire is under 30 fF on a ``clkinv_16``, a few picoseconds at the slow
-corner, so these leaves' port registers stay within the 300 ps spread. The
-leaves that lose registers get a few picoseconds earlier. No clock cell is
+same root and no clock gate above it, and no leaf takes more than six. These
+are ``clk_leaf_85`` to ``clk_leaf_88``, the leaves of the south port band under
+``u_fbuf1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - registers in A
+     - added
+     - registers in B
+   * - ``clk_leaf_85``
+     - 30
+     - 6
+     - 36
+   * - ``clk_leaf_86``
+     - 30
+     - 6
+     - 36
+   * - ``clk_leaf_87``
+     - 30
+     - 6
+     - 36
+   * - ``clk_leaf_88``
+     - 30
+     - 4
+     - 34
+
+The extra load of six registers and their wire is under 30 fF on a
+``clkinv_16``, a few picoseconds at the slow corner, so these leaves' port
+registers stay within the 500 ps of the mean that the specification allows
+(MBISR engine specification, section Clocks and modes). The leaves that lose
+registers get a few picoseconds earlier. The moved registers' arrival before
+and after the ECO is in the clock report of both revisions (``fuse_min`` and
+``fuse_max``), and it decides their hold. No clock cell is
 added, resized or moved, and the sign-off configuration names these sinks as
 the only change to the clock tree.
 
@@ -112,9 +143,10 @@ Long nets
 About a hundred nets now cross from the east band to the west strip, each
 about 2,900 um of Manhattan wire:
 
-- ``fuse_data[0]`` to ``fuse_data[23]`` from the pins to ``low_half`` and the
-  image write registers, and the beat-taken enable to ``low_half`` and
-  ``image_wr_en``;
+- every ``fuse_data`` bit from the pins to the west strip: bits 0 to 23 to
+  ``low_half``, bits 0 to 13 to ``image_wr_low`` and ``image_wr_high``, and
+  bits 25 to 31 (the instance number) to ``image_wr_addr``, and the
+  beat-taken enable to ``low_half`` and ``image_wr_en``;
 - ``fuse_req`` (east) to the select of the 45 image write registers;
 - the error and completion terms (east) to ``fuse_done`` and ``fuse_failed``
   (west), and ``fuse_done`` back to ``fuse_req``;
@@ -125,14 +157,20 @@ in one core cycle. The slew and load repair buffers them, setup repair mends
 the paths that the buffering leaves short, and the routed repair does the
 same on extracted wires. Only cells of failing paths are changed, so that the
 rest of the routed block stays as it was. Hold repair keeps no margin beyond
-the constraints' own uncertainty, because with any margin the router's
-repair pads about 570 endpoints that already meet hold.
+the constraints' own uncertainty and derates, because with any margin the
+router's repair pads about 570 endpoints that already meet hold.
+
+Scan enable and test mode are left free during the ECO's repairs, as in the
+first layout's. A trial run that held them at 0 left the scan enable branch
+out to the moved registers unbuffered (123 pins over the 1 ns slew limit) and
+the reset pin's test-mode bypass to them 0.92 ns short of its one-period
+bound in shift mode.
 
 Budgets
 -------
 
 Budgets count from the mean clock arrival at the registers, as in revision A
-(MBISR engine specification, section Clocks). At the slow corner the core
+(MBISR engine specification, section Clocks and modes). At the slow corner the core
 period is 12.5 ns with 0.38 ns of setup uncertainty, so a path from a pin to a
 register has 12.5 - 0.38 - d ns less the register's setup time, where d is the
 input delay. Hold is checked with the minimum delays of 0 ns at the fast

@@ -637,6 +637,11 @@ are 0. In ``shift`` both are 1, every clock gate is open (its scan enable is
 ``clk`` flops and chain 7 the ``ring_clk`` flops. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the chains are stitched after placement.
 
+Port budgets count from the mean clock arrival at the registers of each
+clock, with the tree propagated, at each corner. The registers on port paths
+stay within 500 ps of that mean at every corner, which for a block with
+macros is the larger of 3% of the period and 500 ps.
+
 Floorplan and clocking
 ----------------------
 

@@ -1,7 +1,7 @@
 # REVISION B
 # The ECO starts from revision A's routed database and writes its own folder; revision A's stages
 # and files stay as they are.
-ECO_DIR = $(BUILD)_revb
+ECO_DIR = $(ECO_BUILD)
 ECO_START = $(BUILD)/6_final.odb
 ECO_FUNC_SDC = eco/constraints/mbisr_revb_func.sdc
 ECO_SHIFT_SDC = eco/constraints/mbisr_revb_shift.sdc

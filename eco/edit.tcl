@@ -95,6 +95,9 @@ unlock $locked
 # LONG NETS
 # The moved cells' nets now cross the die; the slew and load repair buffers them, and setup repair
 # mends what the buffering leaves.
+# Scan enable and test mode are left free, as in the first layout's repair, so that the scan enable
+# tree and the reset pin's test-mode bypass out to the moved registers are buffered and timed too.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $registers {$inst getName}]] -filter "direction == input"] \
     -format full -fields {fanout cap slew} -digits 3 > $reports/eco_fuse_before_repair.txt

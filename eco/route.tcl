@@ -15,6 +15,8 @@ foreach lef [lsort [glob $sram_views/sky130_sram_*.lef]] {
 }
 set clock_cell_names [clock_tree_cells]
 set_dont_touch [dict keys $clock_cell_names]
+# Scan enable and test mode stay free through the repair, as in the edit.
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # ROUTED REPAIR
 # Setup, slew and hold are mended on extracted wires, with the route redone around each change. The
@@ -35,6 +37,8 @@ write_db $results/5_route.odb
 write_def $results/5_route.def
 
 # TIMING ON EXTRACTED WIRES
+# The functional figures hold scan enable and test mode low again.
+read_constraints $sdc_func
 foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$rules.calibre
     write_spef $results/5_route_$corner.spef

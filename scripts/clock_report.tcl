@@ -99,6 +99,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Registers of the fuse link, whose place the revision B ECO changes.
+set fuse_registers {}
+foreach pin $registers {
+    if {[regexp {^u_merge\.(fuse_|beat_count|idle_count)} [get_full_name $pin]]} {
+        lappend fuse_registers $pin
+    }
+}
+
 proc latency {pin corner clock} {
     with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
     set number {-?[0-9]+\.[0-9]+}
@@ -119,8 +127,8 @@ proc spread {values} {
 # FIGURES
 set failures {}
 set table [open $out_dir/clock_report.txt w]
-set header [format "%-13s %9s %9s %9s %9s %9s %9s %9s %9s %9s" corner min_ns max_ns skew_ns \
-                port_regs port_min port_max port_off macro_min macro_max]
+set header [format "%-13s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" corner min_ns max_ns skew_ns \
+                port_regs port_min port_max port_off macro_min macro_max fuse_min fuse_max]
 puts $header
 puts $table $header
 foreach corner $corner_names {
@@ -142,8 +150,10 @@ foreach corner $corner_names {
     lassign [spread $port_values] port_low port_high port_mean port_off
     set macro_values [lmap pin $macros {latency $pin $corner $clock}]
     lassign [spread $macro_values] macro_low macro_high
-    set line [format "%-13s %9.3f %9.3f %9.3f %9d %9.3f %9.3f %9.3f %9.3f %9.3f" $corner $low $high \
-                  [expr {$high - $low}] [llength $port_values] $port_low $port_high $port_off $macro_low $macro_high]
+    lassign [spread [lmap pin $fuse_registers {latency $pin $corner $clock}]] fuse_low fuse_high
+    set line [format "%-13s %9.3f %9.3f %9.3f %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $corner $low $high \
+                  [expr {$high - $low}] [llength $port_values] $port_low $port_high $port_off $macro_low $macro_high \
+                  $fuse_low $fuse_high]
     puts $line
     puts $table $line
     if {$high > $max_latency} {
@@ -153,7 +163,7 @@ foreach corner $corner_names {
         lappend failures [format "%s: skew %.3f ns over %.3f ns" $corner [expr {$high - $low}] $max_skew]
     }
 }
-puts $table "registers [llength $registers], macro clock pins [llength $macros], port registers [dict size $port_registers]"
+puts $table "registers [llength $registers], macro clock pins [llength $macros], port registers [dict size $port_registers], fuse link registers [llength $fuse_registers]"
 puts $table "limits: insertion delay $max_latency ns, skew $max_skew ns"
 foreach failure $failures {
     puts "clock_report: FAIL $failure"

@@ -15,7 +15,9 @@ gds = "build/mbisr_revb/6_final.gds"
 [frozen]
 start = "build/mbisr/6_final.def"
 keep = ["logic", "ports", "outline", "clock_tree"]
-reason = "revision B moves the fuse pins and the fuse link's cells and buffers its long nets; logic, ports, outline and clock tree stay as in revision A"
+# The 22 registers of the fuse handshake move beside the new fuse pins and join the leaves there.
+except = ["u_merge.fuse_req*", "u_merge.fuse_ready*", "u_merge.beat_count*", "u_merge.idle_count*"]
+reason = "revision B moves the fuse pins and the fuse link's cells and buffers its long nets; logic, ports, outline and clock tree stay as in revision A, but for the clock leaves of the 22 fuse handshake registers, which move to leaves beside the new pins"
 
 # TOUCHED CELLS
 [[goal]]
