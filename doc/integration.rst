@@ -1,0 +1,529 @@
+MBISR engine integration notes
+==============================
+
+The MBISR engine (``mbisr``) is one flat hard block in sky130hd. At every
+boot it tests and repairs the 96 SRAM instances of the chip before the cores
+leave reset, and it works with the test hub, the fuse controller, the
+memories' repair chains and the register ring. Behaviour at the ports is
+specified in the MBISR engine interface, and the outline, pins and grid are
+derived in Floorplan and clocking.
+
+The two revisions have the same RTL, outline and west edge. Revision B moves
+the fuse pins on the south edge and carries tighter test-port budgets.
+Everything else below holds for both.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (the LEF's ``SIZE``)
+     - 2,185.46 x 1,827.84 um, origin at its lower left corner
+   * - core
+     - 2,165.22 x 1,806.08 um, from (10.12, 10.88) to (2,175.34, 1,816.96) um
+   * - signal pins
+     - 707 on the south edge (met2), 134 on the west edge (met3)
+   * - supply pins
+     - ``vccd1`` and ``vssd1``, 66 met5 straps each
+   * - layers used inside
+     - li1 to met4 for cells and signals, met5 for the grid only
+
+The LEF obstructs li1 to met4 over the whole die, so no chip signal crosses
+the block. Every signal pin is a shape of 0.6 by 2.0 um that touches the die
+edge. The north and east edges have no pins.
+
+South edge
+~~~~~~~~~~
+
+The south edge follows the hub's pin order. It has 742 slots at a pitch of
+2.9 um, and slot ``n`` has its pin centre at x = 18.28 + 2.9 ``n`` um. Slots
+are listed from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - x (um)
+     - revision A
+     - revision B
+   * - 0 to 34
+     - 18.28 to 116.88
+     - ``fuse_req``, ``fuse_valid``, ``fuse_ready``, ``fuse_data[0]`` to
+       ``fuse_data[31]``
+     - empty
+   * - 35 to 130
+     - 119.78 to 395.28
+     - for each of ``we``, ``re`` and ``sel[0]`` to ``sel[21]``, the pins of
+       ports 0 to 3 (``tp0_we``, ``tp1_we``, ``tp2_we``, ``tp3_we``,
+       ``tp0_re`` and so on)
+     - as revision A
+   * - 131 to 706
+     - 398.18 to 2,065.68
+     - for each bit ``i`` from 0 to 71, ``tp0_wdata[i]`` to ``tp3_wdata[i]``,
+       then ``tp0_rdata[i]`` to ``tp3_rdata[i]``
+     - as revision A
+   * - 707 to 741
+     - 2,068.58 to 2,167.18
+     - empty
+     - ``fuse_req``, ``fuse_valid``, ``fuse_ready``, ``fuse_data[0]`` to
+       ``fuse_data[31]``
+
+In revision B the 35 fuse pins keep their order and move as one group, so
+``fuse_req`` is at 2,068.58 um and ``fuse_data[31]`` at 2,167.18 um. No
+test-port pin moves between the revisions.
+
+West edge
+~~~~~~~~~
+
+The west edge is the same in both revisions. Its pins lie on met3 at a pitch
+of 2.72 um within a group. Centres from the final layout of revision A, from
+south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - y (um)
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 139.74, 142.46
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 398.14, 400.86
+   * - ``rc_data[0]`` to ``rc_data[3]``, ``rc_done``, ``rc_fail``,
+       ``rc_shift``, ``rc_update``
+     - 509.66 to 528.70
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - 656.54, 659.26
+   * - ``rst_n``, ``scan_en``, ``clk``, ``scan_in[3]``, ``scan_out[3]``,
+       ``test_mode``
+     - 904.06, 912.22, 914.94, 917.66, 920.38, 925.82
+   * - ``scan_out[4]``, ``scan_in[4]``
+     - 1,026.46, 1,029.18
+   * - ``ring_clk``, ``ring_rst_n``
+     - 1,031.90, 1,034.62
+   * - ``ring_in_*``: ``addr``, ``data``, ``node``, ``resp``, each from bit 0,
+       then ``valid``, ``write``
+     - 1,037.34 to 1,176.06
+   * - ``ring_out_*``, in the same order
+     - 1,178.78 to 1,317.50
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 1,331.10, 1,333.82
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - 1,429.02, 1,431.74
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - 1,687.42, 1,690.14
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - ports timed on it
+   * - ``clk``
+     - 80 MHz (12.5 ns)
+     - 20 MHz (50 ns)
+     - test ports, fuse link, repair chains, ``scan_*[0]`` to ``[6]``
+   * - ``ring_clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``
+     - 20 MHz (50 ns)
+     - ``ring_in_*``, ``ring_out_*``, ``scan_*[7]``
+
+The two clocks are an asynchronous pair. Every transfer between them inside
+the block passes the register channel's four-phase handshake with two-flop
+synchronizers, and no port is timed on both. The chip must not time
+``clk`` against ``ring_clk``.
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the hub's registers must be clocked in balance with the block's port
+registers. The models carry the insertion delay of ``clk`` as clock-tree arcs.
+Measured from the ``clk`` pin to the register clock pins (own clock report on
+the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, run
+     - corner
+     - insertion delay (ns)
+     - skew (ns)
+     - port registers about their mean (ns)
+   * - A, ``signoff_a``
+     - ss 1.60 V 100 C
+     - 2.855 to 3.205
+     - 0.350
+     - 0.127
+   * - A, ``signoff_a``
+     - tt 1.80 V 25 C
+     - 1.632 to 1.883
+     - 0.250
+     - 0.077
+   * - A, ``signoff_a``
+     - ff 1.95 V -40 C
+     - 1.127 to 1.333
+     - 0.205
+     - 0.054
+
+The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner.
+In run ``signoff_a`` the sign-off command read a mean arrival of 3.058 ns at
+ss and a skew of 0.381 ns. ``ring_clk`` reaches its registers 1.20 to 1.45 ns
+after its pin at ss (Clock tree from the die centre, run ``route_signoff``).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must be held for at least
+three ``ring_clk`` periods plus two ``clk`` periods, 145 ns in the functional
+mode (MBISR engine specification, section Resets). No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect of this reset alone
+   * - ``rst_n``
+     - ``clk``
+     - The test ports drive 0, ``fuse_req``, ``fuse_ready`` and every
+       ``rc_*`` output are 0, and the core registers take their reset values.
+       A ring access in progress completes with error. After release the
+       boot run starts again from the fuse phase.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``ring_out_valid`` is 0 and arriving frames are dropped. The register
+       channel returns to idle and an uncollected result is lost. The core
+       and its run carry on.
+
+In ``test_mode`` the synchronizers are bypassed and the pins drive the resets
+directly. The reset pins have no port budget. The block bounds each to
+12.5 ns from its pin (``set_max_delay``), and the models turn that bound into
+a setup arc against the pin's own clock.
+
+Boot sequence
+-------------
+
+The boot run starts by itself after ``rst_n`` with the reset values of every
+register, so the full test needs no ring access. Seen from the ports:
+
+1. ``fuse_req`` and ``fuse_ready`` rise together one cycle after the core
+   domain leaves reset. The fuse controller sends 192 beats from instance 0
+   half 0, one at each rising edge where ``fuse_valid`` and ``fuse_ready``
+   are high, and must start again from the first beat at every rise of
+   ``fuse_req`` (MBISR engine specification, section Fuse link). Both
+   signals fall when the phase ends.
+2. A chain clear: 1,536 cycles with ``rc_shift`` high and ``rc_data`` 0, then
+   one cycle of ``rc_update``, so every spare is off during the test.
+3. The March run on the four test ports, one operation per port per cycle,
+   with one end-of-slot cycle after each slot. The run stalls only while a
+   fail buffer holds 496 records or more.
+4. After the last merged word, the load: 1,536 cycles of ``rc_shift`` with the
+   image on ``rc_data``, then one ``rc_update``. ``rc_done`` rises in the next
+   cycle, and ``rc_fail`` with it if an instance is out of spares or
+   unrepairable, or the fuse phase failed. Both stay until the next run
+   starts or ``rst_n`` is asserted.
+
+A fuse phase fails on a beat out of order or after 4,096 cycles with
+``fuse_req`` high and no beat. The run then goes on with an all-zero fused
+image and ends with ``rc_fail`` high.
+
+The testbench measured the counts below in ``make test`` on commit
+``f7336c5``, whose RTL and testbench are those of run ``signoff_a``. Each row
+names its run by the plusargs. The fuse controller
+model leaves random gaps between beats, so the bench gives no figure for the
+fuse phase. Every run checks that each chain clear and load has exactly 1,536 shifts before its
+update, and that ``rc_done`` rises in the cycle after the load's update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was measured
+     - count
+   * - ``test=resets``
+     - ``clk`` edges from the release of ``rst_n`` to ``fuse_req`` high
+     - 3 (1 in ``test_mode``)
+   * - ``test=workload``
+     - March run over 24 slots at 64 words each (March C-, four
+       backgrounds), operations per port and cycles from the first to the
+       last
+     - 61,440 in 61,463, no stall (3.9985 port operations per cycle)
+   * - ``test=rand,case=rand1``
+     - random faults and fused words, five slots
+     - 10,880 in 10,884, no stall
+   * - ``test=reserve``
+     - every read failing, ``RD_LATENCY`` 8 and 2
+     - 5,856 in 5,961 (82 stall cycles) and 5,856 in 5,956 (77)
+
+In each case the cycles are the operations plus one end-of-slot cycle for
+every slot after the first plus the stalls. No boot at full size was
+simulated. At the reset values the March run covers 258,048 words a port with
+ten operations and four backgrounds, so 10,321,920 operations per port. With
+the fuse beats back to back and no stall, a boot therefore takes about
+10.33 million ``clk`` cycles, 129 ms at 80 MHz.
+
+Constraints and views
+---------------------
+
+Port budgets are the share of the period left outside the block, as input or
+output delay from the registers' mean clock arrival. Minimum delays are 0 on
+every port, each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each port
+carries 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - revision A (ns)
+     - revision B (ns)
+   * - ``tp*_rdata``
+     - in
+     - ``clk``
+     - 5.0
+     - 6.8
+   * - ``tp*_we``, ``tp*_re``, ``tp*_sel``, ``tp*_wdata``
+     - out
+     - ``clk``
+     - 5.0
+     - 6.25
+   * - ``fuse_valid``, ``fuse_data``
+     - in
+     - ``clk``
+     - 4.4
+     - 4.4
+   * - ``fuse_req``, ``fuse_ready``
+     - out
+     - ``clk``
+     - 4.4
+     - 4.4
+   * - ``rc_*``
+     - out
+     - ``clk``
+     - 5.6
+     - 5.6
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - ``ring_clk``
+     - 16.0
+     - 16.0
+   * - ``scan_out`` in the functional mode
+     - out
+     - its chain's clock
+     - 5.6
+     - 5.6
+   * - ``scan_in``, ``scan_out`` in the shift mode
+     - in, out
+     - its chain's clock
+     - 20.0
+     - 20.0
+
+The functional constraints hold ``test_mode``, ``scan_en`` and ``scan_in`` at
+0. The shift constraints of revision A hold ``test_mode`` and ``scan_en`` at 1,
+run both clocks at 50 ns and keep the functional budgets on the functional
+ports. The source constraints place the budgets at the mean clock arrival
+through a helper of the sign-off installation. ``mbisr.sdc`` has that resolved
+into reference pins, so the chip needs only this file.
+
+``make handoff`` writes the views from the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``mbisr.gds``
+     - the routed block with the SRAM layouts, pin shapes on the pin and the
+       drawing datatypes
+   * - abstract
+     - ``mbisr.lef``
+     - pins, li1 to met4 obstructed over the die, met5 free except the
+       supply straps
+   * - netlists
+     - ``mbisr.v``, ``mbisr_pg.v``
+     - the final netlist without fill and tap cells, the second with supply
+       ports
+   * - constraints
+     - ``mbisr.sdc``
+     - the functional constraints as timed at sign-off, with propagated
+       clocks, crossing exceptions, derates and drivers
+   * - timing models
+     - ``mbisr_ss_100C_1v60.lib``, ``mbisr_tt_025C_1v80.lib``,
+       ``mbisr_ff_n40C_1v95.lib``
+     - the functional mode at each corner, one corner a session
+   * - parasitics
+     - ``mbisr_ss_100C_1v60.spef``, ``mbisr_tt_025C_1v80.spef``,
+       ``mbisr_ff_n40C_1v95.spef``
+     - the block's wires, extracted with the kit's maximum, nominal and
+       minimum RC rules
+
+The hand-off check reads the abstract and the three models back as a chip
+would and holds each output's clock-to-output in each model to the flat
+timing of the same corner, within 15 ps. What the views leave to the chip:
+
+- The models carry no on-chip variation derate. Sign-off timed the block with
+  5% on cells and nets and 10% on the SRAMs (typical views only), so the chip
+  must apply its own derate to the block's arcs.
+- The models hold no path inside the block. The crossing bounds between
+  ``clk`` and ``ring_clk`` (``set_max_delay`` of 12.5 ns written with
+  ``-from`` one clock ``-to`` the other, and the hold false paths between
+  them) are therefore not in them. They were met at block sign-off, and flat
+  timing of the block must read ``mbisr.sdc``, which holds them.
+- The models are written for the functional mode, so ``scan_in``,
+  ``scan_en`` and ``test_mode`` have no arcs. Scan at chip level is timed
+  flat, from the netlist and the SPEF under the shift constraints.
+- The SPEF holds the block's own wires, with ground capacitance and coupling
+  between them. It has nothing of the chip's wires beside the block or of its
+  met5 grid above, and no crosstalk delay or noise was analysed at block
+  level.
+
+Power
+-----
+
+The supply pins are ``vccd1`` (power) and ``vssd1`` (ground). The block
+draws its own met5 straps as these pins, at the pitch of the chip grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - straps
+     - direction, width
+     - positions in block coordinates (um)
+   * - met5 ``vssd1``, 66
+     - horizontal, 1.6 um
+     - y = 24.48 + 27.2 ``k`` (``k`` = 0 to 65), x from 10.12 to 2,175.34
+   * - met5 ``vccd1``, 66
+     - horizontal, 1.6 um
+     - y = 38.08 + 27.2 ``k`` (``k`` = 0 to 65), x from 10.12 to 2,175.34
+   * - met4 ``vssd1``, 80 columns
+     - vertical, 1.6 um
+     - x = 23.69 + 27.14 ``k`` (``k`` = 0 to 79)
+   * - met4 ``vccd1``, 79 columns
+     - vertical, 1.6 um
+     - x = 37.26 + 27.14 ``k`` (``k`` = 0 to 78)
+
+The met4 straps run over the core between the macros and join every met5
+strap they cross, and the met5 straps drop onto the SRAMs' met4 rings. The
+chip connects at met5 alone. Its met5 straps over the block must lie exactly
+on the block's straps of the same net, because the LEF leaves met5 free and a
+chip strap anywhere else would short to a strap of the other net. The block
+must therefore be placed at a y position that puts its straps on the chip
+grid's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, run
+     - workload power at tt (mW)
+     - static drop
+   * - A, ``signoff_a``
+     - 89.6
+     - 0.28% (``vccd1``)
+
+The power is the workload run (``test=workload``) at the typical corner.
+Power and drop are estimates, because the SRAMs have a typical view only and
+the drop analysis counts each SRAM at 5 mW. The block's share of the drop
+limit is 3% per rail. The drop was computed with the supply fed at both ends
+of every met5 strap (x = 11.12 and 2,174.34 um, 132 points a net). The chip's
+own drop up to those points adds to the block's.
+
+Scan
+----
+
+Scan is full, with eight chains that the chip reaches over the west edge.
+Chain lengths are from the scan shift check on the final netlist of run
+``signoff_a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0, 2, 4
+     - ``clk``
+     - 864 each
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 865 each
+   * - 7
+     - ``ring_clk``
+     - 106
+
+No chain mixes the clocks, and none inverts, so ``scan_out[i]`` shows
+``scan_in[i]`` unchanged after as many shifts as the chain has flops. For
+shifting, ``test_mode`` and ``scan_en`` are both 1 and both clocks run at
+20 MHz. ``scan_en`` opens every clock gate and has its own buffer tree in the
+block. ``test_mode`` bypasses the reset synchronizers. In functional
+operation the chip must tie ``test_mode`` and ``scan_en`` to 0, and
+``scan_in`` is then ignored.
+
+We generated no test patterns. The sign-off times the functional and shift
+modes, and a capture mode with ``test_mode`` high is not constrained on its
+own.
+
+Checked and not checked
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - run, commit
+     - verdict
+     - own checks on the same layout
+   * - A
+     - ``signoff_a``, ``2d6c870``
+     - SIGNOFF PASS: 29 checks passed in both modes and at three corners,
+       5 not applicable
+     - scan shift through all eight chains, four-state reset check, clock
+       report, floorplan and scan check: all passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, run
+     - setup slack, func and shift, ss (ns)
+     - hold slack, func and shift, ff (ns)
+     - DRC, LVS, antenna
+   * - A, ``signoff_a``
+     - +1.211, +1.174
+     - +0.106, +0.077
+     - clean, clean, 0
+
+The sign-off command notes what its checks leave out, and these bear on
+integration:
+
+- Paths that touch an SRAM, and the power and drop, are estimates, because
+  the SRAM views are typical only.
+- Equivalence was proved with ``scan_en`` at 0, with the scan outputs not
+  compared. The scan shift check covers the chains.
+- The crossing check is structural. It did not search the shift mode, and
+  takes ``rst_n`` in the shift mode as listed, with its reason, without
+  verifying it. The testbench applies each reset in every cycle of the ring
+  handshake (run ``test=ring``).
+- The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out.
+
+Open items:
+
+- The fail-buffer fill level is not visible at the ports. The bench shows it
+  only by the stalls and the exact results of the reserve runs (Design review
+  findings, DR4).
+- The overflow rule at ``CAND_DEPTH`` 6 is covered by the model tests alone.
+  The block is built at depth 12, where that case cannot overflow (Design
+  review findings, DR13).
+- Four mutants survive in run ``signoff_a`` (26 of 30 caught). None of them
+  changes an output that the specification fixes.
+- The planned size is 28,000 cells, corrected from the first estimate of
+  36,000 to the trial synthesis at the deepest accepted candidate table.
+- The block is flat, so flat timing across a hierarchy does not apply to it.
