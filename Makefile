@@ -1,5 +1,6 @@
 TOP = mbisr
 BUILD = build/$(TOP)
+# Revision B, the ECO on revision A's routed database (eco/eco.mk).
 ECO_BUILD = build/$(TOP)_revb
 THREADS ?= 8
 PYTHON ?= python3
@@ -144,13 +145,6 @@ ci:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
-
-# ECO
-# Revision B's database comes from the ECO on revision A's routed database. Until the ECO's own
-# target takes its place, this one only requires that database.
-.PHONY: eco
-eco:
-	@test -f $(ECO_BUILD)/6_final.odb || { echo "eco: $(ECO_BUILD)/6_final.odb is missing, and no ECO target builds it yet"; exit 1; }
 
 # LAYOUT
 ifeq ($(wildcard flow/layout.mk),)
