@@ -45,7 +45,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 
-.PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-a signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -108,7 +108,11 @@ power-sources: final
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/6_final.def --out $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from the final DEF's straps; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
-signoff: gds power-sources
+# Both revisions are signed off in turn, and each one's checks all run whatever the other gives.
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-a || status=1; $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+
+signoff-a: gds power-sources
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
