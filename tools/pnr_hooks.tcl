@@ -24,3 +24,8 @@ proc pnr_routed_repair {rounds setup_margin hold_margin rules drc_report} {
 proc pnr_check_wiring {} {
     return [check_wiring]
 }
+
+# Setup repair limited to the cells of failing paths, which takes out no buffer and shrinks no cell.
+proc pnr_failing_path_repair {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_buffer_removal -skip_size_down
+}
