@@ -77,7 +77,7 @@ about 3,000 um2 of moved cells.
   ``beat_count[7:0]`` and ``idle_count[11:0]``;
 - every gate in the fan-in of those registers' data and enable pins, back to
   the registers and ports that feed them (the order compare, the timeout and
-  last-beat tests, the counters' increments), 125 gates in the trial run;
+  last-beat tests, the counters' increments), 125 gates;
 - the cell on each fuse pin (the port buffer, or the hold buffer that
   revision A put ahead of it), placed beside its new pin.
 
@@ -170,89 +170,107 @@ Budgets
 -------
 
 Budgets count from the mean clock arrival at the registers, as in revision A
-(MBISR engine specification, section Clocks and modes). At the slow corner the core
-period is 12.5 ns with 0.38 ns of setup uncertainty, so a path from a pin to a
-register has 12.5 - 0.38 - d ns less the register's setup time, where d is the
-input delay. Hold is checked with the minimum delays of 0 ns at the fast
-corner. The revision A figures come from the final layout of revision A with
-the parasitics of sign-off run ``signoff_a2``, one corner a session
-(``scripts/path_groups.tcl``). The revision B figures are those of the ECO's
-trial run, on the flow's own extraction or estimate as marked, and estimates
-where they read "about".
+(MBISR engine specification, section Clocks and modes). At the slow corner the
+core period is 12.5 ns with 0.38 ns of setup uncertainty, so a path from a pin
+to a register has 12.5 - 0.38 - d ns less the register's setup time, where d is
+the input delay. Hold is checked with the minimum delays of 0 ns.
+
+The figures below are measured on the final layouts with the parasitics of
+the sign-off runs ``signoff_a2`` (A) and ``signoff_b`` (B), one corner a
+session, with the constraints' 5% derates (``make eco-path-groups``,
+``scripts/path_groups.tcl``). On the worst path this script reads 0.18 ns
+less than the sign-off command, which gives +0.809 ns for it. Setup at the fast
+corner has over 4.6 ns on every group.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - budget at ss
-     - A setup ss
-     - B setup ss (trial)
-     - A hold ff
+     - setup ss, A / B
+     - hold ss, A / B
+     - hold ff, A / B
    * - ``tp*_rdata`` to the port read registers
-     - 12.5 - 0.38 - 6.8 = 5.32 ns
-     - +4.99 (at 5.0 ns)
-     - about +3.2 (A less 1.8)
-     - +0.11
-   * - port command registers to ``tp*`` outputs
-     - 12.5 - 0.38 - 6.25 = 5.87 ns
-     - +4.91 (at 5.0 ns)
-     - about +3.7 (A less 1.25)
-     - +0.15
-   * - fuse pins to the moved handshake registers
+     - 12.5 - 0.38 - 6.8 = 5.32 ns (A: 7.12 ns)
+     - +4.99 / +3.18
+     - +0.81 / +0.82
+     - +0.11 / +0.11
+   * - port command registers to the ``tp*`` outputs
+     - 12.5 - 0.38 - 6.25 = 5.87 ns (A: 7.12 ns)
+     - +4.91 / +3.67
+     - +0.33 / +0.32
+     - +0.15 / +0.15
+   * - fuse pins to the handshake registers (moved)
      - 12.5 - 0.38 - 4.4 = 7.72 ns
-     - +1.55
-     - +2.2 (placement estimate)
-     - +0.40
+     - +1.55 / +1.93
+     - +1.67 / +1.38
+     - +0.40 / +0.27
    * - fuse pins to ``fuse_done`` and ``fuse_failed`` (west)
      - 7.72 ns
-     - +2.45
-     - +0.76 (extracted, after routed repair)
-     - +0.43
+     - +2.44 / +0.62
+     - +1.82 / +3.16
+     - +0.43 / +0.95
    * - fuse pins to ``low_half`` and the image write registers (west)
      - 7.72 ns
-     - +3.12
-     - about +2
-     - +0.15
+     - +3.12 / +1.65
+     - +0.78 / +2.09
+     - +0.15 / +0.54
    * - ``fuse_req`` and ``fuse_ready`` to their pins
      - 7.72 ns
-     - +5.91
-     - +5.57
-     - +0.33
-   * - ``fuse_req`` (east) to the image write registers (west)
+     - +5.91 / +5.55
+     - +0.69 / +1.21
+     - +0.33 / +0.45
+   * - ``fuse_req`` to the image write registers (west)
      - 12.12 ns, register to register
-     - +3.81
-     - about +1.8
-     - +0.57
+     - +3.81 / +3.65
+     - +2.03 / +3.36
+     - +0.57 / +1.05
+   * - ``fuse_done`` and ``fuse_failed`` to their loads
+     - 12.12 ns, register to register
+     - +2.86 / +2.81
+     - +1.29 / +1.48
+     - +0.35 / +0.45
 
 The path into ``fuse_done`` and ``fuse_failed`` is the critical one of the
 ECO: about 2.3 ns of the order compare in the east band, then the full width
 of the die. The routed repair aims at a setup margin of 0.5 ns on it. The test
-ports lose 1.8 and 1.25 ns against revision A and keep over 3 ns. Their hold
-does not change, since the minimum delays stay at 0 ns and no test-port cell
-moves.
+ports lose 1.8 and 1.25 ns against revision A and keep over 3 ns. Hold at the
+fast corner stays above +0.10 ns on every group: the moved handshake registers
+lost the long wire on their inputs (+0.40 to +0.27 ns), while every path to
+the west strip gained wire. Shift-mode hold, between chain neighbours that now
+sit on other leaves, is timed by the sign-off: its worst is +0.077 ns in A and
++0.079 ns in B, on the same path from ``scan_in[4]``, which the ECO does not
+touch.
 
 Touched cells
 -------------
 
 The limit is 1,500 cells added, resized or moved, counted as the sign-off
 command counts them (``cells_added``, ``cells_resized``, ``cells_moved``).
-The expected count is:
+The plan expected about 650, and sign-off run ``signoff_b`` counted 709:
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - cells
+     - expected
+     - counted
    * - moved: registers, gates, pin cells
      - 22 + about 125 + 35 = about 180
-   * - added: buffers on the long nets
-     - about 400, at 3 to 6 buffers on each of about 100 nets
-   * - added: antenna diodes on the rerouted nets
-     - about 30
+     - 189
+   * - added: buffers on the long nets and the scan enable and reset
+       branches, antenna diodes
+     - about 430
+     - 463
    * - resized: by the repairs
      - about 40
-   * - in all
+     - 57
+   * - in all (``cells_touched``)
      - about 650
+     - 709
+   * - removed, reported beside them
+     - none
+     - 0
 
 Filler cells are taken out before the edit and laid again at the end, and
 they are not counted. The sign-off configuration of revision B carries its

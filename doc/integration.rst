@@ -168,10 +168,27 @@ the final layout):
      - 1.127 to 1.333
      - 0.205
      - 0.054
+   * - B, ``signoff_b``
+     - ss 1.60 V 100 C
+     - 2.861 to 3.206
+     - 0.346
+     - 0.128
+   * - B, ``signoff_b``
+     - tt 1.80 V 25 C
+     - 1.633 to 1.883
+     - 0.250
+     - 0.070
+   * - B, ``signoff_b``
+     - ff 1.95 V -40 C
+     - 1.128 to 1.333
+     - 0.205
+     - 0.050
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner.
 In run ``signoff_a`` the sign-off command read a mean arrival of 3.058 ns at
-ss and a skew of 0.381 ns. ``ring_clk`` reaches its registers 1.20 to 1.45 ns
+ss and a skew of 0.381 ns, and in run ``signoff_b`` 3.069 ns and 0.379 ns. The
+ECO of revision B kept every clock cell and its place and moved 22 fuse link
+registers to other leaves, which made them 14 to 52 ps later at ss. ``ring_clk`` reaches its registers 1.20 to 1.45 ns
 after its pin at ss (Clock tree from the die centre, run ``route_signoff``).
 
 Resets
@@ -326,7 +343,7 @@ carries 20 fF.
      - 20.0
 
 The functional constraints hold ``test_mode``, ``scan_en`` and ``scan_in`` at
-0. The shift constraints of revision A hold ``test_mode`` and ``scan_en`` at 1,
+0. The shift constraints of both revisions hold ``test_mode`` and ``scan_en`` at 1,
 run both clocks at 50 ns and keep the functional budgets on the functional
 ports. The source constraints place the budgets at the mean clock arrival
 through a helper of the sign-off installation. ``mbisr.sdc`` has that resolved
@@ -428,10 +445,14 @@ grid's tracks.
    * - A, ``signoff_a``
      - 89.6
      - 0.28% (``vccd1``)
+   * - B, ``signoff_b``
+     - 89.8
+     - 0.29% (``vccd1``)
 
-The power is the workload run (``test=workload``) at the typical corner.
-Power and drop are estimates, because the SRAMs have a typical view only and
-the drop analysis counts each SRAM at 5 mW. The block's share of the drop
+The power is the workload run (``test=workload``) at the typical corner. Of
+revision A's 89.6 mW, 53.9 mW is the SRAMs' own power from their typical
+Liberty views. Power and drop are estimates, because the SRAMs have a typical
+view only, and the configuration gives each SRAM 5 mW for the drop analysis. The block's share of the drop
 limit is 3% per rail. The drop was computed with the supply fed at both ends
 of every met5 strap (x = 11.12 and 2,174.34 um, 132 points a net). The chip's
 own drop up to those points adds to the block's.
@@ -487,17 +508,28 @@ Checked and not checked
        5 not applicable
      - scan shift through all eight chains, four-state reset check, clock
        report, floorplan and scan check: all passed
+   * - B
+     - ``signoff_b``, ``71d4e14``
+     - SIGNOFF PASS: 30 checks passed, the frozen check against revision A's
+       layout among them, 4 not applicable
+     - the same checks on revision B's final netlist and layout, with its own
+       pin order: all passed; 709 cells touched by the ECO
 
 .. list-table::
    :header-rows: 1
 
    * - revision, run
-     - setup slack, func and shift, ss (ns)
+     - setup slack, func and shift, ss (ns); the shift figure is the
+       recovery of ``rst_n``
      - hold slack, func and shift, ff (ns)
      - DRC, LVS, antenna
    * - A, ``signoff_a``
      - +1.211, +1.174
      - +0.106, +0.077
+     - clean, clean, 0
+   * - B, ``signoff_b``
+     - +0.809, +0.867
+     - +0.102, +0.079
      - clean, clean, 0
 
 The sign-off command notes what its checks leave out, and these bear on
@@ -519,11 +551,11 @@ Open items:
 - The fail-buffer fill level is not visible at the ports. The bench shows it
   only by the stalls and the exact results of the reserve runs (Design review
   findings, DR4).
-- The overflow rule at ``CAND_DEPTH`` 6 is covered by the model tests alone.
-  The block is built at depth 12, where that case cannot overflow (Design
-  review findings, DR13).
-- Four mutants survive in run ``signoff_a`` (26 of 30 caught). None of them
-  changes an output that the specification fixes.
+- At the block's ``CAND_DEPTH`` of 12 a full candidate table always leaves
+  the instance unrepairable, so the overflow rule itself shows only in the
+  replay of the analyzers at depth 6 (Design review findings, DR13).
+- Four mutants survive in runs ``signoff_a`` and ``signoff_b`` (26 of 30
+  caught). None of them changes an output that the specification fixes.
 - The planned size is 28,000 cells, corrected from the first estimate of
   36,000 to the trial synthesis at the deepest accepted candidate table.
 - The block is flat, so flat timing across a hierarchy does not apply to it.

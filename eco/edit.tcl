@@ -104,7 +104,7 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap in
 repair_design
 # Setup repair changes only cells of failing paths, so that the rest of the routed block stays as
 # it was.
-repair_timing -setup -setup_margin 0.2 -skip_pin_swap -few_cells -skip_buffer_removal -skip_size_down
+pnr_failing_path_repair 0.2
 report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $registers {$inst getName}]] -filter "direction == input"] \
     -format full -fields {fanout cap slew} -digits 3 > $reports/eco_fuse_after_repair.txt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

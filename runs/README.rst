@@ -122,6 +122,66 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671, cells 394,910
      - signoff_a2.rst
+   * - eco trial 1
+     - draft of f894e48
+     - ECO edit and route
+     - not timed
+     - -
+     - -
+     - -
+     - -
+     - 837 added, 2,096 resized, 1,568 moved
+     - eco_revb.rst
+   * - eco trial 2
+     - draft of f894e48
+     - ECO edit and route
+     - -1.511 (placement estimate)
+     - -3.0
+     - -
+     - -
+     - -
+     - 372 added, 30 resized, 139 moved
+     - eco_revb.rst
+   * - eco trial 3
+     - draft of f894e48
+     - ECO routed repair
+     - +0.324 (flow, extracted)
+     - 0
+     - +0.106 (flow, ff)
+     - -
+     - 0
+     - padded 570 hold ends
+     - eco_revb.rst
+   * - signoff_b0
+     - f894e48
+     - whole sign-off of revision B, stopped after slack, electrical and frozen
+     - -0.924 (recovery, shift)
+     - -4.262
+     - -
+     - -
+     - -
+     - 123 pins over slew
+     - eco_revb.rst
+   * - signoff_b1
+     - 0c1a29b
+     - whole sign-off of revision B, SIGNOFF FAIL (record only)
+     - 0 (sign-off slack +0.809)
+     - 0
+     - +0.079 (shift, ff)
+     - -
+     - 0
+     - 709 touched, cells 399,259
+     - eco_revb.rst
+   * - signoff_b
+     - 71d4e14
+     - whole sign-off of revision B, SIGNOFF PASS
+     - 0 (sign-off slack +0.809)
+     - 0
+     - +0.079 (shift, ff)
+     - 0
+     - 0
+     - die 3,994,671, cells 399,259, 709 touched
+     - eco_revb.rst
 
 RTL freeze
 ----------

@@ -13,3 +13,18 @@ mbisr,setup_slack_ns,1.17419
 mbisr,synth_cells,27902
 mbisr,timed_endpoints,32487
 mbisr,wire_length_um,2.73413e+06
+mbisr_revb,bench_port_ops_per_cycle,3.9985
+mbisr_revb,cell_area_um2,399259
+mbisr_revb,cells_touched,709
+mbisr_revb,core_area_um2,3.91056e+06
+mbisr_revb,die_area_um2,3.99467e+06
+mbisr_revb,excepted_endpoints,4872
+mbisr_revb,exceptions,9
+mbisr_revb,hold_slack_ns,0.079209
+mbisr_revb,max_delays_ns,12.5
+mbisr_revb,period_ns,12.5
+mbisr_revb,power_mw,89.7765
+mbisr_revb,setup_slack_ns,0.808771
+mbisr_revb,synth_cells,27902
+mbisr_revb,timed_endpoints,32487
+mbisr_revb,wire_length_um,2.99296e+06
