@@ -346,8 +346,9 @@ The functional constraints hold ``test_mode``, ``scan_en`` and ``scan_in`` at
 0. The shift constraints of both revisions hold ``test_mode`` and ``scan_en`` at 1,
 run both clocks at 50 ns and keep the functional budgets on the functional
 ports. The source constraints place the budgets at the mean clock arrival
-through a helper of the sign-off installation. ``mbisr.sdc`` has that resolved
-into reference pins, so the chip needs only this file.
+through a helper of the sign-off installation. The handed-off
+``mbisr_func.sdc`` and ``mbisr_shift.sdc`` have that resolved into reference
+pins, so the chip needs only these files.
 
 ``make handoff`` writes the views from the final database:
 
@@ -367,12 +368,13 @@ into reference pins, so the chip needs only this file.
        supply straps
    * - netlists
      - ``mbisr.v``, ``mbisr_pg.v``
-     - the final netlist without fill and tap cells, the second with supply
-       ports
+     - the final netlist without fill and tap cells, and the same with supply
+       ports and every fill and tap cell
    * - constraints
-     - ``mbisr.sdc``
-     - the functional constraints as timed at sign-off, with propagated
-       clocks, crossing exceptions, derates and drivers
+     - ``mbisr_func.sdc``, ``mbisr_shift.sdc``
+     - the functional and shift constraints of the revision as timed at
+       sign-off, with propagated clocks, crossing exceptions, derates and
+       drivers
    * - timing models
      - ``mbisr_ss_100C_1v60.lib``, ``mbisr_tt_025C_1v80.lib``,
        ``mbisr_ff_n40C_1v95.lib``
@@ -385,16 +387,18 @@ into reference pins, so the chip needs only this file.
 
 The hand-off check reads the abstract and the three models back as a chip
 would and holds each output's clock-to-output in each model to the flat
-timing of the same corner, within 15 ps. What the views leave to the chip:
+timing of the same corner, within 15 ps, and the setup and hold of every
+input with a budget to the flat slack. What the views leave to the chip:
 
-- The models carry no on-chip variation derate. Sign-off timed the block with
-  5% on cells and nets and 10% on the SRAMs (typical views only), so the chip
-  must apply its own derate to the block's arcs.
+- Sign-off timed the block with 5% on cells and nets and 10% on the SRAMs
+  (typical views only). The models' setup and hold arcs carry those derates,
+  but their clock-to-output arcs do not, so the chip must apply its own derate
+  to the block's output arcs and should not add one to its input arcs.
 - The models hold no path inside the block. The crossing bounds between
   ``clk`` and ``ring_clk`` (``set_max_delay`` of 12.5 ns written with
   ``-from`` one clock ``-to`` the other, and the hold false paths between
   them) are therefore not in them. They were met at block sign-off, and flat
-  timing of the block must read ``mbisr.sdc``, which holds them.
+  timing of the block must read ``mbisr_func.sdc``, which holds them.
 - The models are written for the functional mode, so ``scan_in``,
   ``scan_en`` and ``test_mode`` have no arcs. Scan at chip level is timed
   flat, from the netlist and the SPEF under the shift constraints.
