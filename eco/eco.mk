@@ -132,3 +132,9 @@ eco-path-groups:
 		SRAM_VIEWS=$(SRAM_VIEWS) $(PNR) scripts/path_groups.tcl > $(PATHS_DIR)/$(revision)_$(corner).log 2>&1 || \
 		{ tail -5 $(PATHS_DIR)/$(revision)_$(corner).log; exit 1; }$(newline)))
 	@for revision in a b; do echo "revision $$revision"; cat $(PATHS_DIR)/$${revision}_*.txt | awk '{print "  " $$1, $$2, "setup", $$4, "hold", $$8}'; done
+
+# ROUTED PICTURE
+.PHONY: eco-picture
+eco-picture: eco-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/6_final.def PICTURE_PNG=$(ECO_DIR)/6_final.png PICTURE_PIXELS=600 \
+		openroad -no_init -exit scripts/layout_picture.tcl

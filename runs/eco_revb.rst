@@ -9,6 +9,13 @@ and its review are in the Revision B ECO plan and the design review's section
 Revision B ECO plan. Each ECO stage takes 10 to 20 s on eight threads, and
 the whole ECO with fill and GDS under a minute.
 
+.. image:: route_revb.png
+   :alt: Routed layout of revision B
+
+The picture is revision B's final layout (``make eco-picture``, reduced with
+ImageMagick's convert). The fuse pins are at the east end of the south edge,
+and the moved handshake logic is the small cluster above them.
+
 Trial runs
 ----------
 
