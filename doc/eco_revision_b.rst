@@ -280,9 +280,15 @@ Checks of revision B
 --------------------
 
 - The sign-off command with ``signoff/mbisr_revb.toml``: the same locked limits
-  as revision A, a ``[frozen]`` table whose start is revision A's final layout
-  and which keeps the logic, the ports, the outline and the clock tree, the
-  constraints of revision B, and the goal on touched cells.
+  as revision A, a ``[frozen]`` table whose start is revision A's final layout,
+  the constraints of revision B, and the goal on touched cells. The frozen
+  table keeps the ports (names and directions), the logic (only sizes,
+  buffers, inverter pairs, cloned gates and swaps of like pins may differ,
+  and registers keep their names), the outline (die and core) and the clock
+  tree (its cells, places and sinks), with the 22 moved registers named under
+  ``except`` as the only sinks that change. It keeps neither the pin shapes
+  nor the pin order, since the fuse pins move; the floorplan check below holds
+  every other pin to revision A's place.
 - Equivalence of revision B's final netlist with the frozen RTL.
 - The project's own checks on revision B's layout: the scan shift through
   every chain of its final netlist, the four-state reset check on that
