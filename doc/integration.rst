@@ -536,6 +536,11 @@ Checked and not checked
      - +0.102, +0.079
      - clean, clean, 0
 
+Release 1.0 is commit ``19ffee2``. From a clean checkout of it both sign-offs
+and the own checks were repeated, and both configurations then gave SIGNOFF
+PASS with ``--release`` (run ``release_1_0``). The hand-off views of both
+revisions were built and read back in the same checkout.
+
 The sign-off command notes what its checks leave out, and these bear on
 integration:
 

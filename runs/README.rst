@@ -182,6 +182,17 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671, cells 399,259, 709 touched
      - eco_revb.rst
+   * - release_1_0
+     - 19ffee2
+     - clean checkout: both revisions to GDS, both sign-offs, then both with
+       --release, SIGNOFF PASS four times
+     - 0 (A +1.174, B +0.809)
+     - 0
+     - +0.077 (A), +0.079 (B)
+     - 0
+     - 0
+     - die 3,994,671
+     - release_1_0.rst
 
 RTL freeze
 ----------
