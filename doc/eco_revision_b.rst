@@ -285,10 +285,12 @@ Checks of revision B
   table keeps the ports (names and directions), the logic (only sizes,
   buffers, inverter pairs, cloned gates and swaps of like pins may differ,
   and registers keep their names), the outline (die and core) and the clock
-  tree (its cells, places and sinks), with the 22 moved registers named under
-  ``except`` as the only sinks that change. It keeps neither the pin shapes
-  nor the pin order, since the fuse pins move; the floorplan check below holds
-  every other pin to revision A's place.
+  tree (its cells, places and sinks), the pin shapes and the pin order. Its
+  ``except`` list names the 35 fuse pins, which move, ``tp0_we``, whose pin
+  stays but whose neighbour in the edge order was ``fuse_data[31]``, and the
+  22 moved registers as the only sinks that change. The order inside the fuse
+  group is therefore held by the floorplan check below, not by the frozen
+  table.
 - Equivalence of revision B's final netlist with the frozen RTL.
 - The project's own checks on revision B's layout: the scan shift through
   every chain of its final netlist, the four-state reset check on that

@@ -492,7 +492,7 @@ block. ``test_mode`` bypasses the reset synchronizers. In functional
 operation the chip must tie ``test_mode`` and ``scan_en`` to 0, and
 ``scan_in`` is then ignored.
 
-We generated no test patterns. The sign-off times the functional and shift
+No test patterns were generated. The sign-off times the functional and shift
 modes, and a capture mode with ``test_mode`` high is not constrained on its
 own.
 

@@ -19,8 +19,8 @@ and the moved handshake logic is the small cluster above them.
 Trial runs
 ----------
 
-The first four runs were made by hand from the scripts as they stood, and
-each decided a change to them.
+The first four runs were made from the scripts as they stood, one make
+target at a time, and each decided a change to them.
 
 .. list-table::
    :header-rows: 1

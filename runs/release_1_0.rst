@@ -1,8 +1,9 @@
 release_1_0: both revisions from a clean checkout
 =================================================
 
-Release 1.0 is commit ``19ffee2``. We cloned it into an empty folder, with
-``build/`` a link to an empty cache folder and an empty ``HOME``, and ran:
+Release 1.0 is commit ``19ffee2``. It was cloned into an empty folder, with
+``build/`` a link to an empty cache folder and an empty ``HOME``, and these
+commands were run:
 
 ::
 

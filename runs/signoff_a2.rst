@@ -4,8 +4,8 @@ signoff_a2: revision A under the updated limits
 The locked limits changed in two places: the planned size is now 28,000
 cells (the trial synthesis at ``CAND_DEPTH`` 12 gave 27,902), and a goal holds
 ``die_area_um2`` between 3,975,000 and 4,015,000 um2, the outline fixed at RTL
-freeze. The pending row on the old planned size of 72,000 was removed. We ran
-``make signoff SIGNOFF_FLAGS=--record`` on commit ``f7336c5``. Every stage was
+freeze. The pending row on the old planned size of 72,000 was removed. ``make signoff
+SIGNOFF_FLAGS=--record`` was run on commit ``f7336c5``. Every stage was
 current, so the layout is that of ``signoff_a``, and the command read it with
 the new limits in 834 s at eight jobs.
 

@@ -9,7 +9,7 @@ the hierarchy is flattened. The tools and their settings are listed in
 ``tools/README.rst``.
 
 At the package's depth of 8 the block has 21,068 cells, 22% below the planned
-36,000 when the table is at its largest. We then ran every accepted depth.
+36,000 when the table is at its largest. Every accepted depth was then synthesized.
 
 Depth trials
 ------------

@@ -14,10 +14,13 @@ gds = "build/mbisr_revb/6_final.gds"
 # the same clock branch, which changes the tree's sinks but none of its cells or places.
 [frozen]
 start = "build/mbisr/6_final.def"
-keep = ["logic", "ports", "outline", "clock_tree"]
-# The 22 registers of the fuse handshake move beside the new fuse pins and join the leaves there.
-except = ["u_merge.fuse_req*", "u_merge.fuse_ready*", "u_merge.beat_count*", "u_merge.idle_count*"]
-reason = "revision B moves the fuse pins and the fuse link's cells and buffers its long nets; logic, ports, outline and clock tree stay as in revision A, but for the clock leaves of the 22 fuse handshake registers, which move to leaves beside the new pins"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# The 35 pins of the fuse link move to the east end of the south edge in their bit order.
+# tp0_we stays in place, but the pin before it in the edge order was fuse_data[31], so its order entry changes.
+# The 22 registers of the fuse handshake move beside them and join the leaves there.
+except = ["fuse_valid", "fuse_data*", "fuse_req", "fuse_ready", "tp0_we",
+          "u_merge.fuse_req*", "u_merge.fuse_ready*", "u_merge.beat_count*", "u_merge.idle_count*"]
+reason = "revision B moves the 35 fuse link pins (fuse_valid, fuse_data[31:0], fuse_req, fuse_ready) to the opposite end of the south edge, keeping their bit order, as the specification's ECO asks; every other pin keeps its shape and place, and the edge order changes only where the fuse group left (tp0_we, which followed fuse_data[31], now follows the corner; its shape is unchanged). Logic, ports, outline and clock tree stay as in revision A, but for the clock leaves of the 22 fuse handshake registers, which move to leaves beside the new pins"
 
 # TOUCHED CELLS
 [[goal]]
