@@ -32,3 +32,13 @@ LINT = gatesyn lint --top $(TOP) --rules chip --ours $(SC_MODELS) \
 	$(foreach model,$(SRAM_MODELS),--ours $(model)) $(foreach sram,$(SRAMS),--blackbox $(sram))
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# FUNCTIONAL ECO
+# Synthesis of the frozen or the changed RTL with the operator choices of a given run, and the
+# patch derivation that proves each round on the netlist.
+SYNTH_LIKE = gatesyn tools/synth_like.tcl
+ECO_PATCH = python3 tools/eco_patch.py --top $(TOP) --threads $(THREADS) --wall $(EQUIV_WALL) \
+	--lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	$(foreach setting,$(EQUIV_CONSTANTS),--const $(setting)) \
+	$(foreach clock,$(EQUIV_CLOCKS),--clock $(clock))
