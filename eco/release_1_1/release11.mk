@@ -1,0 +1,89 @@
+# RELEASE 1.1
+# The functional ECO on both released layouts: revision A1 from revision A's final database and
+# revision B1 from revision B's. The changed RTL and bench are patches applied to a copy in
+# build/release_1_1/src (rtl.mk); the frozen files are not touched.
+R11 = build/release_1_1
+R11_SRC = $(R11)/src
+R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
+R11_FROZEN_SYNTH = $(R11)/synth_frozen
+R11_SYNTH = $(R11)/synth
+R11_PATCH = $(R11)/patch/patch.tcl
+R11_LEFS = $(SC_LEF) $(SRAM_LEFS)
+
+r11_synth_env = SYNTH_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" SYNTH_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(3)
+
+.PHONY: r11-synth-frozen r11-synth r11-patch
+
+# The frozen RTL again, to record the operator choices of the released netlist. The netlist must
+# come out equal to the released one, byte for byte.
+r11-synth-frozen: synth
+	$(STAGE) --name r11_synth_frozen --stamp $(R11_FROZEN_SYNTH)/stage.key \
+		$(foreach file,$(RTL_FILES) constraints tools/synth_like.tcl $(SLOW_LIB) $(SRAM_LIBS) $(SC_LEF) $(SRAM_LEFS),--input $(file)) \
+		--output $(R11_FROZEN_SYNTH)/$(TOP).v --output $(R11_FROZEN_SYNTH)/choices.txt \
+		-- bash -o pipefail -c 'mkdir -p $(R11_FROZEN_SYNTH) && $(call r11_synth_env,$(R11_FROZEN_SYNTH),$(RTL_FILES),) \
+		$(SYNTH_LIKE) > $(R11_FROZEN_SYNTH)/synth.log 2>&1'
+	cmp $(R11_FROZEN_SYNTH)/$(TOP).v $(SYNTH_NETLIST)
+
+# The changed RTL, built as the released run built its operators.
+r11-synth: r11-synth-frozen r11-src
+	$(STAGE) --name r11_synth --stamp $(R11_SYNTH)/stage.key \
+		$(foreach file,$(R11_RTL_FILES) constraints tools/synth_like.tcl $(R11_FROZEN_SYNTH)/choices.txt $(SLOW_LIB) $(SRAM_LIBS),--input $(file)) \
+		--output $(R11_SYNTH)/$(TOP).v \
+		-- bash -o pipefail -c 'mkdir -p $(R11_SYNTH) && $(call r11_synth_env,$(R11_SYNTH),$(R11_RTL_FILES),$(R11_FROZEN_SYNTH)/choices.txt) \
+		$(SYNTH_LIKE) > $(R11_SYNTH)/synth.log 2>&1'
+	grep -h "FLOW-063" $(R11_SYNTH)/synth.log || true
+
+# The patch: cones of the changed registers, proved on the released netlist before layout.
+r11-patch: r11-synth
+	$(STAGE) --name r11_patch --stamp $(R11)/patch/stage.key \
+		$(foreach file,$(R11_RTL_FILES) $(SYNTH_NETLIST) $(R11_SYNTH)/$(TOP).v tools/eco_patch.py tools/equiv.py $(wildcard eco/release_1_1/*.py),--input $(file)) \
+		--output $(R11_PATCH) \
+		-- bash -o pipefail -c 'mkdir -p $(R11)/patch && $(ECO_PATCH) --old $(SYNTH_NETLIST) --new $(R11_SYNTH)/$(TOP).v --work $(R11)/patch \
+		--out $(R11)/patch/patch.json --liberty $(SLOW_LIB) $(foreach lef,$(R11_LEFS),--lef $(lef)) $(R11_RTL_FILES) 2>&1 | tee $(R11)/patch/patch.log'
+
+# LAYOUT ECO, ONCE FOR EACH REVISION
+# $(call r11_revision,name,start database,func sdc,shift sdc,target that builds the start)
+define r11_revision
+$(1)_DIR = build/$(TOP)_$(1)
+$(1)_ENV = LAYOUT_DIR=build/$(TOP)_$(1) ECO_START=$(2) ECO_PATCH=$(R11_PATCH) SDC_FUNC=$(3) SDC_SHIFT=$(4) \
+	SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS)
+
+.PHONY: $(1)-edit $(1)-route $(1)-final $(1)-gds $(1) $(1)-equiv
+$(1)-edit: $(5) r11-patch $(SRAM_ANTENNA_LEFS)
+	$$(call r11_stage,$(1),edit,eco/release_1_1/functional.tcl,$(2) $(R11_PATCH) constraints eco/constraints $(SRAM_ANTENNA_LEFS),\
+		build/$(TOP)_$(1)/4_eco_edit.odb build/$(TOP)_$(1)/reports/eco_edit_touched.txt)
+
+$(1)-route: $(1)-edit
+	$$(call r11_stage,$(1),route,eco/route.tcl,build/$(TOP)_$(1)/4_eco_edit.odb constraints eco/constraints $(SRAM_ANTENNA_LEFS),\
+		build/$(TOP)_$(1)/5_route.odb build/$(TOP)_$(1)/5_route.def)
+
+$(1)-final: $(1)-route
+	$$(call r11_stage,$(1),final,flow/mbisr/finish.tcl,build/$(TOP)_$(1)/5_route.odb,\
+		build/$(TOP)_$(1)/6_final.odb build/$(TOP)_$(1)/6_final.def build/$(TOP)_$(1)/6_final.v)
+
+$(1)-gds: $(1)-final
+	$(STAGE) --name $(1)_gds --stamp build/$(TOP)_$(1)/stamps/gds.key \
+		$$(foreach file,scripts/gds_merge.py build/$(TOP)_$(1)/6_final.def $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/sky130hd.lyt,--input $$(file)) \
+		--output build/$(TOP)_$(1)/6_final.gds -- bash -o pipefail -c '$(KLAYOUT_PYTHON) scripts/gds_merge.py \
+		--def build/$(TOP)_$(1)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt $$(foreach lef,$(GDS_LEFS),--lef $$(lef)) \
+		$$(foreach gds,$(GDS_CELLS),--gds $$(gds)) --out build/$(TOP)_$(1)/6_final.gds 2>&1 | tee build/$(TOP)_$(1)/logs/gds.log'
+
+$(1): $(1)-gds
+
+# The final netlist against the changed RTL.
+$(1)-equiv: $(1)-final
+	$(EQUIV) --netlist build/$(TOP)_$(1)/6_final.v --stages $(R11_SYNTH)/stages --work build/$(TOP)_$(1)/equiv $(R11_RTL_FILES)
+endef
+
+# $(call r11_stage,revision,name,script,inputs,outputs)
+define r11_stage
+	mkdir -p build/$(TOP)_$(1)/logs build/$(TOP)_$(1)/stamps
+	$(STAGE) --name $(1)_$(2) --stamp build/$(TOP)_$(1)/stamps/$(2).key \
+		$(foreach file,flow/mbisr/setup.tcl $(FLOW_LIBRARY) $(PNR_HOOKS) $(SRAM_LIBS) eco/eco_lib.tcl $(3) $(4),--input $(file)) \
+		$(foreach file,$(5),--output $(file)) \
+		-- bash -o pipefail -c '$($(1)_ENV) $(PNR) $(3) 2>&1 | tee build/$(TOP)_$(1)/logs/$(2).log'
+endef
+
+$(eval $(call r11_revision,a1,$(BUILD)/6_final.odb,$(FUNC_SDC),$(SHIFT_SDC),final))
+$(eval $(call r11_revision,b1,$(ECO_BUILD)/6_final.odb,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),eco-final))
