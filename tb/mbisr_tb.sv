@@ -1469,6 +1469,96 @@ module mbisr_tb;
     run_case(name);
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own after the first resets, which
+  // keeps every process of the compiled bench small.
+  localparam string TESTS [9] = '{"workload", "repair", "table_full", "reserve", "config", "ring",
+                                  "fuse", "restart", "resets"};
+  bit reset_done = 1'b0;
+  bit known_test = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (reset_done);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "repair") begin
+      test_repair();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "table_full") begin
+      test_table_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "reserve") begin
+      test_reserve();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "config") begin
+      test_config();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "ring") begin
+      test_ring();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "fuse") begin
+      test_fuse();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "restart") begin
+      test_restart();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    string name;
+    wait (reset_done);
+    if (!known_test && $value$plusargs("case=%s", name)) begin
+      test_case(name);
+      test_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     string  name;
@@ -1495,21 +1585,11 @@ module mbisr_tb;
       end
     join_none
 
-    case (test)
-      "workload":   test_workload();
-      "repair":     test_repair();
-      "table_full": test_table_full();
-      "reserve":    test_reserve();
-      "config":     test_config();
-      "ring":       test_ring();
-      "fuse":       test_fuse();
-      "restart":    test_restart();
-      "resets":     test_resets();
-      default: begin
-        if ($value$plusargs("case=%s", name)) test_case(name);
-        else complain($sformatf("unknown test %s", test));
-      end
-    endcase
+    foreach (TESTS[i])
+      if (test == TESTS[i]) known_test = 1'b1;
+    if (!known_test && !$value$plusargs("case=%s", name)) complain($sformatf("unknown test %s", test));
+    reset_done = 1'b1;
+    wait (test_done);
 
     wait_cycles(20);
     if (error_count() != 0) stop_failed();
