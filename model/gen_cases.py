@@ -301,13 +301,31 @@ def repair():
 def tables():
     # Each slot holds one pattern, repeated on every port with its bits moved,
     # so every analyzer has to take its soft lines from its own tables.
-    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(14, 24)), addr_limit=63)
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(11, 24)), addr_limit=63)
     fused = [0] * NUM_INST
     faults = []
     expected = {}
     for port in range(NUM_PORTS):
         def at(slot):
             return model.slot_instance(port, slot)
+
+        # a row that fails in three words, one bit each, is committed by its count
+        instance = at(11)
+        faults += [cell(instance, 2, 5 + port, 1), cell(instance, 2, 25 + port, 1, column=3),
+                   cell(instance, 2, 45 + port, 1, column=6), cell(instance, 4, 25 + port, 1, column=1)]
+        expected[instance] = ([2], [25 + port], 0)
+
+        # the second bit finds its own column entry among two held ones
+        instance = at(12)
+        faults += [cell(instance, 1, 10 + port, 1), cell(instance, 3, 20 + port, 1, column=1),
+                   cell(instance, 5, 15 + port, 1, column=2), cell(instance, 5, 20 + port, 1, column=2)]
+        expected[instance] = ([1], [15 + port, 20 + port], 0)
+
+        # both bits are new while a column with two fails is held
+        instance = at(13)
+        faults += [cell(instance, 1, 10 + port, 1), cell(instance, 2, 10 + port, 1, column=1),
+                   cell(instance, 5, 30 + port, 1, column=2), cell(instance, 5, 40 + port, 1, column=2)]
+        expected[instance] = ([5], [10 + port], 0)
 
         # the second bit's column is committed, and the first bit takes the entries that it freed
         instance = at(14)
