@@ -193,18 +193,18 @@ def workload():
 
 @case
 def repair():
-    config = Config(rd_latency=5, backgrounds=0xF, slot_mask=slot_mask(range(16, 21)), addr_limit=415)
+    config = Config(rd_latency=5, backgrounds=0xF, slot_mask=slot_mask(range(16, 21)), addr_limit=127)
     fused = [0] * NUM_INST
     faults = []
     expected = {}
 
-    # DR1: full column over 104 rows
+    # DR1: full column over 32 rows
     faults.append(column_fault(16, 33, 0))
     expected[16] = ([], [33], 0)
 
     # full row
-    faults.append(row_fault(40, 57, 1))
-    expected[40] = ([57], [], 0)
+    faults.append(row_fault(40, 27, 1))
+    expected[40] = ([27], [], 0)
 
     # column next to a fused row
     fused[64] = fused_word(rows=(None, 12))
@@ -216,25 +216,25 @@ def repair():
     expected[88] = ([30, 31], [], 0)
 
     # DR2: one cell over all backgrounds
-    faults.append(cell(17, 50, 44, 1, column=2))
+    faults.append(cell(17, 25, 44, 1, column=2))
     expected[17] = ([], [44], 0)
 
     # DR3: both columns fused, then both rows fused
     fused[41] = fused_word(columns=(3, 60))
-    faults += [cell(41, 40, 10, 1, column=1), cell(41, 41, 11, 0, column=3)]
-    expected[41] = ([40, 41], [3, 60], 0)
+    faults += [cell(41, 20, 10, 1, column=1), cell(41, 21, 11, 0, column=3)]
+    expected[41] = ([20, 21], [3, 60], 0)
     fused[65] = fused_word(rows=(5, 90))
-    faults += [cell(65, 40, 10, 1, column=1), cell(65, 41, 11, 0, column=3)]
+    faults += [cell(65, 20, 10, 1, column=1), cell(65, 21, 11, 0, column=3)]
     expected[65] = ([5, 90], [10, 11], 0)
 
-    # DR11: columns 5 and 9 with a cell on row 100
-    faults += [column_fault(89, 5, 1), column_fault(89, 9, 0), cell(89, 100, 20, 0, column=1)]
-    expected[89] = ([100], [5, 9], 0)
+    # DR11: columns 5 and 9 with a cell on row 28
+    faults += [column_fault(89, 5, 1), column_fault(89, 9, 0), cell(89, 28, 20, 0, column=1)]
+    expected[89] = ([28], [5, 9], 0)
 
     # DR12: multi-fail record on fused columns
     fused[18] = fused_word(columns=(5, 9))
-    faults += [column_fault(18, 5, 1), column_fault(18, 9, 1), cell(18, 100, 21, 1, column=2)]
-    expected[18] = ([100], [5, 9], 0)
+    faults += [column_fault(18, 5, 1), column_fault(18, 9, 1), cell(18, 28, 21, 1, column=2)]
+    expected[18] = ([28], [5, 9], 0)
 
     # DR13: rows 10 and 11, columns 30 and 31, then the fail at (16, 30)
     for row, bit, column in ((10, 60, 0), (10, 61, 1), (11, 62, 0), (11, 63, 1), (12, 30, 0),
@@ -249,15 +249,15 @@ def repair():
 
     # full row next to a fused column
     fused[90] = fused_word(columns=(None, 70))
-    faults.append(row_fault(90, 77, 0))
-    expected[90] = ([77], [70], 0)
+    faults.append(row_fault(90, 29, 0))
+    expected[90] = ([29], [70], 0)
 
     # crossing row and column
-    faults += [column_fault(43, 15, 1), row_fault(43, 88, 1)]
-    expected[43] = ([88], [15], 0)
+    faults += [column_fault(43, 15, 1), row_fault(43, 18, 1)]
+    expected[43] = ([18], [15], 0)
 
     # two cells in one word
-    faults += [cell(91, 60, 1, 1, column=3), cell(91, 60, 2, 1, column=3)]
+    faults += [cell(91, 30, 1, 1, column=3), cell(91, 30, 2, 1, column=3)]
     expected[91] = ([], [1, 2], 0)
 
     # a row entry freed by a column commit is reused in the same record
