@@ -555,26 +555,26 @@ def fuse_fail():
 
 @case
 def restart():
-    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 23)), addr_limit=127)
+    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 23)), addr_limit=63)
     fused = [0] * NUM_INST
     fused[38] = fused_word(rows=(None, 2))
     fused[71] = fused_word(columns=(71,))
     faults = [
         column_fault(14, 12, 1),
-        row_fault(38, 9, 0),
+        row_fault(38, 5, 0),
         cell(62, 3, 40, 1, column=2),
         cell(62, 7, 41, 0, column=5),
         row_fault(86, 0, 1),
         column_fault(86, 64, 1),
-        row_fault(20, 25, 1),
-        row_fault(20, 26, 0),
+        row_fault(20, 12, 1),
+        row_fault(20, 13, 0),
         column_fault(44, 35, 0),
         cell(44, 12, 36, 1, column=3),
-        cell(68, 30, 8, 0, column=1),
-        cell(68, 30, 9, 1, column=1),
-        cell(68, 30, 10, 1, column=1),
+        cell(68, 10, 8, 0, column=1),
+        cell(68, 10, 9, 1, column=1),
+        cell(68, 10, 10, 1, column=1),
         column_fault(71, 3, 0),
-        cell(95, 17, 59, 1, column=0),
+        cell(95, 11, 59, 1, column=0),
         column_fault(47, 22, 1),
         cell(23, 9, 33, 0, column=2),
     ]
