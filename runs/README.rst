@@ -193,6 +193,17 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - release_1_0.rst
+   * - mutants_1_0_1
+     - c44fa4c
+     - design, bench, coverage and mutants only: 26 of 30 and 18 of 20 caught,
+       the same survivors as release 1.0, bench check 33 s (40.3 s before)
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not built
+     - mutants_1_0_1.rst
 
 RTL freeze
 ----------
