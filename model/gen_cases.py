@@ -193,18 +193,18 @@ def workload():
 
 @case
 def repair():
-    config = Config(rd_latency=5, backgrounds=0xF, slot_mask=slot_mask(range(16, 21)), addr_limit=415)
+    config = Config(rd_latency=5, backgrounds=0xF, slot_mask=slot_mask(range(16, 21)), addr_limit=127)
     fused = [0] * NUM_INST
     faults = []
     expected = {}
 
-    # DR1: full column over 104 rows
+    # DR1: full column over 32 rows
     faults.append(column_fault(16, 33, 0))
     expected[16] = ([], [33], 0)
 
     # full row
-    faults.append(row_fault(40, 57, 1))
-    expected[40] = ([57], [], 0)
+    faults.append(row_fault(40, 27, 1))
+    expected[40] = ([27], [], 0)
 
     # column next to a fused row
     fused[64] = fused_word(rows=(None, 12))
@@ -216,25 +216,25 @@ def repair():
     expected[88] = ([30, 31], [], 0)
 
     # DR2: one cell over all backgrounds
-    faults.append(cell(17, 50, 44, 1, column=2))
+    faults.append(cell(17, 25, 44, 1, column=2))
     expected[17] = ([], [44], 0)
 
     # DR3: both columns fused, then both rows fused
     fused[41] = fused_word(columns=(3, 60))
-    faults += [cell(41, 40, 10, 1, column=1), cell(41, 41, 11, 0, column=3)]
-    expected[41] = ([40, 41], [3, 60], 0)
+    faults += [cell(41, 20, 10, 1, column=1), cell(41, 21, 11, 0, column=3)]
+    expected[41] = ([20, 21], [3, 60], 0)
     fused[65] = fused_word(rows=(5, 90))
-    faults += [cell(65, 40, 10, 1, column=1), cell(65, 41, 11, 0, column=3)]
+    faults += [cell(65, 20, 10, 1, column=1), cell(65, 21, 11, 0, column=3)]
     expected[65] = ([5, 90], [10, 11], 0)
 
-    # DR11: columns 5 and 9 with a cell on row 100
-    faults += [column_fault(89, 5, 1), column_fault(89, 9, 0), cell(89, 100, 20, 0, column=1)]
-    expected[89] = ([100], [5, 9], 0)
+    # DR11: columns 5 and 9 with a cell on row 28
+    faults += [column_fault(89, 5, 1), column_fault(89, 9, 0), cell(89, 28, 20, 0, column=1)]
+    expected[89] = ([28], [5, 9], 0)
 
     # DR12: multi-fail record on fused columns
     fused[18] = fused_word(columns=(5, 9))
-    faults += [column_fault(18, 5, 1), column_fault(18, 9, 1), cell(18, 100, 21, 1, column=2)]
-    expected[18] = ([100], [5, 9], 0)
+    faults += [column_fault(18, 5, 1), column_fault(18, 9, 1), cell(18, 28, 21, 1, column=2)]
+    expected[18] = ([28], [5, 9], 0)
 
     # DR13: rows 10 and 11, columns 30 and 31, then the fail at (16, 30)
     for row, bit, column in ((10, 60, 0), (10, 61, 1), (11, 62, 0), (11, 63, 1), (12, 30, 0),
@@ -249,15 +249,15 @@ def repair():
 
     # full row next to a fused column
     fused[90] = fused_word(columns=(None, 70))
-    faults.append(row_fault(90, 77, 0))
-    expected[90] = ([77], [70], 0)
+    faults.append(row_fault(90, 29, 0))
+    expected[90] = ([29], [70], 0)
 
     # crossing row and column
-    faults += [column_fault(43, 15, 1), row_fault(43, 88, 1)]
-    expected[43] = ([88], [15], 0)
+    faults += [column_fault(43, 15, 1), row_fault(43, 18, 1)]
+    expected[43] = ([18], [15], 0)
 
     # two cells in one word
-    faults += [cell(91, 60, 1, 1, column=3), cell(91, 60, 2, 1, column=3)]
+    faults += [cell(91, 30, 1, 1, column=3), cell(91, 30, 2, 1, column=3)]
     expected[91] = ([], [1, 2], 0)
 
     # a row entry freed by a column commit is reused in the same record
@@ -301,13 +301,31 @@ def repair():
 def tables():
     # Each slot holds one pattern, repeated on every port with its bits moved,
     # so every analyzer has to take its soft lines from its own tables.
-    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(14, 24)), addr_limit=63)
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(range(11, 24)), addr_limit=63)
     fused = [0] * NUM_INST
     faults = []
     expected = {}
     for port in range(NUM_PORTS):
         def at(slot):
             return model.slot_instance(port, slot)
+
+        # a row that fails in three words, one bit each, is committed by its count
+        instance = at(11)
+        faults += [cell(instance, 2, 5 + port, 1), cell(instance, 2, 25 + port, 1, column=3),
+                   cell(instance, 2, 45 + port, 1, column=6), cell(instance, 4, 25 + port, 1, column=1)]
+        expected[instance] = ([2], [25 + port], 0)
+
+        # the second bit finds its own column entry among two held ones
+        instance = at(12)
+        faults += [cell(instance, 1, 10 + port, 1), cell(instance, 3, 20 + port, 1, column=1),
+                   cell(instance, 5, 15 + port, 1, column=2), cell(instance, 5, 20 + port, 1, column=2)]
+        expected[instance] = ([1], [15 + port, 20 + port], 0)
+
+        # both bits are new while a column with two fails is held
+        instance = at(13)
+        faults += [cell(instance, 1, 10 + port, 1), cell(instance, 2, 10 + port, 1, column=1),
+                   cell(instance, 5, 30 + port, 1, column=2), cell(instance, 5, 40 + port, 1, column=2)]
+        expected[instance] = ([5], [10 + port], 0)
 
         # the second bit's column is committed, and the first bit takes the entries that it freed
         instance = at(14)
@@ -537,26 +555,26 @@ def fuse_fail():
 
 @case
 def restart():
-    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 23)), addr_limit=127)
+    config = Config(rd_latency=4, backgrounds=0x5, slot_mask=slot_mask((14, 20, 23)), addr_limit=63)
     fused = [0] * NUM_INST
     fused[38] = fused_word(rows=(None, 2))
     fused[71] = fused_word(columns=(71,))
     faults = [
         column_fault(14, 12, 1),
-        row_fault(38, 9, 0),
+        row_fault(38, 5, 0),
         cell(62, 3, 40, 1, column=2),
         cell(62, 7, 41, 0, column=5),
         row_fault(86, 0, 1),
         column_fault(86, 64, 1),
-        row_fault(20, 25, 1),
-        row_fault(20, 26, 0),
+        row_fault(20, 12, 1),
+        row_fault(20, 13, 0),
         column_fault(44, 35, 0),
         cell(44, 12, 36, 1, column=3),
-        cell(68, 30, 8, 0, column=1),
-        cell(68, 30, 9, 1, column=1),
-        cell(68, 30, 10, 1, column=1),
+        cell(68, 10, 8, 0, column=1),
+        cell(68, 10, 9, 1, column=1),
+        cell(68, 10, 10, 1, column=1),
         column_fault(71, 3, 0),
-        cell(95, 17, 59, 1, column=0),
+        cell(95, 11, 59, 1, column=0),
         column_fault(47, 22, 1),
         cell(23, 9, 33, 0, column=2),
     ]
