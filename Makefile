@@ -44,6 +44,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/release_1_1/rtl.mk
 
 .PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-a signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 
