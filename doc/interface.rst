@@ -5,6 +5,11 @@ These notes give what is seen at the ports and registers of ``mbisr``, fully
 enough to verify the block from them. Behaviour inside the block is in the
 specification.
 
+Release 1.1 (revisions A1 and B1) has the same ports as release 1.0
+(revisions A and B). It differs in the ``ID`` value, the four ``PEAK_FILL``
+registers and the reset behaviour of the ring channel. Each place where the
+releases differ names them.
+
 Ports
 -----
 
@@ -194,8 +199,9 @@ Registers
    * - ``0x000``
      - ``ID``
      - R
-     - ``0x4D420001``
-     - answered in the ring domain without a split access
+     - ``0x4D420001`` (1.0), ``0x4D420002`` (1.1)
+     - answered in the ring domain without a split access. Bits 15:0 are
+       the version of this register map
    * - ``0x001``
      - ``CONTROL``
      - W
@@ -236,6 +242,16 @@ Registers
      - 0
      - bits 6:0 instances given a soft repair, bits 14:8 instances out of
        spares or unrepairable, both for the last run that completed
+   * - ``0x008`` to ``0x00B``
+     - ``PEAK_FILL0`` to ``PEAK_FILL3``
+     - R (1.1 only)
+     - 0
+     - bits 9:0, the highest fill level (0 to 512 records) of the fail buffer
+       of port 0 to 3 in the current run. Cleared by ``rst_n`` and in the
+       start cycle of every run. Read once the run is done, it is the peak of
+       that run. Read during a run, it is the peak so far, and during the
+       drain of a restart that of the stopped run. A ring reset leaves it
+       unchanged
    * - ``0x010`` to ``0x01F``
      - ``ELEMENT0`` to ``ELEMENT15``
      - RW
@@ -243,7 +259,11 @@ Registers
      - the element table of the specification
 
 Unused bits read as 0 and are ignored on write. Any other address, and a write
-to a read-only register, is answered with error.
+to a read-only register, is answered with error. In release 1.0 the addresses
+``0x008`` to ``0x00B`` are unused and answered with error.
+
+The fill level, its bounds and the values that verification can predict are
+in the specification's section Peak fill level.
 
 Where requests meet
 -------------------
@@ -268,16 +288,34 @@ Where requests meet
    * - two or more analyzers requesting the merger in one cycle
      - served one at a time in round-robin order; the order does not change
        the merged image
-   * - core reset during a ring access
-     - the access completes with error; the caller may repeat it
+   * - core reset during a ring access (1.0: at least the minimum length;
+       1.1: any length)
+     - an access that the core has not performed completes with error and
+       has no effect. One that it has performed completes with OK or error
+       (order free), and the reset then returns the register to its reset
+       value. The caller may repeat it. The specification's section Channel
+       and resets gives each step of the handshake
    * - any access to a core register while ``rst_n`` is asserted
-     - error at once, and for about three ``clk`` plus three ``ring_clk``
-       periods after release while the core's flag crosses back. An access
-       that starts in the first three ``ring_clk`` periods after ``rst_n``
-       falls can get retry first and then error
-   * - ring reset during an access
+     - error at once, and after release while the core's flag crosses back:
+       in 1.0 for about three ``clk`` plus three ``ring_clk`` periods, in 1.1
+       for at most 18 ``clk`` plus three ``ring_clk`` periods after ``rst_n``
+       rises (345 ns in ``func``). An access that starts in the first three
+       ``ring_clk`` periods after ``rst_n`` falls can get retry first and then
+       error
+   * - core reset shorter than 145 ns
+     - 1.0: the channel can stay busy (retry) until a ring reset. 1.1: as any
+       core reset above, and the ring side answers error to new accesses for
+       at least one ``ring_clk`` edge
+   * - ring reset during an access (1.0: at least the minimum length; 1.1:
+       any length)
      - the result is lost and the channel is idle after the reset; the core
-       completes its side of the handshake
+       completes its side of the handshake. A write cut by the reset may or
+       may not have taken effect. Frames taken up to the second ``ring_clk``
+       edge after ``ring_rst_n`` rises are dropped, and the first access after
+       that completes with its own result
+   * - ring read of ``PEAK_FILL`` in the start cycle of a run (1.1)
+     - the core samples the register before the clear, so the read returns
+       the peak of the run before
    * - a frame for another access while a result is held
      - the held result is dropped and the new access starts (retry)
    * - ``fuse_valid`` while ``fuse_req`` is low

@@ -14,6 +14,14 @@ but trial synthesis at the largest accepted candidate-table depth
 parameter that moves the size. The estimate was therefore corrected to the
 synthesis figure, and no logic was added to reach the earlier one.
 
+Release 1.1 is a functional ECO of both revisions, named revisions A1 and
+B1. It changes two things and nothing else: the register ring channel recovers
+from a reset of either domain of any length, and four read-only registers give
+the peak fill level of each fail buffer. Its RTL is the frozen RTL with one
+patch applied (``eco/release_1_1/``), and the ``ID`` register tells the two
+apart. Where release 1.0 (revisions A and B) and release 1.1 differ, the text
+below says so.
+
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench are written from. The port and register
 details that verification needs are in the Interface notes. The floorplan
@@ -316,6 +324,42 @@ unit sees the other's pointer to compute the fill level. A record written at
 edge 5 can be read with a read address registered at edge 6 or later. A write
 into a full buffer is a design error and an assertion checks for it.
 
+Peak fill level
+~~~~~~~~~~~~~~~
+
+Release 1.1 only. The fill level of a buffer is the number of records that
+its port engine has registered at edge 4 less the number that its analyzer has
+applied (the analyzer's read pointer). It ranges from 0 to 512. Each port
+engine keeps the highest fill level it has seen at a rising edge of ``clk`` in
+a 10-bit register (``peak_fill``, register ``PEAK_FILL0`` to ``PEAK_FILL3``):
+
+- ``rst_n`` clears it, and so does the start cycle of every run (step 2 of the
+  run sequence), at the same edge at which the run count in ``STATUS``
+  advances. The boot run starts with it at 0.
+- In every other cycle it takes the fill level if that is higher.
+
+So the register holds the peak of the current run so far. Once the run has
+completed (phase done) it holds that run's peak until the next run starts.
+During the drain of a restart it still follows the stopped run, whose records
+in flight are still written, and the start of the new run clears it. A ring
+reset does not change it.
+
+These properties hold for every run and port and are what verification can
+check exactly:
+
+- The peak is 0 if the run wrote no record to the buffer (every slot masked),
+  and otherwise between 1 and the number of records written in the run,
+  end records included, and at most 512.
+- If the sequencer stalled on the nearly-full flags during the run, at
+  least one port's peak is 496 or more, and a port whose peak is below 496
+  never raised its flag.
+- A run with no failing read, in which every enabled slot issues at least 64
+  operations (the reset configuration issues thousands), writes only end
+  records, and the analyzer applies each before the next arrives, so every
+  peak is 1.
+
+Other values depend on the analyzers' cycle timing and are not specified.
+
 Redundancy analyzer
 -------------------
 
@@ -574,13 +618,94 @@ final answer may repeat it, and a repeated write has the same effect as one,
 except a restart, which restarts again.
 
 Core domain reset during an access: the ring side watches a synchronized copy
-of a core flag that is cleared by ``rst_n`` and set one cycle after the
-core's reset synchronizer releases. While the flag reads 0, a new access is
-answered with error at once. If it falls while the channel is busy, the ring
-side drops its request, and the access completes with error once the
-handshake is idle. After its reset the core acts on a request only after it
-has seen the request low, so a request raised before the reset is never
-performed late.
+of a core flag (``core_up``) that is cleared by ``rst_n``. While the flag
+reads 0, a new access is answered with error at once. If it falls while the
+channel is busy, the ring side drops its request, and the access completes
+with error once the handshake is idle. After its reset the core acts on a
+request only after it has seen the request low, so a request raised before the
+reset is never performed late. The releases differ in when the flag rises:
+
+- Release 1.0 sets it one cycle after the core's reset synchronizer releases.
+  A core reset shorter than the minimum in section Resets can then rise and
+  fall between two samples of the ring side, which keeps its request raised
+  while the core waits for that request to fall. The channel stays busy until
+  a ring reset.
+- Release 1.1 sets it at the 16th ``clk`` edge after the core's reset
+  synchronizer releases (18 edges after ``rst_n`` rises), by a 4-bit count
+  (``release_count``) in the core domain. The flag is then low for at least
+  17 ``clk`` periods (212.5 ns) after any assertion of ``rst_n``, however
+  short, so the ring side samples it low.
+
+Release 1.1 holds the following while a ``ring_clk`` period is at most four
+``clk`` periods (in ``func`` it is 3.2). The ring side samples the flag low
+by its third edge after ``rst_n`` falls and drops its request at the fourth,
+160 ns after the fall at most. The core arms on a sample of the request taken
+at least 17 ``clk`` periods after the fall. So every request that the ring
+side raised before it saw the flag low is dropped before the core can take
+it, and an access answered with error leaves no effect behind. Every request
+raised later is one that the core performs.
+
+Channel and resets
+~~~~~~~~~~~~~~~~~~
+
+The handshake of one access goes through five steps, and a reset of either
+domain can come at any of them. The table gives the outcome for release 1.1
+with a reset of any length, and for release 1.0 with a reset of at least the
+minimum length in section Resets. A write "takes effect" when the core
+performs it. A core reset then returns every core register to its reset
+value, so a write that took effect before a core reset leaves nothing behind
+in either case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - step when the reset is asserted
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - 1, idle (no access, or the result collected)
+     - An access whose first frame is taken before the ring side sees the
+       flag low starts (retry) and completes with error. After that, every
+       access gets error at once until the ring side sees the flag high.
+     - Frames are dropped (see section Resets). Nothing else changes.
+   * - 2, request raised, the core has not performed the access
+     - Not performed. The access completes with error.
+     - The request falls. The core performs the access or not (order
+       free), and the result is lost.
+   * - 3, the core has performed the access and raised its acknowledge,
+       the request is still high
+     - Completes with OK or error (order free). The ring side answers OK
+       only if it saw the acknowledge before the flag fell.
+     - The result is lost. The core lowers its acknowledge after the
+       request falls.
+   * - 4, the request has fallen, the acknowledge is still high
+     - OK or error, as in step 3.
+     - The result is lost, as in step 3.
+   * - 5, the acknowledge has fallen, the result is held
+     - OK if collected before the ring side sees the flag low, error after.
+     - The result is lost.
+
+In every case the channel is idle again without a ring reset, and the next
+access completes as any other: retry first, then its own result, or error at
+once while the ring side sees the flag low. No access collects the result of
+another. A caller whose access was cut by a ring reset gets no answer for it.
+It may repeat the access, and a repeated write has the same effect as one,
+except a restart, which restarts again.
+
+A ring reset needs no change to the channel for this. The ring side's reset
+synchronizer holds it in reset until the second ``ring_clk`` edge after
+``ring_rst_n`` rises, so its acknowledge synchronizer takes its first sample
+more than two ``ring_clk`` periods (80 ns) after the assertion. The request
+falls at the assertion, and the core lowers its acknowledge at most four
+``clk`` edges (50 ns) after that, so the ring side never sees an acknowledge of
+an earlier access. The core takes the holding registers only while its
+synchronized request is high, at most three ``clk`` edges after the fall, and
+the ring side loads them again at the third ``ring_clk`` edge after release at
+the earliest. This holds while four ``clk`` periods are shorter than two
+``ring_clk`` periods (in ``func`` 50 ns against 80 ns).
+
+When both resets are asserted together, the result is lost and the first
+accesses get error until the ring side sees the flag high.
 
 Resets
 ------
@@ -606,11 +731,29 @@ Resets
        carry on.
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. Each must be held for at least three
-``ring_clk`` periods plus two ``clk`` periods (145 ns in the functional mode):
-this lets the other domain see it and lets the handshake return to idle
-before release. In ``test_mode`` the synchronizers are bypassed and the pins
-control the resets directly.
+synchronizer in their own domain, at the second edge of their clock after the
+pin rises. A frame taken at a ``ring_clk`` edge from the assertion of
+``ring_rst_n`` up to that second edge is dropped, and the first frame passed
+is the one taken at the third edge.
+
+The minimum lengths differ between the releases:
+
+- Release 1.0: each reset must be held for at least three ``ring_clk``
+  periods plus two ``clk`` periods (145 ns in the functional mode). This lets
+  the other domain see it and lets the handshake return to idle before
+  release.
+- Release 1.1: only the power-on reset has a minimum. At power-up both resets
+  must be asserted together for at least three ``ring_clk`` periods plus two
+  ``clk`` periods (145 ns) with both clocks running, because the ring side's
+  copy of the core flag has no reset and must take the flag's value before
+  the ring side leaves reset. Any later assertion of either reset, alone or
+  together, may be of any length down to the shortest pulse that resets the
+  reset synchronizer, and has the effect in the table above and in section
+  Channel and resets.
+
+In ``test_mode`` the synchronizers are bypassed and the pins control the
+resets directly, so the reset behaviour of the channel is that of the
+functional mode only.
 
 Clocks and modes
 ----------------
