@@ -24,6 +24,19 @@ PACKAGE = REPO / "rtl" / "mbisr_pkg.sv"
 
 MARCH_C_MINUS = [0x8000, 0x9006, 0x9003, 0xD006, 0xD003, 0x8002] + [0] * 10
 
+# RELEASES
+# Release 1.0 is the frozen RTL (revisions A and B), release 1.1 its functional ECO (A1 and B1).
+RELEASES = ("1.0", "1.1")
+DEFAULT_RELEASE = "1.0"
+RING_ID = {"1.0": 0x4D420001, "1.1": 0x4D420002}
+
+# FAIL BUFFER
+FBUF_DEPTH = 512
+FBUF_NEAR_FULL = 496
+PEAK_FILL_ADDRESS = 0x008
+# A slot of at least this many operations gives the analyzer time to apply its end record.
+QUIET_SLOT_OPERATIONS = 64
+
 
 def package_cand_depth(path=PACKAGE):
     text = Path(path).read_text()
@@ -180,6 +193,45 @@ def port_operation_count(config):
     for slot in config.enabled_slots():
         count += len(config.enabled_backgrounds()) * per_address * (last_address(slot, config.addr_limit) + 1)
     return count
+
+
+# REGISTER MAP
+@dataclass(frozen=True)
+class Register:
+    name: str
+    access: str
+    reset: int
+    mask: int
+
+
+def register_map(release=DEFAULT_RELEASE):
+    """Registers of a release by word address; every other address is answered with error."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+    registers = {
+        0x000: Register("ID", "R", RING_ID[release], 0xFFFFFFFF),
+        0x001: Register("CONTROL", "W", 0, 0x1),
+        0x002: Register("STATUS", "R", None, 0xFF7F),
+        0x003: Register("RD_LATENCY", "RW", 4, 0xF),
+        0x004: Register("BACKGROUNDS", "RW", 0xF, 0xF),
+        0x005: Register("SLOT_MASK", "RW", 0xFFFFFF, 0xFFFFFF),
+        0x006: Register("ADDR_LIMIT", "RW", 0x7FFF, 0x7FFF),
+        0x007: Register("RESULT_COUNT", "R", 0, 0x7F7F),
+    }
+    if release == "1.1":
+        for port in range(NUM_PORTS):
+            registers[PEAK_FILL_ADDRESS + port] = Register(f"PEAK_FILL{port}", "R", 0, 0x3FF)
+    for index, word in enumerate(MARCH_C_MINUS):
+        registers[0x010 + index] = Register(f"ELEMENT{index}", "RW", word, 0xF0FF)
+    return registers
+
+
+def access_refused(address, write, release=DEFAULT_RELEASE):
+    """True when an access is answered with error whatever the data."""
+    register = register_map(release).get(address)
+    if register is None:
+        return True
+    return write and register.access == "R"
 
 
 # FAULTS
@@ -695,6 +747,8 @@ class RunResult:
     rc_fail: int
     port_operations: int
     fuse_failed: bool
+    release: str = DEFAULT_RELEASE
+    peak_fill: list = None  # release 1.1: (lowest, highest) PEAK_FILL value of each port
 
 
 def march(config, faults):
@@ -710,7 +764,26 @@ def march(config, faults):
     return records
 
 
-def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records=None):
+def peak_fill_limits(config, port_records):
+    """Lowest and highest PEAK_FILL value of one port after a run.
+
+    The exact peak depends on the analyzer's cycle timing. It is 0 without records, 1 when every
+    record is an end record and every slot is long enough for the analyzer, and otherwise lies
+    between 1 and the number of records, at most the buffer depth.
+    """
+    count = len(port_records)
+    if count == 0:
+        return 0, 0
+    slots = config.enabled_slots()
+    per_address = sum(len(element.operations) for element in config.valid_elements())
+    shortest = min(len(config.enabled_backgrounds()) * per_address * (last_address(slot, config.addr_limit) + 1)
+                   for slot in slots)
+    if all(record.is_end for record in port_records) and shortest >= QUIET_SLOT_OPERATIONS:
+        return 1, 1
+    return 1, min(count, FBUF_DEPTH)
+
+
+def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records=None, release=DEFAULT_RELEASE):
     if cand_depth is None:
         cand_depth = package_cand_depth()
     if len(fused_words) != NUM_INST:
@@ -734,8 +807,13 @@ def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records
             failed += got_fail
 
     rc_fail = int(fuse_failed or failed > 0)
+    peak_fill = None
+    if release == "1.1":
+        peak_fill = [peak_fill_limits(config, records[port]) for port in range(NUM_PORTS)]
+    elif release not in RELEASES:
+        raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
     return RunResult(config, seen, records, results, merged_image, repaired, failed, rc_fail,
-                     port_operation_count(config), fuse_failed)
+                     port_operation_count(config), fuse_failed, release, peak_fill)
 
 
 # CASE FILES
@@ -767,6 +845,9 @@ def summary(result, verbose=False):
                  f"RD_LATENCY {config.rd_latency}, {len(config.valid_elements())} elements")
     lines.append(f"rc_fail {result.rc_fail}, repaired {result.repaired}, failed {result.failed}, "
                  f"port operations {result.port_operations}" + (", fuse phase failed" if result.fuse_failed else ""))
+    if result.peak_fill is not None:
+        lines.append("peak fill " + ", ".join(f"port {port} {low}" if low == high else f"port {port} {low} to {high}"
+                                              for port, (low, high) in enumerate(result.peak_fill)))
     if not verbose:
         return "\n".join(lines)
     for instance in range(NUM_INST):
@@ -810,10 +891,12 @@ def main(argv=None):
     parser.add_argument("--verbose", action="store_true", help="print every instance")
     parser.add_argument("--chains", help="write the four chain bit streams to this file")
     parser.add_argument("--compare", action="store_true", help="compare with the case's expect.hex and status.hex")
+    parser.add_argument("--release", choices=RELEASES, default=DEFAULT_RELEASE,
+                        help="RTL release: 1.1 adds the peak fill registers (default: %(default)s)")
     args = parser.parse_args(argv)
 
     config, fused, faults = load_case(args.case)
-    result = run(config, fused, faults, args.cand_depth, args.fuse_fail)
+    result = run(config, fused, faults, args.cand_depth, args.fuse_fail, release=args.release)
     print(summary(result, args.verbose))
 
     if args.chains:

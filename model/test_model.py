@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import mbisr_model as model
-from mbisr_model import Config, Fault, Record, RepairWord, NO_BIT
+from mbisr_model import Config, Fault, Record, RepairWord, NO_BIT, element_word
 
 CELL, COLUMN, ROW = model.FAULT_CELL, model.FAULT_COLUMN, model.FAULT_ROW
 
@@ -22,13 +22,13 @@ def fused_word(rows=(), columns=()):
     return word.encode()
 
 
-def run_one(faults, fused=None, slots=(16,), addr_limit=415, depth=8, **config_fields):
+def run_one(faults, fused=None, slots=(16,), addr_limit=415, depth=8, release=model.DEFAULT_RELEASE, **config_fields):
     fused_image = [0] * model.NUM_INST
     for instance, word in (fused or {}).items():
         fused_image[instance] = word
     mask = sum(1 << slot for slot in slots)
     config = Config(slot_mask=mask, addr_limit=addr_limit, **config_fields)
-    return model.run(config, fused_image, faults, cand_depth=depth)
+    return model.run(config, fused_image, faults, cand_depth=depth, release=release)
 
 
 def spares(result, instance):
@@ -443,6 +443,74 @@ def test_chain_streams():
 
 def test_package_depth_is_read():
     assert 6 <= model.package_cand_depth() <= 12
+
+
+# RELEASES
+def test_id_tells_the_releases_apart():
+    assert model.register_map()[0x000].reset == 0x4D420001
+    assert model.register_map("1.1")[0x000].reset == 0x4D420002
+
+
+def test_release_1_0_is_the_default():
+    result = run_one([])
+    assert result.release == "1.0"
+    assert result.peak_fill is None
+    for address in range(0x008, 0x00C):
+        assert address not in model.register_map()
+        assert model.access_refused(address, False)
+
+
+def test_peak_fill_registers_are_read_only():
+    registers = model.register_map("1.1")
+    for port in range(4):
+        register = registers[0x008 + port]
+        assert (register.name, register.access, register.reset, register.mask) == (f"PEAK_FILL{port}", "R", 0, 0x3FF)
+        assert not model.access_refused(0x008 + port, False, "1.1")
+        assert model.access_refused(0x008 + port, True, "1.1")
+    assert model.access_refused(0x00C, False, "1.1")
+    assert set(registers) - set(model.register_map()) == {0x008, 0x009, 0x00A, 0x00B}
+
+
+def test_unknown_release_refused():
+    for call in (lambda: model.register_map("1.2"), lambda: run_one([], release="2.0")):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("release 1.2 and 2.0 accepted")
+
+
+def test_peak_fill_without_records_is_zero():
+    result = run_one([], slots=(), release="1.1")
+    assert result.peak_fill == [(0, 0)] * 4
+
+
+def test_peak_fill_of_end_records_only_is_one():
+    result = run_one([], slots=(16, 17), addr_limit=63, release="1.1",
+                     elements=[element_word(False, "w0")] + [0] * 15)
+    assert result.peak_fill == [(1, 1)] * 4
+
+
+def test_peak_fill_of_short_slots_is_bounded_by_the_records():
+    result = run_one([], slots=(16, 17, 18), addr_limit=3, release="1.1",
+                     elements=[element_word(False, "w0")] + [0] * 15)
+    assert result.peak_fill == [(1, 3)] * 4
+
+
+def test_peak_fill_with_fails_is_bounded_by_the_records():
+    faults = [Fault(16, COLUMN, 0, 7, 1)]
+    result = run_one(faults, release="1.1")
+    records = len(result.records[0])
+    assert records > 2
+    assert result.peak_fill[0] == (1, min(records, 512))
+    assert result.peak_fill[1] == (1, 1)
+
+
+def test_peak_fill_never_above_the_buffer():
+    faults = [Fault(16, COLUMN, 0, bit, 1) for bit in (3, 9)]
+    result = run_one(faults, addr_limit=2047, release="1.1")
+    assert len(result.records[0]) > 512
+    assert result.peak_fill[0] == (1, 512)
 
 
 def main():
