@@ -626,9 +626,9 @@ request only after it has seen the request low, so a request raised before the
 reset is never performed late. The releases differ in when the flag rises:
 
 - Release 1.0 sets it one cycle after the core's reset synchronizer releases.
-  A core reset shorter than the minimum in section Resets can then rise and
-  fall between two samples of the ring side, which keeps its request raised
-  while the core waits for that request to fall. The channel stays busy until
+  After a core reset shorter than the minimum in section Resets, the flag
+  can fall and rise again between two samples of the ring side, which then
+  keeps its request raised while the core waits for that request to fall. The channel stays busy until
   a ring reset.
 - Release 1.1 sets it at the 16th ``clk`` edge after the core's reset
   synchronizer releases (18 edges after ``rst_n`` rises), by a 4-bit count
@@ -636,8 +636,8 @@ reset is never performed late. The releases differ in when the flag rises:
   17 ``clk`` periods (212.5 ns) after any assertion of ``rst_n``, however
   short, so the ring side samples it low.
 
-Release 1.1 holds the following while a ``ring_clk`` period is at most four
-``clk`` periods (in ``func`` it is 3.2). The ring side samples the flag low
+In release 1.1 the following holds while a ``ring_clk`` period is at most
+four ``clk`` periods (in ``func`` it is 3.2). The ring side samples the flag low
 by its third edge after ``rst_n`` falls and drops its request at the fourth,
 160 ns after the fall at most. The core arms on a sample of the request taken
 at least 17 ``clk`` periods after the fall. So every request that the ring
@@ -674,8 +674,8 @@ in either case.
        free), and the result is lost.
    * - 3, the core has performed the access and raised its acknowledge,
        the request is still high
-     - Completes with OK or error (order free). The ring side answers OK
-       only if it saw the acknowledge before the flag fell.
+     - Completes with OK or error (order free). It is OK only if the result
+       is collected before the ring side sees the flag low.
      - The result is lost. The core lowers its acknowledge after the
        request falls.
    * - 4, the request has fallen, the acknowledge is still high
