@@ -6,7 +6,7 @@ RELEASE11_SRC = $(RELEASE11_DIR)/src
 RELEASE11_PATCHES = eco/release_1_1/rtl.patch $(wildcard eco/release_1_1/tb.patch)
 RELEASE11_RTL_FILES = $(addprefix $(RELEASE11_SRC)/,$(RTL_FILES))
 
-.PHONY: release11-src release11-lint release11-synth
+.PHONY: release11-src release11-lint release11-synth release11-equiv
 
 release11-src: $(RELEASE11_SRC)/.patched
 
@@ -22,3 +22,6 @@ release11-lint: release11-src
 
 release11-synth: release11-src $(SRAM_LIBS)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RELEASE11_DIR)/synth RTL_FILES="$(RELEASE11_RTL_FILES)"
+
+release11-equiv: release11-synth
+	$(MAKE) --no-print-directory equiv-synth SYNTH_DIR=$(RELEASE11_DIR)/synth RTL_FILES="$(RELEASE11_RTL_FILES)"
