@@ -3,7 +3,7 @@
 # revision B1 from revision B's. The changed RTL and bench are patches applied to a copy in
 # build/release_1_1/src (rtl.mk); the frozen files are not touched.
 R11 = build/release_1_1
-R11_SRC = $(R11)/src
+R11_SRC = $(RELEASE11_SRC)
 R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
 R11_FROZEN_SYNTH = $(R11)/synth_frozen
 R11_SYNTH = $(R11)/synth
@@ -26,7 +26,7 @@ r11-synth-frozen: synth
 	cmp $(R11_FROZEN_SYNTH)/$(TOP).v $(SYNTH_NETLIST)
 
 # The changed RTL, built as the released run built its operators.
-r11-synth: r11-synth-frozen r11-src
+r11-synth: r11-synth-frozen release11-src
 	$(STAGE) --name r11_synth --stamp $(R11_SYNTH)/stage.key \
 		$(foreach file,$(R11_RTL_FILES) constraints tools/synth_like.tcl $(R11_FROZEN_SYNTH)/choices.txt $(SLOW_LIB) $(SRAM_LIBS),--input $(file)) \
 		--output $(R11_SYNTH)/$(TOP).v \
