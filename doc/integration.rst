@@ -557,14 +557,26 @@ integration:
 
 Open items:
 
+- The mutants bar rests on two proofs. The sign-off replaces mutants 14 and
+  19 of the draw over all modules once it proves them equivalent; counted as
+  survivors instead, the bench catches 26 of 32, below the bar of 26 of 30,
+  and a run on which those two proofs do not finish fails ``mutants``. No
+  sequence at the ports catches any of the survivors, whose reasons are in
+  ``runs/mutants_1_0_1.rst``.
+- At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
+  unrepairable, so the overflow rule shows only in the replay of the
+  analyzers at depth 6 (``make check-analyzer-depth6``, Design review
+  findings, DR13).
 - The fail-buffer fill level is not visible at the ports. The bench shows it
   only by the stalls and the exact results of the reserve runs (Design review
   findings, DR4).
-- At the block's ``CAND_DEPTH`` of 12 a full candidate table always leaves
-  the instance unrepairable, so the overflow rule itself shows only in the
-  replay of the analyzers at depth 6 (Design review findings, DR13).
-- Four mutants survive in runs ``signoff_a`` and ``signoff_b`` (26 of 30
-  caught). None of them changes an output that the specification fixes.
-- The planned size is 28,000 cells, corrected from the first estimate of
-  36,000 to the trial synthesis at the deepest accepted candidate table.
+- A core reset shorter than the specified minimum can leave the ring channel
+  busy until a ring reset.
+- The testbench accepts small timing tolerances in a few places.
+- Power and drop, and the timing of paths that touch an SRAM, are estimates,
+  because the SRAM views are typical only.
+- The hand-off models' clock-to-output arcs carry no derate (their setup and
+  hold arcs do), and the models are of the functional mode only, so the
+  crossings and the shift mode are timed flat at the chip, on the netlist and
+  SPEF (integration notes, section Constraints and views).
 - The block is flat, so flat timing across a hierarchy does not apply to it.

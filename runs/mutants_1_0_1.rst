@@ -7,7 +7,7 @@ the check passed with 26 of 30, but there the proof of mutant 19 did not
 finish, so mutant 19 counted as a survivor instead of being replaced. The pass
 had rested on that proof.
 
-We read each survivor against the specification and the RTL. None of them
+Each survivor was read against the specification and the RTL. None of them
 changes what the ports show, apart from the cycle at which a result or the
 load arrives, and the specification gives no such cycle. The bench therefore
 cannot catch any of them, and no bench change moves the count on this draw.
@@ -32,7 +32,7 @@ The bench did change in three ways:
 Run
 ---
 
-Run ``so1`` on commit ``c44fa4c``, in ``/var/cache/mbisr/wt_bench101/so1``::
+Run ``so1`` on commit ``c44fa4c``::
 
    signoff run signoff/mbisr.toml --only design,bench,coverage,mutants -j 6
 
