@@ -252,10 +252,76 @@ puts $handle [join $removed \n]
 close $handle
 
 # PLACEMENT
-# New cells gather at the wire centre of their nets, counting the cells that they connect to.
+# A new register goes beside the registers of its own unit that feed it through the patch, such as a
+# peak beside its port's write count. The patch cells then gather at the wire centre of their nets.
+proc feeding_registers {inst new_names} {
+    set found [dict create]
+    set frontier [list $inst]
+    set seen [dict create]
+    for {set depth 0} {$depth < 24 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach cell $frontier {
+            foreach iterm [signal_iterms $cell INPUT] {
+                if {[[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B SET_B}} {
+                    continue
+                }
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                set name [$source getName]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {[is_register $source] && ![dict exists $new_names $name]} {
+                    dict set found $name $source
+                } elseif {[dict exists $new_names $name] && ![is_register $source]} {
+                    lappend next $source
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $found]
+}
+
+set new_names [dict create]
+foreach inst $created {
+    dict set new_names [$inst getName] 1
+}
+set anchored {}
+foreach inst $new_registers {
+    regsub {\.[^.]*$} [$inst getName] {} unit
+    set feeders [feeding_registers $inst $new_names]
+    set own [lmap feeder $feeders {expr {[string match "$unit.*" [$feeder getName]] ? $feeder : [continue]}}]
+    if {![llength $own]} {
+        set own $feeders
+    }
+    if {[llength $own]} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach feeder $own {
+            lassign [inst_centre $feeder] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        place_centred $inst [expr {$sum_x / [llength $own]}] [expr {$sum_y / [llength $own]}]
+        lappend anchored $inst
+        puts [format "place: %s beside %d registers such as %s" [$inst getName] [llength $own] [[lindex $own 0] getName]]
+    }
+}
 set moving $created
+set spreading [lmap inst $created {expr {$inst in $anchored ? [continue] : $inst}}]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-spread_at_centres $moving [list [expr {$core_x0 + 2.0}] [expr {$core_y0 + 2.0}] [expr {$core_x1 - 2.0}] [expr {$core_y1 - 2.0}]] 30
+spread_at_centres $spreading [list [expr {$core_x0 + 2.0}] [expr {$core_y0 + 2.0}] [expr {$core_x1 - 2.0}] [expr {$core_y1 - 2.0}]] 30
+
+# LEGALIZE
+set locked [lock_all_but $moving]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+unlock $locked
 
 # CLOCK
 # Each new register joins the nearest leaf of an ungated branch of its clock, no leaf taking more than
@@ -355,12 +421,6 @@ close $handle
 set chains_after [chain_report $reports/eco_chains_after.txt]
 puts "scan chains after: $chains_after"
 global_connect
-
-# LEGALIZE
-set locked [lock_all_but $moving]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-unlock $locked
 
 # REPAIR
 # Scan enable and test mode are left free, as in the first layout's repair, so that shift paths
