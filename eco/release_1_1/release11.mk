@@ -87,3 +87,43 @@ endef
 
 $(eval $(call r11_revision,a1,$(BUILD)/6_final.odb,$(FUNC_SDC),$(SHIFT_SDC),final))
 $(eval $(call r11_revision,b1,$(ECO_BUILD)/6_final.odb,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),eco-final))
+
+# SIGN-OFF OF A NEW REVISION
+# The whole sign-off run and the project's own checks: scan shift and the reset check on the final
+# netlist against the changed RTL, the clock report, the floorplan and scan check, and the grid's
+# feed points, which the ECO must leave as they were.
+# $(call r11_signoff,name,floorplan check command,power sources of the start)
+define r11_signoff
+.PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-clock-report
+$(1)-power-sources: $(1)-final
+	$(PYTHON) scripts/power_sources.py --def build/$(TOP)_$(1)/6_final.def --out build/$(TOP)_$(1)/power_sources.toml
+	cmp build/$(TOP)_$(1)/power_sources.toml $(POWER_SOURCES) || { echo "$(1)-power-sources: the grid differs from the start's"; exit 1; }
+
+$(1)-clock-report: $(1)-final
+	mkdir -p build/$(TOP)_$(1)/clock
+	CLOCK_DEF=build/$(TOP)_$(1)/6_final.def CLOCK_OUT=build/$(TOP)_$(1)/clock CLOCK_SDC=$(3) SRAM_VIEWS=$(SRAM_VIEWS) \
+		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/$(TOP)_$(1)/clock/clock_report.log'
+
+$(1)-checks: $(1)-final
+	status=0; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/$(TOP)_$(1)/6_final.v CHECKS_DIR=build/checks_$(1) || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=build/$(TOP)_$(1)/6_final.v CHECKS_DIR=build/checks_$(1) \
+		RTL_FILES="$(R11_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory $(1)-clock-report || status=1; \
+	$(2) --def build/$(TOP)_$(1)/6_final.def || status=1; \
+	exit $$$$status
+
+$(1)-signoff: $(1)-gds $(1)-power-sources
+	mkdir -p build/signoff/$(TOP)_$(1)
+	status=0; \
+	signoff run signoff/$(TOP)_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
+		> build/signoff_$(TOP)_$(1).log 2>&1 || status=1; \
+	tail -3 build/signoff_$(TOP)_$(1).log; \
+	tail -1 build/signoff_$(TOP)_$(1).log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call r11_signoff,a1,$(CHECK_FLOORPLAN),$(FUNC_SDC)))
+$(eval $(call r11_signoff,b1,$(ECO_CHECK_FLOORPLAN),$(ECO_FUNC_SDC)))
