@@ -102,9 +102,9 @@ foreach {layer adjustment} {met1 0.2 met2 0.1 met3 0.0 met4 0.0} {
 global_route -start_incremental -allow_congestion
 
 # NETS OF THE PATCH
-# A patch net is a new net, a port, a tie, or a net of the released design that the cell and pin
-# driving it in the released netlist still drive in the layout. An input port is taken behind its
-# port buffer.
+# A patch net is a new net, a port, a tie, or a net of the layout that computes the released net
+# (found by the layout map). An input port is taken behind its port buffer and the hold cells in
+# front of it.
 set created [list]
 set touched_nets [dict create]
 
@@ -115,8 +115,11 @@ proc patch_net {place} {
         set net [find_or_create_net $name]
     } elseif {[dict exists $place port]} {
         set net [port_net [dict get $place port]]
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [regexp {__buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set loads [$net getITerms]
+            if {[llength $loads] != 1 || ![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                break
+            }
             set net [output_net [[lindex $loads 0] getInst] X]
         }
     } elseif {[dict exists $place tie]} {
@@ -126,28 +129,26 @@ proc patch_net {place} {
         set net [odb::dbNet_create $block "eco11_tie_net_[llength $created]"]
         [$tie findITerm $pin] connect $net
     } else {
-        lassign [dict get $place driver] name pin
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            set net [output_net $inst $pin]
-        } elseif {[dict exists $place through]} {
-            # Layout repair took out this buffer or inverter: the patch takes the net before it, and
-            # an inverter of its own where the released one inverted.
-            set through [dict get $place through]
-            set net [patch_net [dict get $through input]]
-            if {[regexp {inv_} [dict get $through cell]]} {
-                set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] "eco11_inv_[llength $created]"]
-                lappend created $inverter
-                [$inverter findITerm A] connect $net
-                set net [odb::dbNet_create $block "eco11_inv_net_[llength $created]"]
-                [$inverter findITerm Y] connect $net
-            }
-        } else {
-            error "patch net [dict get $place net]: its driver $name is not in the layout"
+        # A released net, as the layout holds it; some are the complement, and get an inverter.
+        set net [$block findNet [db_name [dict get $place layout]]]
+        if {$net eq "NULL"} {
+            error "patch net [dict get $place layout] is not in the layout"
+        }
+        if {[dict get $place invert]} {
+            set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] "eco11_inv_[llength $created]"]
+            lappend created $inverter
+            [$inverter findITerm A] connect $net
+            set net [odb::dbNet_create $block "eco11_inv_net_[llength $created]"]
+            [$inverter findITerm Y] connect $net
         }
     }
     dict set touched_nets [$net getName] $net
     return $net
+}
+
+# The database keeps the brackets of a name escaped, as the netlist writer expects.
+proc db_name {name} {
+    return [regsub -all {([][])} $name {\\\1}]
 }
 
 proc connect_pins {inst pins} {
@@ -171,7 +172,7 @@ dict for {name entry} [dict get $patch new_registers] {
     if {$master eq "NULL"} {
         error "no scan flop for [dict get $entry cell]"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     connect_pins $inst [dict get $entry pins]
     lappend new_registers $inst
     lappend created $inst
@@ -191,7 +192,7 @@ dict for {name entry} [dict get $patch patch_cells] {
 set left_nets {}
 set changed_registers {}
 dict for {name entry} [dict get $patch changed_endpoints] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "changed register $name is not in the layout"
     }
@@ -360,7 +361,7 @@ proc attach_new_registers {registers clocks most} {
 }
 set clocks [dict create]
 dict for {name entry} [dict get $patch new_registers] {
-    dict set clocks $name [dict get $entry clock]
+    dict set clocks [db_name $name] [dict get $entry clock]
 }
 set leaf_of [attach_new_registers $new_registers $clocks 4]
 dict for {name leaf} $leaf_of {

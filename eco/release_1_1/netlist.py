@@ -92,3 +92,40 @@ class Netlist:
                 if directions.get(cell, {}).get(pin) != "output" and net:
                     loads.setdefault(net, []).append((name, pin))
         return loads
+
+
+class LayoutNetlist(Netlist):
+    """A netlist as the layout writes it: one statement per cell, pins on the same lines."""
+
+    def __init__(self, path):
+        self.cells = {}
+        self.ports = {}
+        self.assigns = []
+        with open(path) as handle:
+            text = handle.read()
+        body = text[text.index(");", text.index("module")) + 2:]
+        for match in re.finditer(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
+            direction, width, names = match.groups()
+            for name in names.split(","):
+                name = clean(name)
+                if width:
+                    high, low = (int(value) for value in re.findall(r"\d+", width))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports[f"{name}[{bit}]"] = direction
+                else:
+                    self.ports[name] = direction
+        for statement in body.split(";"):
+            match = re.match(r"\s*(sky130\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match:
+                continue
+            cell, name, connections = match.groups()
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\((.*?)\)(?=\s*(,|$))", connections, re.S):
+                value = pin.group(2).strip()
+                if value.startswith("{"):
+                    bits = re.findall(r"\\\S+|[^\s,{}]+", value)
+                    for position, bit in enumerate(bits):
+                        pins[f"{pin.group(1)}[{len(bits) - 1 - position}]"] = clean(bit)
+                elif value:
+                    pins[pin.group(1)] = clean(value)
+            self.cells[clean(name)] = (cell, pins)

@@ -7,7 +7,6 @@ R11_SRC = $(RELEASE11_SRC)
 R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
 R11_FROZEN_SYNTH = $(R11)/synth_frozen
 R11_SYNTH = $(R11)/synth
-R11_PATCH = $(R11)/patch/patch.tcl
 R11_LEFS = $(SC_LEF) $(SRAM_LEFS)
 
 r11_synth_env = SYNTH_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
@@ -38,7 +37,7 @@ r11-synth: r11-synth-frozen release11-src
 r11-patch: r11-synth
 	$(STAGE) --name r11_patch --stamp $(R11)/patch/stage.key \
 		$(foreach file,$(R11_RTL_FILES) $(SYNTH_NETLIST) $(R11_SYNTH)/$(TOP).v tools/eco_patch.py tools/equiv.py $(wildcard eco/release_1_1/*.py),--input $(file)) \
-		--output $(R11_PATCH) \
+		--output $(R11)/patch/patch.json \
 		-- bash -o pipefail -c 'mkdir -p $(R11)/patch && $(ECO_PATCH) --old $(SYNTH_NETLIST) --new $(R11_SYNTH)/$(TOP).v --work $(R11)/patch \
 		--out $(R11)/patch/patch.json --liberty $(SLOW_LIB) $(foreach lef,$(R11_LEFS),--lef $(lef)) $(R11_RTL_FILES) 2>&1 | tee $(R11)/patch/patch.log'
 
@@ -46,12 +45,21 @@ r11-patch: r11-synth
 # $(call r11_revision,name,start database,func sdc,shift sdc,target that builds the start)
 define r11_revision
 $(1)_DIR = build/$(TOP)_$(1)
-$(1)_ENV = LAYOUT_DIR=build/$(TOP)_$(1) ECO_START=$(2) ECO_PATCH=$(R11_PATCH) SDC_FUNC=$(3) SDC_SHIFT=$(4) \
+$(1)_ENV = LAYOUT_DIR=build/$(TOP)_$(1) ECO_START=$(2) ECO_PATCH=build/$(TOP)_$(1)/patch.tcl SDC_FUNC=$(3) SDC_SHIFT=$(4) \
 	SRAM_VIEWS=$(SRAM_VIEWS) THREADS=$(THREADS)
 
-.PHONY: $(1)-edit $(1)-route $(1)-final $(1)-gds $(1) $(1)-equiv
-$(1)-edit: $(5) r11-patch $(SRAM_ANTENNA_LEFS)
-	$$(call r11_stage,$(1),edit,eco/release_1_1/functional.tcl,$(2) $(R11_PATCH) constraints eco/constraints $(SRAM_ANTENNA_LEFS),\
+.PHONY: $(1)-map $(1)-edit $(1)-route $(1)-final $(1)-gds $(1) $(1)-equiv
+# The patch's released nets, found in the start layout's netlist.
+$(1)-map: $(5) r11-patch
+	mkdir -p build/$(TOP)_$(1)/stamps
+	$(STAGE) --name $(1)_map --stamp build/$(TOP)_$(1)/stamps/map.key \
+		$$(foreach file,$(R11)/patch/patch.json $(SYNTH_NETLIST) $(patsubst %.odb,%.v,$(2)) $(wildcard eco/release_1_1/*.py),--input $$(file)) \
+		--output build/$(TOP)_$(1)/patch.tcl -- $(PYTHON) eco/release_1_1/layout_map.py --patch $(R11)/patch/patch.json \
+		--old $(SYNTH_NETLIST) --layout $(patsubst %.odb,%.v,$(2)) --liberty $(SLOW_LIB) $$(foreach lef,$(R11_LEFS),--lef $$(lef)) \
+		--out build/$(TOP)_$(1)/patch.tcl
+
+$(1)-edit: $(1)-map $(SRAM_ANTENNA_LEFS)
+	$$(call r11_stage,$(1),edit,eco/release_1_1/functional.tcl,$(2) build/$(TOP)_$(1)/patch.tcl constraints eco/constraints $(SRAM_ANTENNA_LEFS),\
 		build/$(TOP)_$(1)/4_eco_edit.odb build/$(TOP)_$(1)/reports/eco_edit_touched.txt)
 
 $(1)-route: $(1)-edit
