@@ -701,6 +701,9 @@ def write_case(folder, built, result):
     write_hex(folder / "status.hex", built, status, 8)
     for port in range(NUM_PORTS):
         write_hex(folder / f"records_p{port}.hex", built, [record.encode() for record in result.records[port]], 8)
+    # Release 1.1 only; the release 1.0 bench does not read it.
+    limits = [value for low_high in result.peak_fill for value in low_high]
+    write_hex(folder / "peak_fill.hex", built, limits, 8)
 
 
 def generate(out_dir, names, cand_depth, verbose):
@@ -710,7 +713,7 @@ def generate(out_dir, names, cand_depth, verbose):
         if names and built.name not in names:
             continue
         result = model.run(built.config, built.fused, built.faults, cand_depth=cand_depth,
-                           fuse_failed=built.fuse_failed)
+                           fuse_failed=built.fuse_failed, release="1.1")
         problems = check_case(built, result)
         for problem in problems:
             print(f"{built.name}: {problem}")
