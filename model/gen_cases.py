@@ -488,6 +488,21 @@ def reserve_lat2():
     return reserve("reserve_lat2", 2)
 
 
+# Every read of port 1 fails and the other ports see no fail, so their
+# buffers hold one end record at a time and only port 1 can have a peak
+# above 1.
+@case
+def one_port():
+    config = Config(rd_latency=6, backgrounds=0xF, slot_mask=slot_mask(range(6, 12)), addr_limit=0,
+                    elements=list(RESERVE_ELEMENTS))
+    faults = []
+    for slot in config.enabled_slots():
+        instance = model.slot_instance(1, slot)
+        faults += [column_fault(instance, 0, 0), column_fault(instance, 2, 1)]
+    return Case("one_port", "every read of port 1 fails on one bit, the other ports have no fault",
+                config, [0] * NUM_INST, faults)
+
+
 def config_faults():
     fused = [0] * NUM_INST
     faults = [
