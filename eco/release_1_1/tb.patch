@@ -28,7 +28,7 @@ index aa81e07..31a2823 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index 38401c4..9669243 100644
+index 38401c4..7691c19 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -84,7 +84,7 @@ index 38401c4..9669243 100644
        reset_edges++;
        march_open = 1'b0;
        run_active = 1'b0;
-@@ -712,6 +729,243 @@ module mbisr_tb;
+@@ -712,6 +729,246 @@ module mbisr_tb;
      join
    endtask
  
@@ -177,7 +177,8 @@ index 38401c4..9669243 100644
 +      complain($sformatf("read after a write cut by a core reset of %0.1f ns answered %0d with 0x%08h", width,
 +                         resp, value));
 +    wait_core_up(start + width);
-+    register_expect(REG_ELEMENT15, 32'h0, $sformatf("write cut by a core reset of %0.1f ns at sweep point %0d", width, k));
++    register_expect(REG_ELEMENT15, 32'h0,
++                    $sformatf("write cut by a core reset of %0.1f ns at sweep point %0d", width, k));
 +  endtask
 +
 +  // A core reset while a write's result waits to be collected, and another
@@ -228,7 +229,8 @@ index 38401c4..9669243 100644
 +      end
 +    join
 +    if (resp != OK)
-+      complain($sformatf("write polled through a ring reset of %0.1f ns at sweep point %0d answered %0d", width, k, resp));
++      complain($sformatf("write polled through a ring reset of %0.1f ns at sweep point %0d answered %0d",
++                         width, k, resp));
 +    register_expect(REG_RD_LATENCY, shadow[0], "read after a write cut by a ring reset");
 +    register_expect(REG_ELEMENT15, data & 32'hF0FF, "write polled through a ring reset");
 +  endtask
@@ -294,11 +296,12 @@ index 38401c4..9669243 100644
 +            taken = $realtime - 0.1 - ring_period;
 +            if (u_ring.answer[49:48] == ERROR) begin
 +              if (taken > latest || opened > 0.0)
-+                complain($sformatf("core reset of %0.1f ns: error %0.1f ns after the release", width, taken - released));
++                complain($sformatf("core reset of %0.1f ns: error %0.1f ns after the release", width,
++                                   taken - released));
 +            end else if (opened == 0.0) begin
 +              opened = taken;
 +              if (taken < earliest)
-+                complain($sformatf("core reset of %0.1f ns: answer %0d %0.1f ns after the release, before the flag rises",
++                complain($sformatf("core reset of %0.1f ns: answer %0d %0.1f ns after the release, too early",
 +                                   width, u_ring.answer[49:48], taken - released));
 +            end
 +          end
@@ -328,7 +331,7 @@ index 38401c4..9669243 100644
    // CASES
    string       case_root = "tests/cases/";
    string       case_name [2];
-@@ -719,6 +973,7 @@ module mbisr_tb;
+@@ -719,6 +976,7 @@ module mbisr_tb;
    logic [63:0] case_fused [2][96];
    logic [63:0] case_expect [2][96];
    logic [31:0] case_status [2][4];
@@ -336,7 +339,7 @@ index 38401c4..9669243 100644
  
    task automatic read_case(input int slot, input string name);
      string dir;
-@@ -726,23 +981,27 @@ module mbisr_tb;
+@@ -726,23 +984,27 @@ module mbisr_tb;
      logic [63:0] fused_lines [0:95];
      logic [63:0] expect_lines [0:95];
      logic [31:0] status_lines [0:3];
@@ -365,7 +368,7 @@ index 38401c4..9669243 100644
    endtask
  
    task automatic load_faults(input string name);
-@@ -847,6 +1106,134 @@ module mbisr_tb;
+@@ -847,6 +1109,134 @@ module mbisr_tb;
                      $sformatf("case %s RESULT_COUNT", case_name[slot]));
      register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
                                   3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
@@ -500,7 +503,7 @@ index 38401c4..9669243 100644
    endtask
  
    // The common sequence: core reset with the case's fused image, the boot run
-@@ -900,7 +1287,11 @@ module mbisr_tb;
+@@ -900,7 +1290,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -512,7 +515,7 @@ index 38401c4..9669243 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -964,6 +1355,25 @@ module mbisr_tb;
+@@ -964,6 +1358,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -538,7 +541,7 @@ index 38401c4..9669243 100644
    endtask
  
    task automatic test_ring();
-@@ -996,7 +1406,13 @@ module mbisr_tb;
+@@ -996,7 +1409,13 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
@@ -553,7 +556,7 @@ index 38401c4..9669243 100644
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1142,6 +1558,8 @@ module mbisr_tb;
+@@ -1142,6 +1561,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -562,7 +565,7 @@ index 38401c4..9669243 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1351,6 +1769,22 @@ module mbisr_tb;
+@@ -1351,6 +1772,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -585,7 +588,7 @@ index 38401c4..9669243 100644
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1376,6 +1810,46 @@ module mbisr_tb;
+@@ -1376,6 +1813,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -632,7 +635,7 @@ index 38401c4..9669243 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1425,6 +1899,9 @@ module mbisr_tb;
+@@ -1425,6 +1902,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
