@@ -488,6 +488,21 @@ def reserve_lat2():
     return reserve("reserve_lat2", 2)
 
 
+# Every read of port 1 fails and the other ports see no fail, so their
+# buffers hold one end record at a time and only port 1 can have a peak
+# above 1.
+@case
+def one_port():
+    config = Config(rd_latency=6, backgrounds=0xF, slot_mask=slot_mask(range(6, 12)), addr_limit=0,
+                    elements=list(RESERVE_ELEMENTS))
+    faults = []
+    for slot in config.enabled_slots():
+        instance = model.slot_instance(1, slot)
+        faults += [column_fault(instance, 0, 0), column_fault(instance, 2, 1)]
+    return Case("one_port", "every read of port 1 fails on one bit, the other ports have no fault",
+                config, [0] * NUM_INST, faults)
+
+
 def config_faults():
     fused = [0] * NUM_INST
     faults = [
@@ -701,6 +716,9 @@ def write_case(folder, built, result):
     write_hex(folder / "status.hex", built, status, 8)
     for port in range(NUM_PORTS):
         write_hex(folder / f"records_p{port}.hex", built, [record.encode() for record in result.records[port]], 8)
+    # Release 1.1 only; the release 1.0 bench does not read it.
+    limits = [value for low_high in result.peak_fill for value in low_high]
+    write_hex(folder / "peak_fill.hex", built, limits, 8)
 
 
 def generate(out_dir, names, cand_depth, verbose):
@@ -710,7 +728,7 @@ def generate(out_dir, names, cand_depth, verbose):
         if names and built.name not in names:
             continue
         result = model.run(built.config, built.fused, built.faults, cand_depth=cand_depth,
-                           fuse_failed=built.fuse_failed)
+                           fuse_failed=built.fuse_failed, release="1.1")
         problems = check_case(built, result)
         for problem in problems:
             print(f"{built.name}: {problem}")
