@@ -99,10 +99,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Registers of the fuse link, whose place the revision B ECO changes.
+# A group of registers whose arrival is reported apart: by default the fuse link's, whose place the
+# revision B ECO changes; release 1.1 names its new registers.
+set group_pattern [setting CLOCK_GROUP_PATTERN {^u_merge\.(fuse_|beat_count|idle_count)}]
+set group_label [setting CLOCK_GROUP_LABEL fuse]
 set fuse_registers {}
 foreach pin $registers {
-    if {[regexp {^u_merge\.(fuse_|beat_count|idle_count)} [get_full_name $pin]]} {
+    if {[regexp $group_pattern [get_full_name $pin]]} {
         lappend fuse_registers $pin
     }
 }
@@ -128,7 +131,7 @@ proc spread {values} {
 set failures {}
 set table [open $out_dir/clock_report.txt w]
 set header [format "%-13s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" corner min_ns max_ns skew_ns \
-                port_regs port_min port_max port_off macro_min macro_max fuse_min fuse_max]
+                port_regs port_min port_max port_off macro_min macro_max ${group_label}_min ${group_label}_max]
 puts $header
 puts $table $header
 foreach corner $corner_names {
@@ -163,7 +166,7 @@ foreach corner $corner_names {
         lappend failures [format "%s: skew %.3f ns over %.3f ns" $corner [expr {$high - $low}] $max_skew]
     }
 }
-puts $table "registers [llength $registers], macro clock pins [llength $macros], port registers [dict size $port_registers], fuse link registers [llength $fuse_registers]"
+puts $table "registers [llength $registers], macro clock pins [llength $macros], port registers [dict size $port_registers], $group_label registers [llength $fuse_registers]"
 puts $table "limits: insertion delay $max_latency ns, skew $max_skew ns"
 foreach failure $failures {
     puts "clock_report: FAIL $failure"

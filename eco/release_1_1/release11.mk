@@ -8,6 +8,7 @@ R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
 R11_FROZEN_SYNTH = $(R11)/synth_frozen
 R11_SYNTH = $(R11)/synth
 R11_LEFS = $(SC_LEF) $(SRAM_LEFS)
+R11_NEW_REGISTERS = ^u_port[0-3]\.peak_fill|^u_ring\.release_count
 
 r11_synth_env = SYNTH_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" SYNTH_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(3)
@@ -110,6 +111,7 @@ $(1)-power-sources: $(1)-final
 $(1)-clock-report: $(1)-final
 	mkdir -p build/$(TOP)_$(1)/clock
 	CLOCK_DEF=build/$(TOP)_$(1)/6_final.def CLOCK_OUT=build/$(TOP)_$(1)/clock CLOCK_SDC=$(3) SRAM_VIEWS=$(SRAM_VIEWS) \
+		CLOCK_GROUP_PATTERN='$(R11_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/$(TOP)_$(1)/clock/clock_report.log'
 
