@@ -147,6 +147,24 @@ the rising edge of ``clk``, and every ring port on the rising edge of
      -
      - chain outputs
 
+Clocks and resets
+-----------------
+
+In the functional mode ``clk`` runs at 80 MHz and ``ring_clk`` at 25 MHz.
+The reset outcomes of release 1.1 given below hold for a ``ring_clk`` period
+above two and at most four ``clk`` periods, which at 80 MHz is a
+``ring_clk`` from 20 MHz up to below 40 MHz. Outside that range they can
+fail.
+
+Both resets are asserted asynchronously and released at the second edge of
+their own clock after the pin rises. At power-up both must be asserted
+together for at least three ``ring_clk`` periods plus two ``clk`` periods
+(145 ns) with both clocks running. After that:
+
+- release 1.0: each assertion of either reset lasts at least 145 ns;
+- release 1.1: either reset may be asserted alone or with the other, for any
+  length down to the shortest pulse in the specification's section Resets.
+
 Test ports
 ----------
 
@@ -246,12 +264,11 @@ Registers
      - ``PEAK_FILL0`` to ``PEAK_FILL3``
      - R (1.1 only)
      - 0
-     - bits 9:0, the highest fill level (0 to 512 records) of the fail buffer
-       of port 0 to 3 in the current run. Cleared by ``rst_n`` and in the
-       start cycle of every run. Read once the run is done, it is the peak of
-       that run. Read during a run, it is the peak so far, and during the
-       drain of a restart that of the stopped run. A ring reset leaves it
-       unchanged
+     - bits 9:0, the highest fill level of the fail buffer of port 0 to 3
+       in the current run. Cleared by ``rst_n`` and in the start cycle of
+       every run. Read once the run is done, it is the peak of that run.
+       Read during a run, it is the peak so far, and during the drain of a
+       restart that of the stopped run. A ring reset leaves it unchanged
    * - ``0x010`` to ``0x01F``
      - ``ELEMENT0`` to ``ELEMENT15``
      - RW
@@ -293,15 +310,25 @@ Where requests meet
      - an access that the core has not performed completes with error and
        has no effect. One that it has performed completes with OK or error
        (order free), and the reset then returns the register to its reset
-       value. The caller may repeat it. The specification's section Channel
-       and resets gives each step of the handshake
+       value. It gets OK only if its result is collected up to and including
+       the first ``ring_clk`` edge at which the ring side sees the core's
+       flag low, which is the first edge at which a new access on a channel
+       that is not busy gets error. The caller may repeat it. The
+       specification's section Channel and resets gives each step of the
+       handshake
    * - any access to a core register while ``rst_n`` is asserted
      - error at once, and after release while the core's flag crosses back:
-       in 1.0 for about three ``clk`` plus three ``ring_clk`` periods, in 1.1
-       for at most 18 ``clk`` plus three ``ring_clk`` periods after ``rst_n``
-       rises (345 ns in ``func``). An access that starts in the first three
-       ``ring_clk`` periods after ``rst_n`` falls can get retry first and then
-       error
+       in 1.0 for about three ``clk`` plus three ``ring_clk`` periods. In 1.1
+       an access taken with no access in progress, from the fourth
+       ``ring_clk`` edge after ``rst_n`` falls, gets error if it is taken
+       less than 17 ``clk`` periods after ``rst_n`` rises, and never gets
+       error if it is taken more than 18 ``clk`` plus three ``ring_clk``
+       periods after it (345 ns in ``func``). While the channel is still
+       dropping an access cut by the reset, a frame of another access gets
+       retry, whatever the flag. This can last up to the fifth ``ring_clk``
+       edge after ``rst_n`` falls (200 ns; the fourth, 160 ns, in RTL
+       simulation), and an access that starts in that time gets retry first
+       and then error
    * - core reset shorter than 145 ns
      - 1.0: the channel can stay busy (retry) until a ring reset. 1.1: as any
        core reset above, and the ring side answers error to new accesses for
@@ -317,6 +344,7 @@ Where requests meet
      - the core samples the register before the clear, so the read returns
        the peak of the run before
    * - a frame for another access while a result is held
-     - the held result is dropped and the new access starts (retry)
+     - the held result is dropped and the new access starts (retry), or
+       gets error while the ring side sees the core's flag low
    * - ``fuse_valid`` while ``fuse_req`` is low
      - ignored; ``fuse_ready`` is low

@@ -329,9 +329,18 @@ Peak fill level
 
 Release 1.1 only. The fill level of a buffer is the number of records that
 its port engine has registered at edge 4 less the number that its analyzer has
-applied (the analyzer's read pointer). It ranges from 0 to 512. Each port
-engine keeps the highest fill level it has seen at a rising edge of ``clk`` in
-a 10-bit register (``peak_fill``, register ``PEAK_FILL0`` to ``PEAK_FILL3``):
+applied (the analyzer's read pointer). The stall keeps it below 512, so a
+write into a full buffer never happens. The nearly-full flag is registered one
+edge after the level reaches 496, and after that edge at most
+``RD_LATENCY + 5`` records can still arrive: the ``RD_LATENCY + 4``
+operations between the sequencer's output register and stage 3 of the
+read-data pipeline, and the one issued in the cycle before the flag is
+registered. The level therefore never exceeds ``496 + RD_LATENCY + 5``, which
+is 509 at ``RD_LATENCY`` 8.
+
+Each port engine keeps the highest fill level it has seen at a rising edge of
+``clk`` in a 10-bit register (``peak_fill``, register ``PEAK_FILL0`` to
+``PEAK_FILL3``):
 
 - ``rst_n`` clears it, and so does the start cycle of every run (step 2 of the
   run sequence), at the same edge at which the run count in ``STATUS``
@@ -349,14 +358,15 @@ check exactly:
 
 - The peak is 0 if the run wrote no record to the buffer (every slot masked),
   and otherwise between 1 and the number of records written in the run,
-  end records included, and at most 512.
+  end records included, and at most ``496 + RD_LATENCY + 5``.
 - If the sequencer stalled on the nearly-full flags during the run, at
   least one port's peak is 496 or more, and a port whose peak is below 496
   never raised its flag.
-- A run with no failing read, in which every enabled slot issues at least 64
-  operations (the reset configuration issues thousands), writes only end
-  records, and the analyzer applies each before the next arrives, so every
-  peak is 1.
+- The peak of a port is 1 if the port writes only end records in the run
+  (none of its reads fails) and every enabled slot issues at least 64
+  operations (the reset configuration issues thousands). Its analyzer then
+  applies each end record before the next arrives. This holds for each port
+  on its own, so a run with no failing read gives 1 on every port.
 
 Other values depend on the analyzers' cycle timing and are not specified.
 
@@ -618,18 +628,28 @@ final answer may repeat it, and a repeated write has the same effect as one,
 except a restart, which restarts again.
 
 Core domain reset during an access: the ring side watches a synchronized copy
-of a core flag (``core_up``) that is cleared by ``rst_n``. While the flag
-reads 0, a new access is answered with error at once. If it falls while the
-channel is busy, the ring side drops its request, and the access completes
-with error once the handshake is idle. After its reset the core acts on a
-request only after it has seen the request low, so a request raised before the
-reset is never performed late. The releases differ in when the flag rises:
+of a core flag (``core_up``) that is cleared by ``rst_n``. If the flag falls
+while the channel is busy, the ring side drops its request, and the access
+completes with error once the handshake is idle. After its reset the core acts
+on a request only after it has seen the request low, so a request raised
+before the reset is never performed late.
+
+The ring side sees the flag low from the first ``ring_clk`` edge at which it
+answers a new access on a channel that is not busy with error. Until it sees
+the flag high again, a frame of another access gets error at once if the
+channel is idle or holds a result, and retry while the channel is busy, as in
+the table above. The abort bit of the access in the channel is registered at
+that first edge, so a held result of an access that the core performed is
+still answered with OK if it is collected at that edge, and with error from
+the next edge on.
+
+The releases differ in when the flag rises:
 
 - Release 1.0 sets it one cycle after the core's reset synchronizer releases.
   After a core reset shorter than the minimum in section Resets, the flag
   can fall and rise again between two samples of the ring side, which then
-  keeps its request raised while the core waits for that request to fall. The channel stays busy until
-  a ring reset.
+  keeps its request raised while the core waits for that request to fall.
+  The channel stays busy until a ring reset.
 - Release 1.1 sets it at the 16th ``clk`` edge after the core's reset
   synchronizer releases (18 edges after ``rst_n`` rises), by a 4-bit count
   (``release_count``) in the core domain. The flag is then low for at least
@@ -644,6 +664,22 @@ at least 17 ``clk`` periods after the fall. So every request that the ring
 side raised before it saw the flag low is dropped before the core can take
 it, and an access answered with error leaves no effect behind. Every request
 raised later is one that the core performs.
+
+The result of the dropped access is held one edge after the request falls,
+and the channel is busy until then. A frame of another access taken up to the
+fifth ``ring_clk`` edge after ``rst_n`` falls (200 ns after the fall at most)
+can therefore still get retry, and gets error after that. In RTL simulation
+the synchronizer always takes the fall at the first edge after it, so each of
+these steps comes one edge earlier: the request falls at the third edge and
+retry can come up to the fourth (160 ns).
+
+The flag rises at the 18th ``clk`` edge after ``rst_n`` rises, between 17
+and 18 ``clk`` periods after the release, and the ring side takes it through
+its two flops at the second or third ``ring_clk`` edge after that. A new
+access taken with no access in progress, from the fourth ``ring_clk`` edge
+after ``rst_n`` falls, gets error if it is taken less than 17 ``clk`` periods
+after the release. It never gets error if it is taken more than 18 ``clk``
+plus three ``ring_clk`` periods (345 ns in ``func``) after the release.
 
 Channel and resets
 ~~~~~~~~~~~~~~~~~~
@@ -665,7 +701,8 @@ in either case.
      - ``ring_rst_n``
    * - 1, idle (no access, or the result collected)
      - An access whose first frame is taken before the ring side sees the
-       flag low starts (retry) and completes with error. After that, every
+       flag low starts (retry) and completes with error. While the channel
+       drops it, frames of other accesses get retry. After that, every new
        access gets error at once until the ring side sees the flag high.
      - Frames are dropped (see section Resets). Nothing else changes.
    * - 2, request raised, the core has not performed the access
@@ -675,14 +712,16 @@ in either case.
    * - 3, the core has performed the access and raised its acknowledge,
        the request is still high
      - Completes with OK or error (order free). It is OK only if the result
-       is collected before the ring side sees the flag low.
+       is collected up to and including the first ``ring_clk`` edge at which
+       the ring side sees the flag low.
      - The result is lost. The core lowers its acknowledge after the
        request falls.
    * - 4, the request has fallen, the acknowledge is still high
      - OK or error, as in step 3.
      - The result is lost, as in step 3.
    * - 5, the acknowledge has fallen, the result is held
-     - OK if collected before the ring side sees the flag low, error after.
+     - OK if collected up to and including the first ``ring_clk`` edge at
+       which the ring side sees the flag low, error after.
      - The result is lost.
 
 In every case the channel is idle again without a ring reset, and the next
@@ -720,9 +759,11 @@ Resets
      - core (``clk``)
      - Every register in the core domain takes its reset value. The test
        ports drive 0, ``fuse_req`` and ``fuse_ready`` and every ``rc_*``
-       output are 0. A ring access in progress or started during the reset
-       completes with error. After release the boot run starts again with
-       the fuse phase.
+       output are 0. A ring access that the core has not performed,
+       including one started during the reset, completes with error. One
+       that the core has performed completes with OK or error, as section
+       Channel and resets gives. After release the boot run starts again
+       with the fuse phase.
    * - ``ring_rst_n``
      - ring (``ring_clk``)
      - The node's frame register is cleared, so ``ring_out_valid`` is 0 and
@@ -742,14 +783,46 @@ The minimum lengths differ between the releases:
   periods plus two ``clk`` periods (145 ns in the functional mode). This lets
   the other domain see it and lets the handshake return to idle before
   release.
-- Release 1.1: only the power-on reset has a minimum. At power-up both resets
-  must be asserted together for at least three ``ring_clk`` periods plus two
-  ``clk`` periods (145 ns) with both clocks running, because the ring side's
-  copy of the core flag has no reset and must take the flag's value before
-  the ring side leaves reset. Any later assertion of either reset, alone or
-  together, may be of any length down to the shortest pulse that resets the
-  reset synchronizer, and has the effect in the table above and in section
-  Channel and resets.
+- Release 1.1: at power-up both resets must be asserted together for at
+  least three ``ring_clk`` periods plus two ``clk`` periods (145 ns) with both
+  clocks running, because the ring side's copy of the core flag has no reset
+  and must take the flag's value before the ring side leaves reset. Any later
+  assertion of either reset, alone or together, may be as short as the
+  minimum pulse of the reset synchronizer's flops given below, and has the
+  effect in the table above and in section Channel and resets.
+
+The outcomes of release 1.1 hold for a ``ring_clk`` period above two and at
+most four ``clk`` periods, which at the 80 MHz core clock is a ``ring_clk``
+from 20 MHz up to below 40 MHz. Outside that range they can fail. With a
+slower ``ring_clk`` a request raised just after a short core reset can be
+performed and still answered with error, and with a faster one a write cut by
+a ring reset can be performed after the next access has been answered.
+
+Each reset synchronizer asserts through the asynchronous reset (``RESET_B``)
+of its two flops, which are ``sky130_fd_sc_hd__dfrtp_1`` after synthesis and
+``sky130_fd_sc_hd__sdfrtp_1`` after scan insertion and in the layout. The
+slow library (ss, 1.60 V, 100 C) gives their minimum low pulse on
+``RESET_B`` as a function of the transition at that pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - transition 0.01 ns
+     - transition 2.5 ns
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 0.372 ns
+     - 4.17 ns
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 0.369 ns
+     - 4.17 ns
+
+With the functional-mode port constraints, static timing of the routed 1.1
+layouts at ss gives transitions of at most 0.14 ns (A1) and 0.15 ns (B1) at
+these pins, where the table gives 0.59 ns for ``sky130_fd_sc_hd__sdfrtp_1``.
+The shortest reset pulse of release 1.1 after power-up is therefore 0.59 ns
+at ``RESET_B`` of the synchronizer's flops. In RTL any pulse resets the
+synchronizer.
 
 In ``test_mode`` the synchronizers are bypassed and the pins control the
 resets directly, so the reset behaviour of the channel is that of the
