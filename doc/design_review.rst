@@ -54,11 +54,18 @@ First review
      - high
      - Fixed reserve of 16 (nearly full at 496), an assertion against a
        write into a full buffer, and an end-of-slot operation that writes
-       the end record.
+       the end record. Release 1.1 closes the remaining gap, that the fill
+       level was not visible at the ports, with the peak fill registers
+       (``PEAK_FILL0`` to ``PEAK_FILL3``).
      - ``test=reserve`` at ``RD_LATENCY`` 8 and 2: one word per slot and
        every read failing, so the analyzers fall behind at each instance
        change and the sequencer stalls (82 and 77 stall cycles) with exact
-       results. The fill level itself is not visible at the ports
+       results. In 1.1 it also checks the peaks against the model, reads
+       them during a run, across ring and core reset pulses and after a
+       restart. Its peaks of 495 to 508 at ``RD_LATENCY`` 8 and 496 to 503
+       at 2 stay within ``496 + RD_LATENCY + 5``. ``test=config`` reads
+       every peak 1 with no fails and 0 with all slots masked, and
+       ``test=ring`` reads the registers and has writes to them refused
    * - DR5
      - Ring writes landed in a running boot run. A changed ``RD_LATENCY``
        moved the compare tap under reads in flight, and a slot mask changed
@@ -76,10 +83,15 @@ First review
      - high
      - Holding registers without reset, loaded only while the handshake is
        idle. Writes are split like reads. An access crossed by a core
-       reset ends with error. Each reset lasts at least three ``ring_clk``
-       plus two ``clk`` periods.
+       reset ends with error. In release 1.0 each reset lasts at least
+       three ``ring_clk`` plus two ``clk`` periods. Release 1.1 closes the
+       short core reset: the core flag rises only at the 18th ``clk`` edge
+       after ``rst_n`` rises, so the ring side always sees it low and the
+       ring channel recovers from a reset of either domain of any length.
      - ``test=ring`` (each reset at every cycle of the handshake, an access
-       in the first cycle after each reset); ``test=resets``
+       in the first cycle after each reset; in 1.1 core and ring reset
+       sweeps of any length at every handshake step, error-window probes,
+       first-cycle accesses); ``test=resets``
    * - DR7
      - ``rst_n`` alone after 101 of 192 fuse beats left the controller at
        beat 101, which the engine stored as instance 0, and ``rc_done``
@@ -249,3 +261,88 @@ with the fix that followed:
      - low
      - The plan describes the band and the free sites under the empty slots.
      - ECO edit log (legalization of the moved cells)
+
+Release 1.1 functional change
+-----------------------------
+
+The release 1.1 change was reviewed by a reviewer who had no part in it, read
+only the requirements, the specification, the interface notes and the RTL
+patch, and worked the cases in a simulation of the patched ring slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FE1
+     - A read of ``STATUS`` is raised at a ``ring_clk`` edge and ``rst_n``
+       falls 1 ns later and stays low. A read of ``RD_LATENCY`` taken 159 ns
+       after the fall gets retry, because the channel is still dropping the
+       first access, and error only at 199 ns. The interface notes allowed
+       retry only in the first three ``ring_clk`` periods, and the
+       specification gave error at once while the flag reads 0, against the
+       busy row of the channel table.
+     - low
+     - A frame of another access gets retry while the channel is busy,
+       whatever the flag. The window ends at the fifth ``ring_clk`` edge
+       after ``rst_n`` falls (200 ns), and at the fourth (160 ns) in RTL
+       simulation, where the synchronizer takes the fall at the first edge.
+     - document change; ``test=ring`` (core reset sweeps at every handshake
+       step, an access in the first ``ring_clk`` cycle after each reset)
+   * - FE2
+     - The result of a ``STATUS`` read is held and ``rst_n`` falls 20 ns
+       after a ``ring_clk`` edge. At the third edge after the fall a frame
+       of the held access gets OK with the value from before the reset,
+       while a frame of another access at the same edge gets error. The
+       specification gave error as soon as the ring side sees the flag low,
+       but the abort bit is registered and lags the flag by one edge.
+     - low
+     - OK up to and including the first ``ring_clk`` edge at which the ring
+       side sees the flag low (new accesses get error), error after. The
+       RTL stays, because the access was performed and its data is correct.
+     - document change; ``test=ring`` (core resets while a result is held
+       and while a write is polled, with another access right after)
+   * - FE3
+     - In the same case a collect 20 ns or 60 ns after the fall gets OK. The
+       ``rst_n`` row of the Resets table said that an access in progress
+       completes with error, against the channel table.
+     - low
+     - An access that the core has not performed ends in error, and one
+       that it has performed in OK or error.
+     - document change; ``test=ring`` (core pulses while a write is polled
+       end in OK or error and leave nothing behind)
+   * - FE4
+     - The 1.1 outcomes hold only for a ``ring_clk`` period above two and at
+       most four ``clk`` periods, and only after the power-on reset of both
+       domains together, but the interface notes gave only 25 MHz. At a
+       120 ns period a ``SLOT_MASK`` write raised just after a short core
+       reset is performed and answered with error, and at 12.5 ns a write
+       cut by a ring reset is performed after the next access has been
+       answered.
+     - low
+     - The interface notes give the range (20 MHz to below 40 MHz at an
+       80 MHz ``clk``) and the power-on rule. Inside the range a request is
+       dropped at most 160 ns after ``rst_n`` falls and the core first
+       samples it more than 212.5 ns after, and after a ring reset the core
+       lowers its acknowledge within 50 ns while the ring side samples it
+       after more than 80 ns.
+     - document change. The bench runs ``ring_clk`` at 40.13 ns only, so
+       the ends of the range are not run
+   * - FE5
+     - Release 1.1 gave no figure for the shortest reset after power-up, so
+       a netlist test at the minimum length had no length to apply. In RTL
+       any pulse passes.
+     - low
+     - The specification gives the slow-corner minimum low pulse on
+       ``RESET_B`` of the synchronizer's flops: 0.372 ns
+       (``sky130_fd_sc_hd__dfrtp_1``) and 0.369 ns
+       (``sky130_fd_sc_hd__sdfrtp_1``) at a 0.01 ns transition, and 0.59 ns
+       for the scan flop at the transitions of the 1.1 layouts (at most
+       0.15 ns).
+     - document change; ``test=ring`` and ``test=resets`` (pulses during
+       the fuse stream and mid-March). The shortest pulses run are 1.5 ns
+       (core) and 2 ns (ring), so no run applies the library minimum
