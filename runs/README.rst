@@ -204,6 +204,18 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - not routed
      - not built
      - mutants_1_0_1.rst
+   * - release_1_0_1
+     - 5a93f7d
+     - both revisions to GDS from a clean checkout; SIGNOFF PASS for A and B
+       in ``make signoff``; ``--release``: B PASS, A FAIL on mutants (25 of
+       30, a proof undecided)
+     - 0 (A +1.174, B +0.809)
+     - 0
+     - +0.077 (A), +0.079 (B)
+     - 0
+     - 0
+     - die 3,994,671
+     - release_1_0_1.rst
 
 RTL freeze
 ----------
