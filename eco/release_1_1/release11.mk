@@ -106,13 +106,13 @@ define r11_signoff
 .PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-clock-report
 $(1)-power-sources: $(1)-final
 	$(PYTHON) scripts/power_sources.py --def build/$(TOP)_$(1)/6_final.def --out build/$(TOP)_$(1)/power_sources.toml
-	cmp build/$(TOP)_$(1)/power_sources.toml $(POWER_SOURCES) || { echo "$(1)-power-sources: the grid differs from the start's"; exit 1; }
+	cmp build/$(TOP)_$(1)/power_sources.toml $$(POWER_SOURCES) || { echo "$(1)-power-sources: the grid differs from the start's"; exit 1; }
 
 $(1)-clock-report: $(1)-final
 	mkdir -p build/$(TOP)_$(1)/clock
 	CLOCK_DEF=build/$(TOP)_$(1)/6_final.def CLOCK_OUT=build/$(TOP)_$(1)/clock CLOCK_SDC=$(3) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_GROUP_PATTERN='$(R11_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
-		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+		CLOCK_MAX_LATENCY=$$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/$(TOP)_$(1)/clock/clock_report.log'
 
 $(1)-checks: $(1)-final
@@ -127,7 +127,7 @@ $(1)-checks: $(1)-final
 $(1)-signoff: $(1)-gds $(1)-power-sources
 	mkdir -p build/signoff/$(TOP)_$(1)
 	status=0; \
-	signoff run signoff/$(TOP)_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
+	signoff run signoff/$(TOP)_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
 		> build/signoff_$(TOP)_$(1).log 2>&1 || status=1; \
 	tail -3 build/signoff_$(TOP)_$(1).log; \
 	tail -1 build/signoff_$(TOP)_$(1).log | grep -q "^SIGNOFF PASS" || status=1; \
@@ -137,3 +137,32 @@ endef
 
 $(eval $(call r11_signoff,a1,$(CHECK_FLOORPLAN),$(FUNC_SDC)))
 $(eval $(call r11_signoff,b1,$(ECO_CHECK_FLOORPLAN),$(ECO_FUNC_SDC)))
+
+# HAND-OFF VIEWS OF A1 AND B1
+# The same views and read-backs as for revisions A and B, against the changed RTL's synthesis.
+# Revision B1's abstract is held to revision A's like revision B's; revision A1 has no reference.
+HANDOFF_LAYOUT_a1 = build/$(TOP)_a1
+HANDOFF_LAYOUT_b1 = build/$(TOP)_b1
+HANDOFF_DIR_a1 = build/$(TOP)_a1/handoff
+HANDOFF_DIR_b1 = build/$(TOP)_b1/handoff
+HANDOFF_SDC_a1_func = $(FUNC_SDC)
+HANDOFF_SDC_a1_shift = $(SHIFT_SDC)
+HANDOFF_SDC_b1_func = $(ECO_FUNC_SDC)
+HANDOFF_SDC_b1_shift = $(ECO_SHIFT_SDC)
+HANDOFF_REFERENCE_b1 = a
+
+.PHONY: handoff-11 handoff-a1 handoff-b1 handoff-check-fault-11 handoff-check-fault-a1 handoff-check-fault-b1
+handoff-11:
+	status=0; $(MAKE) --no-print-directory handoff-a1 || status=1; $(MAKE) --no-print-directory handoff-b1 || status=1; exit $$status
+
+handoff-a1: a1-gds
+handoff-b1: b1-gds
+handoff-a1 handoff-b1: handoff-%: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory -j 1 handoff-views HANDOFF_REVISION=$* THREADS=$(HANDOFF_THREADS) HANDOFF_SYNTH=$(R11_SYNTH)/$(TOP).v
+
+handoff-check-fault-11:
+	status=0; $(MAKE) --no-print-directory handoff-check-fault-a1 || status=1; \
+		$(MAKE) --no-print-directory handoff-check-fault-b1 || status=1; exit $$status
+
+handoff-check-fault-a1 handoff-check-fault-b1: handoff-check-fault-%: $(SRAM_LIBS)
+	$(MAKE) --no-print-directory -j 1 handoff-faults HANDOFF_REVISION=$* THREADS=$(HANDOFF_THREADS) HANDOFF_SYNTH=$(R11_SYNTH)/$(TOP).v
