@@ -166,3 +166,9 @@ handoff-check-fault-11:
 
 handoff-check-fault-a1 handoff-check-fault-b1: handoff-check-fault-%: $(SRAM_LIBS)
 	$(MAKE) --no-print-directory -j 1 handoff-faults HANDOFF_REVISION=$* THREADS=$(HANDOFF_THREADS) HANDOFF_SYNTH=$(R11_SYNTH)/$(TOP).v
+
+# TESTS OF RELEASE 1.1
+# The changed bench on the changed RTL, as the test command runs release 1.0's.
+.PHONY: release11-test
+release11-test: release11-src
+	signoff run signoff/$(TOP)_a1.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench-11
