@@ -10,7 +10,9 @@ derived in Floorplan and clocking.
 
 The two revisions have the same RTL, outline and west edge. Revision B moves
 the fuse pins on the south edge and carries tighter test-port budgets.
-Everything else below holds for both.
+Everything else below holds for both. Release 1.1 adds revisions A1 and B1,
+a functional ECO of A and B with the same pins, outline and grid (section
+Release 1.1).
 
 Outline and pins
 ----------------
@@ -496,6 +498,72 @@ No test patterns were generated. The sign-off times the functional and shift
 modes, and a capture mode with ``test_mode`` high is not constrained on its
 own.
 
+Release 1.1
+-----------
+
+Release 1.1 has two new revisions, A1 and B1, made by a functional ECO on the
+final databases of revisions A and B (Release 1.1 ECO plan). For the chip,
+the changes are these:
+
+- Register map: ``PEAK_FILL0`` to ``PEAK_FILL3`` at ``0x008`` to ``0x00B``
+  (read only, the highest fill level of each fail buffer in the current or
+  last run), and ``ID`` reads ``0x4D420002``. Software tells the releases
+  apart by ``ID``.
+- Resets: after any assertion of ``rst_n``, however short, the ring channel
+  returns to idle by itself, and the first accesses after it are answered
+  with error or retry as the interface notes give (section Clocks and
+  resets). The outcomes hold for a ``ring_clk`` period above 2 and at most 4
+  ``clk`` periods. The power-on rule (both resets together for 145 ns, both
+  clocks running) is unchanged.
+- Scan: 44 new scan flops join chains 2 to 5, whose lengths become 884, 866,
+  874 and 878 flops (864 and 865 before). Chains 0, 1, 6 and 7 are
+  unchanged. The shift check passes through all eight chains.
+- Timing and clock: the figures are in the table below. The 44 new
+  registers hang on existing leaves and arrive within the spread of the
+  others.
+
+What stays: every pin, the outline, the power grid and its feed points, the
+macros, every clock buffer with its cell and place, the port budgets of each
+revision, and the views' formats. Revision A1 has revision A's pin map and
+revision B1 revision B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A1
+     - B1
+   * - sign-off
+     - SIGNOFF PASS (run ``signoff_a1``)
+     - SIGNOFF PASS (run ``signoff_b1``)
+   * - setup ``func`` and ``shift``, ss (ns)
+     - +0.877, +0.847
+     - +0.895, +0.886
+   * - hold ``func`` and ``shift``, ff (ns)
+     - +0.064, +0.063
+     - +0.063, +0.063
+   * - insertion delay and skew, ss (ns)
+     - 3.224, 0.345 (A: 3.205, 0.350)
+     - 3.230, 0.342 (B: 3.206, 0.346)
+   * - port registers about their mean, ss (ps)
+     - 127 (A: 127)
+     - 124 (B: 128)
+   * - new registers' arrival, ss (ns)
+     - 2.934 to 3.205
+     - 2.951 to 3.211
+   * - power and static drop
+     - 89.9 mW, 0.29% (an estimate)
+     - 90.1 mW, 0.29% (an estimate)
+   * - cells touched (removed)
+     - 820 (171)
+     - 892 (171)
+
+``make handoff-11`` builds and reads back the views of both new revisions
+into ``build/mbisr_a1/handoff`` and ``build/mbisr_b1/handoff``, and
+``make handoff-check-fault-11`` plants 9 faults and one control in copies of
+revision A1's views and 10 faults in revision B1's; every read-back rejected
+its fault (``HANDOFF revision a1 PASS``, ``HANDOFF revision b1 PASS``).
+
 Checked and not checked
 -----------------------
 
@@ -562,16 +630,24 @@ Open items:
   survivors instead, the bench catches 26 of 32, below the bar of 26 of 30,
   and a run on which those two proofs do not finish fails ``mutants``. No
   sequence at the ports catches any of the survivors, whose reasons are in
-  ``runs/mutants_1_0_1.rst``.
+  ``runs/mutants_1_0_1.rst``. This happened in revision A's release run of
+  release 1.0.1 and in a first sign-off run of revision A1; revision A1's
+  recorded run and revision B1's passed. The sign-off's draw holds no mutant
+  of release 1.1's new logic. Twelve hand-made mutants of it were run once
+  against the new bench in a scratch copy (not kept in the project): eight
+  were caught, and four survived, two that move the flag's rise by 1 or 4
+  ``clk`` cycles inside the specified window and two that change only the
+  count's idle value.
 - At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
   unrepairable, so the overflow rule shows only in the replay of the
   analyzers at depth 6 (``make check-analyzer-depth6``, Design review
   findings, DR13).
-- The fail-buffer fill level is not visible at the ports. The bench shows it
-  only by the stalls and the exact results of the reserve runs (Design review
-  findings, DR4).
-- A core reset shorter than the specified minimum can leave the ring channel
-  busy until a ring reset.
+- In revisions A and B the fail-buffer fill level is not visible at the
+  ports, and a core reset shorter than the specified minimum can leave the
+  ring channel busy until a ring reset (Design review findings, DR4 and
+  DR6). Revisions A1 and B1 of release 1.1 close both.
+- Release 1.1 has not been rebuilt from a clean checkout, nor run with
+  ``--release``; its figures come from runs in the working tree.
 - The testbench accepts small timing tolerances in a few places.
 - Power and drop, and the timing of paths that touch an SRAM, are estimates,
   because the SRAM views are typical only.

@@ -216,6 +216,26 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - release_1_0_1.rst
+   * - signoff_a1
+     - c0ede25
+     - revision A1 to GDS by functional ECO, SIGNOFF PASS, 820 cells touched
+     - 0 (+0.847)
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - die 3,994,671
+     - eco_release_1_1.rst
+   * - signoff_b1
+     - c0ede25
+     - revision B1 to GDS by functional ECO, SIGNOFF PASS, 892 cells touched
+     - 0 (+0.886)
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - die 3,994,671
+     - eco_release_1_1.rst
 
 RTL freeze
 ----------

@@ -13,6 +13,36 @@ mbisr,setup_slack_ns,1.17419
 mbisr,synth_cells,27902
 mbisr,timed_endpoints,32487
 mbisr,wire_length_um,2.73413e+06
+mbisr_a1,bench_port_ops_per_cycle,3.9985
+mbisr_a1,cell_area_um2,400359
+mbisr_a1,cells_touched,820
+mbisr_a1,core_area_um2,3.91056e+06
+mbisr_a1,die_area_um2,3.99467e+06
+mbisr_a1,excepted_endpoints,4960
+mbisr_a1,exceptions,9
+mbisr_a1,hold_slack_ns,0.062785
+mbisr_a1,max_delays_ns,12.5
+mbisr_a1,period_ns,12.5
+mbisr_a1,power_mw,89.8865
+mbisr_a1,setup_slack_ns,0.847289
+mbisr_a1,synth_cells,27216
+mbisr_a1,timed_endpoints,32753
+mbisr_a1,wire_length_um,2.89367e+06
+mbisr_b1,bench_port_ops_per_cycle,3.9985
+mbisr_b1,cell_area_um2,405174
+mbisr_b1,cells_touched,892
+mbisr_b1,core_area_um2,3.91056e+06
+mbisr_b1,die_area_um2,3.99467e+06
+mbisr_b1,excepted_endpoints,4960
+mbisr_b1,exceptions,9
+mbisr_b1,hold_slack_ns,0.063296
+mbisr_b1,max_delays_ns,12.5
+mbisr_b1,period_ns,12.5
+mbisr_b1,power_mw,90.0551
+mbisr_b1,setup_slack_ns,0.886267
+mbisr_b1,synth_cells,27216
+mbisr_b1,timed_endpoints,32753
+mbisr_b1,wire_length_um,3.15772e+06
 mbisr_revb,bench_port_ops_per_cycle,3.9985
 mbisr_revb,cell_area_um2,399259
 mbisr_revb,cells_touched,709
