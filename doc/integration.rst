@@ -631,7 +631,10 @@ Open items:
   and a run on which those two proofs do not finish fails ``mutants``. No
   sequence at the ports catches any of the survivors, whose reasons are in
   ``runs/mutants_1_0_1.rst``. This happened in revision A's release run of
-  release 1.0.1 and in a first sign-off run of revision A1; revision A1's
+  release 1.0.1, in a first sign-off run of revision A1, and in the
+  ``coverage-mutants`` step of ``.ci/run`` on a clean clone of commit
+  ``dbabe14`` (21 of 22 steps passed, in 628 s), so CI can fail on that step
+  alone; revision A1's
   recorded run and revision B1's passed. The sign-off's draw holds no mutant
   of release 1.1's new logic. Twelve hand-made mutants of it were run once
   against the new bench in a scratch copy (not kept in the project): eight
