@@ -63,7 +63,9 @@ First review
        results. In 1.1 it also checks the peaks against the model, reads
        them during a run, across ring and core reset pulses and after a
        restart. Its peaks of 495 to 508 at ``RD_LATENCY`` 8 and 496 to 503
-       at 2 stay within ``496 + RD_LATENCY + 5``. ``test=config`` reads
+       at 2 stay within ``496 + RD_LATENCY + 5``, and every read of a
+       peak in any run is checked against 509, the bound at the largest
+       ``RD_LATENCY``. ``test=config`` reads
        every peak 1 with no fails and 0 with all slots masked, and
        ``test=ring`` reads the registers and has writes to them refused
    * - DR5
@@ -330,8 +332,10 @@ patch, and worked the cases in a simulation of the patched ring slave.
        samples it more than 212.5 ns after, and after a ring reset the core
        lowers its acknowledge within 50 ns while the ring side samples it
        after more than 80 ns.
-     - document change. The bench runs ``ring_clk`` at 40.13 ns only, so
-       the ends of the range are not run
+     - document change; ``test=short_resets`` runs the short-reset sweeps
+       of ``test=ring`` again at a ``ring_clk`` period of 25.07 ns and of
+       49.93 ns, the ends of the range at 80 MHz (the other runs use
+       40.13 ns)
    * - FE5
      - Release 1.1 gave no figure for the shortest reset after power-up, so
        a netlist test at the minimum length had no length to apply. In RTL
@@ -343,6 +347,8 @@ patch, and worked the cases in a simulation of the patched ring slave.
        (``sky130_fd_sc_hd__sdfrtp_1``) at a 0.01 ns transition, and 0.59 ns
        for the scan flop at the transitions of the 1.1 layouts (at most
        0.15 ns).
-     - document change; ``test=ring`` and ``test=resets`` (pulses during
-       the fuse stream and mid-March). The shortest pulses run are 1.5 ns
-       (core) and 2 ns (ring), so no run applies the library minimum
+     - document change; ``test=ring``, ``test=short_resets`` and
+       ``test=resets`` (pulses during the fuse stream and mid-March). The
+       shortest pulse of each sweep, and every single pulse, is 0.6 ns,
+       just above the 0.59 ns minimum; in RTL simulation that length is
+       the same as any other that spans no clock edge

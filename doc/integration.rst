@@ -637,7 +637,9 @@ Open items:
   alone; revision A1's
   recorded run and revision B1's passed. The sign-off's draw holds no mutant
   of release 1.1's new logic. Twelve hand-made mutants of it were run once
-  against the new bench in a scratch copy (not kept in the project): eight
+  in a scratch copy (not kept in the project) against the release 1.1 bench
+  as it was before ``test=short_resets`` and the 0.6 ns pulses were added,
+  and were not run again since: eight
   were caught, and four survived, two that move the flag's rise by 1 or 4
   ``clk`` cycles inside the specified window and two that change only the
   count's idle value.

@@ -1,3 +1,15 @@
+diff --git a/design.json b/design.json
+index 04b35a1..7f31752 100644
+--- a/design.json
++++ b/design.json
+@@ -32,6 +32,7 @@
+     "seconds": 40,
+     "plusargs": ["+test=workload", "+test=repair", "+test=table_full", "+test=reserve", "+test=config", "+test=ring",
+                  "+test=fuse", "+test=restart", "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
++                 "+test=short_resets",
+                  "+test=rand +case=rand1", "+test=rand +case=rand3"]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/tb/fuse_model.sv b/tb/fuse_model.sv
 index aa81e07..31a2823 100644
 --- a/tb/fuse_model.sv
@@ -28,7 +40,7 @@ index aa81e07..31a2823 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index 38401c4..7691c19 100644
+index 38401c4..792af74 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -84,16 +96,19 @@ index 38401c4..7691c19 100644
        reset_edges++;
        march_open = 1'b0;
        run_active = 1'b0;
-@@ -712,6 +729,246 @@ module mbisr_tb;
+@@ -712,6 +729,249 @@ module mbisr_tb;
      join
    endtask
  
 +  // SHORT RESETS
 +  // Either reset may be of any length after power-on. Core pulses start 3 ns
 +  // after a clk edge and ring pulses 5 to 27 ns after a ring_clk edge; the
-+  // first width of each list spans no edge of its clock.
-+  localparam real CORE_PULSES [4] = '{1.5, 12.5, 27.0, 100.0};
-+  localparam real RING_PULSES [4] = '{2.0, 40.5, 70.0, 110.0};
++  // first width of each list spans no edge of its clock. SHORTEST_PULSE lies
++  // just above the shortest reset of the specification, 0.59 ns at the
++  // synchronizers' flops.
++  localparam real SHORTEST_PULSE = 0.6;
++  localparam real CORE_PULSES [4] = '{SHORTEST_PULSE, 12.5, 27.0, 100.0};
++  localparam real RING_PULSES [4] = '{SHORTEST_PULSE, 40.5, 70.0, 110.0};
 +
 +  // Called at the ring_clk edge that drives a frame. Asserts the chosen
 +  // resets from delay ns on for length ns, and starts an access whose first
@@ -331,7 +346,7 @@ index 38401c4..7691c19 100644
    // CASES
    string       case_root = "tests/cases/";
    string       case_name [2];
-@@ -719,6 +976,7 @@ module mbisr_tb;
+@@ -719,6 +979,7 @@ module mbisr_tb;
    logic [63:0] case_fused [2][96];
    logic [63:0] case_expect [2][96];
    logic [31:0] case_status [2][4];
@@ -339,7 +354,7 @@ index 38401c4..7691c19 100644
  
    task automatic read_case(input int slot, input string name);
      string dir;
-@@ -726,23 +984,27 @@ module mbisr_tb;
+@@ -726,23 +987,27 @@ module mbisr_tb;
      logic [63:0] fused_lines [0:95];
      logic [63:0] expect_lines [0:95];
      logic [31:0] status_lines [0:3];
@@ -368,7 +383,7 @@ index 38401c4..7691c19 100644
    endtask
  
    task automatic load_faults(input string name);
-@@ -847,6 +1109,134 @@ module mbisr_tb;
+@@ -847,6 +1112,137 @@ module mbisr_tb;
                      $sformatf("case %s RESULT_COUNT", case_name[slot]));
      register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
                                   3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
@@ -376,14 +391,17 @@ index 38401c4..7691c19 100644
 +  endtask
 +
 +  // PEAK FILL
++  // The stall bounds a buffer's level by 496 + RD_LATENCY + 5, which is 509
++  // at the largest RD_LATENCY (8), below the 512 records of a buffer.
++  localparam int PEAK_FILL_BOUND = 509;
 +  int peak_values [4];   // as check_peak_fill read them last
 +
 +  task automatic read_peak_fill(output int values [4]);
 +    logic [31:0] value;
 +    for (int p = 0; p < 4; p++) begin
 +      register_read(REG_PEAK_FILL0 + 10'(p), value);
-+      if (value[31:10] != '0 || value[9:0] > 10'd512)
-+        complain($sformatf("PEAK_FILL%0d reads 0x%08h, more than the 512 records of a buffer", p, value));
++      if (value[31:10] != '0 || int'(value[9:0]) > PEAK_FILL_BOUND)
++        complain($sformatf("PEAK_FILL%0d reads 0x%08h, above the bound of %0d records", p, value, PEAK_FILL_BOUND));
 +      values[p] = int'(value[9:0]);
 +    end
 +  endtask
@@ -431,7 +449,7 @@ index 38401c4..7691c19 100644
 +    expect_peak_fill(kept, "after refused writes");
 +    @(posedge ring_clk);
 +    #(5.0);
-+    ring_reset(2.0);
++    ring_reset(SHORTEST_PULSE);
 +    expect_peak_fill(kept, "after a ring reset pulse");
 +    ring_reset();
 +    expect_peak_fill(kept, "after a ring reset");
@@ -487,7 +505,7 @@ index 38401c4..7691c19 100644
 +    u_fuse.long_gap_max = 120;
 +    @(posedge clk);
 +    #(3.0);
-+    core_reset(1.5);
++    core_reset(SHORTEST_PULSE);
 +    begin
 +      logic [31:0] value;
 +      register_read_settled(REG_PEAK_FILL0, value);
@@ -503,7 +521,7 @@ index 38401c4..7691c19 100644
    endtask
  
    // The common sequence: core reset with the case's fused image, the boot run
-@@ -900,7 +1290,11 @@ module mbisr_tb;
+@@ -900,7 +1296,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -515,7 +533,7 @@ index 38401c4..7691c19 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -964,6 +1358,25 @@ module mbisr_tb;
+@@ -964,6 +1364,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -541,22 +559,23 @@ index 38401c4..7691c19 100644
    endtask
  
    task automatic test_ring();
-@@ -996,7 +1409,13 @@ module mbisr_tb;
+@@ -996,7 +1415,14 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
 -    register_read(10'h008, value, ERROR);
 +    for (int p = 0; p < 4; p++) begin
 +      register_read(REG_PEAK_FILL0 + 10'(p), value);
-+      if (value[31:10] != '0 || value[9:0] > 10'd512)
-+        complain($sformatf("PEAK_FILL%0d reads 0x%08h during the boot run", p, value));
++      if (value[31:10] != '0 || int'(value[9:0]) > PEAK_FILL_BOUND)
++        complain($sformatf("PEAK_FILL%0d reads 0x%08h during the boot run, above the bound of %0d records", p, value,
++                           PEAK_FILL_BOUND));
 +      register_write(REG_PEAK_FILL0 + 10'(p), 32'h1, ERROR);
 +    end
 +    register_read(10'h00C, value, ERROR);
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1142,6 +1561,8 @@ module mbisr_tb;
+@@ -1142,6 +1568,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -565,7 +584,7 @@ index 38401c4..7691c19 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1351,6 +1772,22 @@ module mbisr_tb;
+@@ -1351,6 +1779,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -582,13 +601,13 @@ index 38401c4..7691c19 100644
 +      end
 +      @(posedge clk);
 +      #(3.0);
-+      core_reset(1.5);
++      core_reset(SHORTEST_PULSE);
 +    end
 +
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1376,6 +1813,46 @@ module mbisr_tb;
+@@ -1376,6 +1820,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -604,7 +623,7 @@ index 38401c4..7691c19 100644
 +      begin
 +        @(posedge ring_clk);
 +        #(11.0);
-+        ring_reset(2.0);
++        ring_reset(SHORTEST_PULSE);
 +      end
 +    join
 +    if (resp != OK || value[2:0] != 3'(PHASE_MARCH))
@@ -613,7 +632,7 @@ index 38401c4..7691c19 100644
 +      logic [1:0] first;
 +      real released;
 +      @(posedge ring_clk);
-+      pulse_then_access(1'b0, 1'b1, ring_period + 7.0, 2.0, 1'b1, REG_ELEMENT15, 32'h0000_5066, resp, value, first,
++      pulse_then_access(1'b0, 1'b1, ring_period + 7.0, SHORTEST_PULSE, 1'b1, REG_ELEMENT15, 32'h0000_5066, resp, value, first,
 +                        released);
 +    end
 +    if (resp != OK) complain($sformatf("write in the first cycle after a ring reset pulse answered %0d", resp));
@@ -626,7 +645,7 @@ index 38401c4..7691c19 100644
 +    // core reset pulse alone in the March: the boot run starts again
 +    @(posedge clk);
 +    #(4.0);
-+    core_reset(1.5);
++    core_reset(SHORTEST_PULSE);
 +    register_read_settled(REG_STATUS, value);
 +    if (value[15:8] > 8'd1 || value[2:0] > 3'd1)
 +      complain($sformatf("STATUS 0x%08h after a core reset pulse in the March", value));
@@ -635,7 +654,7 @@ index 38401c4..7691c19 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1425,6 +1902,9 @@ module mbisr_tb;
+@@ -1425,6 +1909,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
@@ -645,6 +664,66 @@ index 38401c4..7691c19 100644
      // the engine still repairs exactly
      wait_boot_start();
      configure(case_config[0]);
+@@ -1465,6 +1952,33 @@ module mbisr_tb;
+     end
+   endtask
+ 
++  // The short-reset sweeps of test=ring again at both ends of the range of
++  // ring_clk periods for which the reset outcomes hold (above two and at most
++  // four clk periods): 25.07 ns and 49.93 ns at 12.5 ns. The period changes
++  // while the channel is idle, and the minimum reset length follows it.
++  localparam real RING_PERIOD_ENDS [2] = '{25.07, 49.93};
++
++  task automatic test_short_resets();
++    real scale;
++    scale = clk_period / 12.5;
++    u_ring.foreign = 1'b1;
++    wait_cycles(300);
++    foreach (RING_PERIOD_ENDS[i]) begin
++      ring_period = RING_PERIOD_ENDS[i] * scale;
++      reset_min = 3.0 * ring_period + 2.0 * clk_period + 0.05;
++      repeat (4) @(posedge ring_clk);
++      if (!(ring_period > 2.0 * clk_period && ring_period <= 4.0 * clk_period))
++        complain($sformatf("ring_clk period %0.2f ns lies outside the range of the reset outcomes", ring_period));
++      channel_short_resets();
++      $display("short resets at a ring_clk period of %0.2f ns: %0d requests and %0d foreign frames checked so far",
++               ring_period, u_ring.frames_checked, u_ring.foreign_checked);
++    end
++    u_ring.foreign = 1'b0;
++    wait_cycles(100);
++    if (u_ring.foreign_checked < 100)
++      complain($sformatf("only %0d foreign frames checked", u_ring.foreign_checked));
++  endtask
++
+   task automatic test_case(input string name);
+     run_case(name);
+   endtask
+@@ -1472,8 +1986,8 @@ module mbisr_tb;
+   // TEST PROCESSES
+   // Each test runs in a process of its own after the first resets, which
+   // keeps every process of the compiled bench small.
+-  localparam string TESTS [9] = '{"workload", "repair", "table_full", "reserve", "config", "ring",
+-                                  "fuse", "restart", "resets"};
++  localparam string TESTS [10] = '{"workload", "repair", "table_full", "reserve", "config", "ring",
++                                   "fuse", "restart", "resets", "short_resets"};
+   bit reset_done = 1'b0;
+   bit known_test = 1'b0;
+   bit test_done = 1'b0;
+@@ -1550,6 +2064,14 @@ module mbisr_tb;
+     end
+   end
+ 
++  initial begin
++    wait (reset_done);
++    if (test == "short_resets") begin
++      test_short_resets();
++      test_done = 1'b1;
++    end
++  end
++
+   initial begin
+     string name;
+     wait (reset_done);
 diff --git a/tb/ring_master.sv b/tb/ring_master.sv
 index b171f66..8e62a2e 100644
 --- a/tb/ring_master.sv
