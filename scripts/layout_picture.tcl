@@ -25,6 +25,32 @@ proc draw_pictures {} {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    # Cells listed in PICTURE_HIGHLIGHT ("added NAME" or "changed NAME" a line) are highlighted:
+    # added ones in group 0, resized or moved ones in group 1, over the layout without its nets.
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        gui::set_display_controls "Nets/*" visible false
+        set block [ord::get_db_block]
+        set handle [open $::env(PICTURE_HIGHLIGHT)]
+        set count 0
+        foreach line [split [read $handle] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            # The name keeps the DEF's escapes, so the line is split, not read as a list.
+            set kind [lindex [split $line " "] 0]
+            set name [string range $line [expr {[string length $kind] + 1}] end]
+            if {[$block findInst $name] eq "NULL"} {
+                error "layout_picture: no cell $name in [file tail $::env(PICTURE_DEF)]"
+            }
+            gui::highlight_inst $name [expr {$kind eq "added" ? 0 : 1}]
+            incr count
+        }
+        close $handle
+        if {$count == 0} {
+            error "layout_picture: no cell listed in $::env(PICTURE_HIGHLIGHT)"
+        }
+        puts "layout_picture: $count cells highlighted"
+    }
     save_image -resolution [picture_resolution] [file normalize $::env(PICTURE_PNG)]
 
     # Wire density estimated from the placement, over the cells alone

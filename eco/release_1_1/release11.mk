@@ -83,6 +83,16 @@ $(1): $(1)-gds
 # The final netlist against the changed RTL.
 $(1)-equiv: $(1)-final
 	$(EQUIV) --netlist build/$(TOP)_$(1)/6_final.v --stages $(R11_SYNTH)/stages --work build/$(TOP)_$(1)/equiv $(R11_RTL_FILES)
+
+# The routed picture with the cells that the ECO added (group 0) or resized and moved (group 1)
+# highlighted against the released start, and a small copy for the README.
+.PHONY: $(1)-picture
+$(1)-picture: $(1)-final
+	$(PYTHON) scripts/eco_cells.py --start $(2:.odb=.def) --final build/$(TOP)_$(1)/6_final.def \
+		--out build/$(TOP)_$(1)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(TOP)_$(1)/6_final.def PICTURE_PNG=build/$(TOP)_$(1)/6_final_eco.png \
+		PICTURE_PIXELS=600 PICTURE_HIGHLIGHT=build/$(TOP)_$(1)/eco_cells.txt openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/$(TOP)_$(1)/6_final_eco.png -resize 420x -colors 64 PNG8:runs/route_$(1).png
 endef
 
 # $(call r11_stage,revision,name,script,inputs,outputs)
