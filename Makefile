@@ -101,7 +101,11 @@ signoff-early:
 SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # Layout stages are keyed on their thread count, so the sign-off's jobs are set apart from it.
-SIGNOFF_JOBS ?= $(THREADS)
+# The mutants check replaces a mutant only when its proof finishes in the command's time. In the
+# release 1.1 run on a machine of 15 threads the proof of mutant 19 did not finish in any of the
+# four sign-offs at 12 jobs, and did in three of four at 4 (runs/release_1_1.rst): fewer jobs make
+# a pass likelier but do not ensure it. Four is the default.
+SIGNOFF_JOBS ?= 4
 FINAL_NETLIST = $(BUILD)/6_final.v
 
 # The drop analysis feeds the grid where the chip grid meets it, at both ends of every met5 strap.
@@ -142,7 +146,7 @@ test-bench:
 
 # Coverage and mutants repeat every bench run many times, so they stand apart from the quick test.
 test-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(THREADS) --out build/signoff-mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
 
 test-lint:
 	$(LINT) $(RTL_FILES)

@@ -26,9 +26,10 @@ proc draw_pictures {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     # Cells listed in PICTURE_HIGHLIGHT ("added NAME" or "changed NAME" a line) are highlighted:
-    # added ones in group 0, resized or moved ones in group 1, over the layout without its nets.
+    # added ones in group 0, resized or moved ones in group 1, with nets and other standard cells hidden.
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
         gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
         set block [ord::get_db_block]
         set handle [open $::env(PICTURE_HIGHLIGHT)]
         set count 0
