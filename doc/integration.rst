@@ -564,6 +564,13 @@ into ``build/mbisr_a1/handoff`` and ``build/mbisr_b1/handoff``, and
 revision A1's views and 10 faults in revision B1's; every read-back rejected
 its fault (``HANDOFF revision a1 PASS``, ``HANDOFF revision b1 PASS``).
 
+Release 1.1 is commit ``4b32dfe``. From a clean checkout of it ``make
+signoff`` rebuilt all four revisions with the figures above, and every own
+check passed on every layout (run ``release_1_1``). ``--release`` gave
+SIGNOFF PASS for A1, and for B1 on a second run after the first failed
+``mutants`` alone (see the open items). The hand-off views were not built
+again in that checkout.
+
 Checked and not checked
 -----------------------
 
@@ -630,16 +637,18 @@ Open items:
   survivors instead, the bench catches 26 of 32, below the bar of 26 of 30,
   and a run on which those two proofs do not finish fails ``mutants``. No
   sequence at the ports catches any of the survivors, whose reasons are in
-  ``runs/mutants_1_0_1.rst``. This happened in revision A's release run of
-  release 1.0.1, in a first sign-off run of revision A1, and in the
-  ``coverage-mutants`` step of ``.ci/run`` on a clean clone of commit
-  ``dbabe14`` (21 of 22 steps passed, in 628 s), so CI can fail on that step
-  alone; revision A1's
-  recorded run and revision B1's passed. The sign-off's draw holds no mutant
-  of release 1.1's new logic. Twelve hand-made mutants of it were run once
-  in a scratch copy (not kept in the project) against the release 1.1 bench
-  as it was before ``test=short_resets`` and the 0.6 ns pulses were added,
-  and were not run again since: eight
+  ``runs/mutants_1_0_1.rst``. The proof of mutant 19 ended undecided in
+  revision A's release run of release 1.0.1, in a first sign-off run of
+  revision A1, in the ``coverage-mutants`` step of ``.ci/run`` on a clean
+  clone of commit ``dbabe14``, and in release 1.1's clean rebuild in all four
+  sign-offs at 12 jobs and in two of eight runs at 4 jobs
+  (``runs/release_1_1.rst``). Fewer jobs made a pass likelier, so make now
+  runs the sign-off and the mutants step at 4 jobs by default, but any run,
+  CI's included, can still fail on this alone. The sign-off's draw holds no
+  mutant of release 1.1's new logic. Twelve hand-made mutants of it were run
+  once in a scratch copy (not kept in the project) against the release 1.1
+  bench as it was before ``test=short_resets`` and the 0.6 ns pulses were
+  added, and were not run again since: eight
   were caught, and four survived, two that move the flag's rise by 1 or 4
   ``clk`` cycles inside the specified window and two that change only the
   count's idle value.
@@ -651,8 +660,10 @@ Open items:
   ports, and a core reset shorter than the specified minimum can leave the
   ring channel busy until a ring reset (Design review findings, DR4 and
   DR6). Revisions A1 and B1 of release 1.1 close both.
-- Release 1.1 has not been rebuilt from a clean checkout, nor run with
-  ``--release``; its figures come from runs in the working tree.
+- Release 1.1's clean rebuild (run ``release_1_1``) failed ``mutants`` in
+  all four sign-offs at 12 jobs, in B1's at 4 jobs and in B1's first
+  ``--release`` run, on the proof of mutant 19 (above); every other check and
+  every own check passed.
 - The testbench accepts small timing tolerances in a few places.
 - Power and drop, and the timing of paths that touch an SRAM, are estimates,
   because the SRAM views are typical only.

@@ -162,7 +162,7 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - -
      - 123 pins over slew
      - eco_revb.rst
-   * - signoff_b1
+   * - signoff_b_unrecorded
      - 0c1a29b
      - whole sign-off of revision B, SIGNOFF FAIL (record only)
      - 0 (sign-off slack +0.809)
@@ -236,6 +236,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - eco_release_1_1.rst
+   * - release_1_1
+     - 4b32dfe
+     - all four revisions to GDS from a clean checkout; ``make signoff`` at
+       12 jobs: all four FAIL on mutants alone; at 4 jobs: A, B and A1
+       PASS, B1 FAIL on mutants; ``--release``: A1 PASS, B1 FAIL on mutants,
+       B1 again PASS
+     - 0 (A1 +0.847, B1 +0.886)
+     - 0
+     - +0.063 (A1), +0.063 (B1)
+     - 0
+     - 0
+     - die 3,994,671
+     - release_1_1.rst
 
 RTL freeze
 ----------

@@ -58,20 +58,20 @@ target at a time, and each decided a change to them.
      - The ECO's repairs leave ``scan_en`` and ``test_mode`` free, as the
        first layout's do, and the sign-off configuration names the 22 moved
        clock sinks under ``except``.
-   * - signoff_b1
+   * - signoff_b_unrecorded
      - 30 checks passed. The ``record`` check had no row for ``mbisr_revb``
        in ``runs/signoff.csv``.
      - The next run records (``SIGNOFF_FLAGS=--record``).
    * - signoff_b
      - ``make eco-signoff SIGNOFF_FLAGS=--record`` on commit ``71d4e14``:
-       SIGNOFF PASS, 30 checks passed, the same figures as ``signoff_b1``.
+       SIGNOFF PASS, 30 checks passed, the same figures as ``signoff_b_unrecorded``.
      - none; revision B is signed off
 
 Touched cells
 -------------
 
 Counted by the sign-off command's ``frozen`` check against revision A's final
-DEF, in runs ``signoff_b1`` and ``signoff_b``:
+DEF, in runs ``signoff_b_unrecorded`` and ``signoff_b``:
 
 .. list-table::
    :header-rows: 1
