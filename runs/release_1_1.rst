@@ -175,3 +175,11 @@ and +0.063 ns. The README's tables give them by mode and corner.
 Not run in this release: the hand-off views of A1 and B1 (``make
 handoff-11``), which ``runs/eco_release_1_1.rst`` records as built and read
 back from the same layouts in the working tree.
+
+CI
+--
+
+``.ci/run --no-install`` on a clean clone of commit ``88a7fa2`` (this
+record's first commit, release 1.1 with the records and the sign-off's new
+default of 4 jobs), with an empty ``HOME`` on the same idle machine: 22 of 22
+steps passed in 708 s, ``coverage-mutants`` among them in 308 s.
