@@ -101,10 +101,9 @@ signoff-early:
 SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # Layout stages are keyed on their thread count, so the sign-off's jobs are set apart from it.
-# The mutants check replaces a mutant only when its proof finishes in the command's time. In the
-# release 1.1 run on a machine of 15 threads the proof of mutant 19 did not finish in any of the
-# four sign-offs at 12 jobs, and did in three of four at 4 (runs/release_1_1.rst): fewer jobs make
-# a pass likelier but do not ensure it. Four is the default.
+# The mutants check replaces a mutant only when its proof finishes in the command's time, which
+# for mutant 19 it does in some runs and not in others, at any number of jobs; that item stands in
+# signoff/pending, and check-mutant19 proves the mutant instead (runs/mutants_1_1_1.rst).
 SIGNOFF_JOBS ?= 4
 FINAL_NETLIST = $(BUILD)/6_final.v
 
@@ -129,6 +128,7 @@ signoff-a: gds power-sources
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-mutant19 || status=1; \
 	exit $$status
 
 # README PICTURE

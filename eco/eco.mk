@@ -114,6 +114,7 @@ eco-signoff: eco-gds eco-power-sources
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan-fault || status=1; \
+	$(MAKE) --no-print-directory check-mutant19 || status=1; \
 	exit $$status
 
 # PATH GROUPS BEFORE AND AFTER

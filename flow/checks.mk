@@ -137,3 +137,59 @@ check-analyzer-depth6-fault:
 	@grep -q "port 1 instance 42: result .*, expected instance 42 unrepairable" $(ANALYZER_FAULT_DIR)/repair.log || \
 		{ echo "check-analyzer-depth6-fault: failed for another reason"; grep -v warning $(ANALYZER_FAULT_DIR)/repair.log | tail -20; exit 1; }
 	@echo "check-analyzer-depth6-fault: caught: $$(grep -m1 'instance 42: result' $(ANALYZER_FAULT_DIR)/repair.log)"
+
+# MUTANT 19 OF THE SIGN-OFF'S DRAW
+# The sign-off's mutants check counts mutant 19 of its draw over all modules (u_ana0's row_two_hit
+# stuck at 0 in row_total_two) as proved equivalent only when its own proof ends within a fixed
+# time, which on this design it does in some runs and not in others (runs/mutants_1_1_1.rst).
+# Here the same change is made in a copy of the RTL, in u_ana0 alone. The copy is synthesized,
+# its netlist is proved equal to the copy, and then to the RTL as written, in the mode and with
+# the time of the project's other equivalence proofs. The fault test makes a change that a ring
+# read of the ID register shows, and must see the second proof fail on it as not equivalent.
+
+# $(call mutant_proof,folder,module,instance,text,changed text,RTL files)
+define mutant_proof
+	rm -rf $(1)
+	$(PYTHON) scripts/mutant_copy.py --out $(1)/src --module $(2) --instance $(3) --parent $(filter %/$(TOP).sv,$(6)) \
+		--find '$(4)' --replace '$(5)' $(6)
+	mkdir -p $(1)/synth
+	SYNTH_DIR=$(1)/synth SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+		TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+		SYNTH_FILES="$(addprefix $(1)/src/,$(notdir $(6)))" SYNTH_SDC=$(FUNC_SDC) \
+		$(SYNTH) > $(1)/synth/synth.log 2>&1 || { tail -20 $(1)/synth/synth.log; exit 1; }
+	$(EQUIV) --netlist $(1)/synth/$(TOP).v --stages $(1)/synth/stages --work $(1)/equiv_copy \
+		$(addprefix $(1)/src/,$(notdir $(6))) > $(1)/equiv_copy.log 2>&1; echo $$? > $(1)/equiv_copy.status
+	@echo "netlist against the changed copy: $$(grep '^equiv: .*exit' $(1)/equiv_copy.log)"
+	$(EQUIV) --netlist $(1)/synth/$(TOP).v --stages $(1)/synth/stages --work $(1)/equiv $(6) \
+		> $(1)/equiv.log 2>&1; echo $$? > $(1)/equiv.status
+	@echo "netlist against the RTL as written: $$(grep '^equiv: .*exit' $(1)/equiv.log)"
+	@test "$$(cat $(1)/equiv_copy.status)" = 0 || \
+		{ echo "the netlist was not proved equal to the changed copy, see $(1)/equiv_copy.log"; exit 1; }
+endef
+
+# $(call mutant19_check,target,folder,RTL files)
+define mutant19_check
+	$(call mutant_proof,$(2),mbisr_analyzer,u_ana0,$(MUTANT19_TEXT),$(MUTANT19_CHANGE),$(3))
+	@test "$$(cat $(2)/equiv.status)" = 0 || \
+		{ echo "$(1): FAIL, mutant 19 was not proved equivalent, see $(2)/equiv.log"; exit 1; }
+	@echo "$(1): mutant 19 proved equivalent"
+endef
+
+# $(call mutant19_fault,target,folder,RTL files)
+define mutant19_fault
+	$(call mutant_proof,$(2),mbisr_ring_slave,u_ring,data_next = RING_ID;,data_next = ~RING_ID;,$(3))
+	@if test "$$(cat $(2)/equiv.status)" = 0; then echo "$(1): the changed ID was proved equal"; exit 1; fi
+	@grep -q "exit 1, NOT equivalent" $(2)/equiv.log || \
+		{ echo "$(1): failed for another reason, see $(2)/equiv.log"; exit 1; }
+	@echo "$(1): caught: $$(grep '^equiv: .*exit' $(2)/equiv.log)"
+endef
+
+MUTANT19_TEXT = assign row_total_two = row_two_hit | (row_found & any_new) | both_new;
+MUTANT19_CHANGE = assign row_total_two = 1'"'"'b0 | (row_found & any_new) | both_new;
+.PHONY: check-mutant19 check-mutant19-fault
+
+check-mutant19: $(SRAM_LIBS)
+	$(call mutant19_check,$@,$(CHECKS_DIR)/mutant19,$(RTL_FILES))
+
+check-mutant19-fault: $(SRAM_LIBS)
+	$(call mutant19_fault,$@,$(CHECKS_DIR)/mutant19_fault,$(RTL_FILES))

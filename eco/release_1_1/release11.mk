@@ -132,6 +132,7 @@ $(1)-checks: $(1)-final
 		RTL_FILES="$(R11_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory $(1)-clock-report || status=1; \
 	$(2) --def build/$(TOP)_$(1)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory release11-check-mutant19 || status=1; \
 	exit $$$$status
 
 $(1)-signoff: $(1)-gds $(1)-power-sources
@@ -182,3 +183,11 @@ handoff-check-fault-a1 handoff-check-fault-b1: handoff-check-fault-%: $(SRAM_LIB
 .PHONY: release11-test
 release11-test: release11-src
 	signoff run signoff/$(TOP)_a1.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench-11
+
+# Mutant 19 of the sign-off's draw, proved on the changed RTL as flow/checks.mk does on the frozen.
+.PHONY: release11-check-mutant19 release11-check-mutant19-fault
+release11-check-mutant19: release11-src $(SRAM_LIBS)
+	$(call mutant19_check,$@,$(R11)/mutant19,$(R11_RTL_FILES))
+
+release11-check-mutant19-fault: release11-src $(SRAM_LIBS)
+	$(call mutant19_fault,$@,$(R11)/mutant19_fault,$(R11_RTL_FILES))
