@@ -632,26 +632,38 @@ integration:
 
 Open items:
 
-- The mutants bar rests on two proofs. The sign-off replaces mutants 14 and
-  19 of the draw over all modules once it proves them equivalent; counted as
-  survivors instead, the bench catches 26 of 32, below the bar of 26 of 30,
-  and a run on which those two proofs do not finish fails ``mutants``. No
-  sequence at the ports catches any of the survivors, whose reasons are in
-  ``runs/mutants_1_0_1.rst``. The proof of mutant 19 ended undecided in
-  revision A's release run of release 1.0.1, in a first sign-off run of
-  revision A1, in the ``coverage-mutants`` step of ``.ci/run`` on a clean
-  clone of commit ``dbabe14``, and in release 1.1's clean rebuild in all four
-  sign-offs at 12 jobs and in two of eight runs at 4 jobs
-  (``runs/release_1_1.rst``). Fewer jobs made a pass likelier, so make now
-  runs the sign-off and the mutants step at 4 jobs by default, but any run,
-  CI's included, can still fail on this alone. The sign-off's draw holds no
-  mutant of release 1.1's new logic. Twelve hand-made mutants of it were run
-  once in a scratch copy (not kept in the project) against the release 1.1
-  bench as it was before ``test=short_resets`` and the 0.6 ns pulses were
-  added, and were not run again since: eight
-  were caught, and four survived, two that move the flag's rise by 1 or 4
-  ``clk`` cycles inside the specified window and two that change only the
-  count's idle value.
+- The sign-off's ``mutants`` check is open under a ``tool:`` row in
+  ``signoff/pending`` (``mbisr*:mutants:all``), for all four revisions. Its
+  draw over all modules meets the bar of 26 of 30 only when the command's
+  proof replaces mutant 19 (equivalent); the other survivors, 2, 9, 18 and
+  33, can be caught by no sequence at the ports (``runs/mutants_1_0_1.rst``,
+  and ``runs/mutants_1_1_1.rst`` for survivor 9 under release 1.1's short
+  resets). That proof runs under a fixed limit of 20 s of CPU whatever
+  ``patience`` the configuration sets, where the command's help says that
+  ``patience`` multiplies every tool's time-out, and on this design it takes
+  about that long, so it ends undecided in some runs at any number of jobs:
+  in CI's ``coverage-mutants`` step on a clean clone of ``6ef3f3b`` and of
+  ``dbabe14``, and in runs listed in ``runs/release_1_1.rst`` and
+  ``runs/mutants_1_1_1.rst``. Such a run gives 25 of 30, its verdict is OPEN
+  and not PASS, and ``make signoff`` and ``--release`` fail on it; where the
+  proof finishes, the check passes with a note on the row. In its place,
+  ``make check-mutant19`` (and ``release11-check-mutant19`` on the changed
+  RTL) proves the mutant equal to the RTL with the project's equivalence
+  checker, and its fault test sees a changed ID read fail that proof; both
+  run with the own checks of every sign-off and in CI. While the row
+  stands, a fall of the draw to 25 of 30 for another reason would also show
+  as open, so the check's figure and survivors must be read. The
+  sign-off's draw holds no mutant of release 1.1's new logic. Three other
+  draws of revision A1 (``--seed`` 1 to 3, ``runs/mutants_1_1_1.rst``) gave
+  22, 26 and 26 of 30 over all modules: seed 1's misses the bar, with all
+  its survivors in the analyzers' table logic, not worked through, and
+  seed 2's drew two mutants of the new logic, both caught. Twelve
+  hand-made mutants of it were run once in a scratch copy (not kept in the
+  project) against the release 1.1 bench as it was before
+  ``test=short_resets`` and the 0.6 ns pulses were added, and were not run
+  again since: eight were caught, and four survived, two that move the
+  flag's rise by 1 or 4 ``clk`` cycles inside the specified window and two
+  that change only the count's idle value.
 - At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
   unrepairable, so the overflow rule shows only in the replay of the
   analyzers at depth 6 (``make check-analyzer-depth6``, Design review

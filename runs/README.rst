@@ -249,6 +249,20 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - release_1_1.rst
+   * - mutants_1_1_1
+     - daa8b40
+     - lock, design, coverage and mutants only, after CI failed on
+       ``mutants``: the command's proof of mutant 19 runs under 20 s of CPU
+       whatever ``patience`` says and ends undecided in some runs; the item
+       stands under a ``tool:`` row and ``make check-mutant19`` proves the
+       mutant instead
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not built
+     - mutants_1_1_1.rst
 
 RTL freeze
 ----------
