@@ -571,6 +571,14 @@ SIGNOFF PASS for A1, and for B1 on a second run after the first failed
 ``mutants`` alone (see the open items). The hand-off views were not built
 again in that checkout.
 
+After release 1.1 the sign-off's ``mutants`` check stands open under a
+``tool:`` row, and an own proof of the mutant whose proof the command does
+not always finish stands in (open items; ``runs/mutants_1_1_1.rst``). No
+RTL, bench, constraint or layout changed. From a clean checkout of commit
+``a9f5361``, ``make signoff`` gave SIGNOFF PASS for A and A1 and SIGNOFF
+OPEN for B and B1, on ``mutants`` alone, with the same figures as above and
+every own check passing (run ``signoff_1_1_1``).
+
 Checked and not checked
 -----------------------
 

@@ -263,6 +263,18 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - not routed
      - not built
      - mutants_1_1_1.rst
+   * - signoff_1_1_1
+     - a9f5361
+     - all four revisions to GDS from a clean checkout; ``make signoff``:
+       A and A1 PASS, B and B1 OPEN on mutants alone (proof of 19
+       undecided, under the ``tool:`` row); every own check passed
+     - 0 (A1 +0.847, B1 +0.886)
+     - 0
+     - +0.063 (A1), +0.063 (B1)
+     - 0
+     - 0
+     - die 3,994,671
+     - mutants_1_1_1.rst
 
 RTL freeze
 ----------

@@ -248,3 +248,62 @@ Weaknesses
   mutant, which was read and not proved.
 - The limit of 20 s was read from the command's logged command lines; the
   help gives "about a minute" for an undecided proof.
+
+Whole sign-off, run ``signoff_1_1_1``
+-------------------------------------
+
+Commit ``a9f5361``, cloned into an empty folder beside the locked limits (so
+``lock`` compared them), with an empty ``build/`` and an empty HOME:
+``make signoff`` at the default of 4 sign-off jobs rebuilt all four
+revisions, A and B from synthesis and A1 and B1 by their ECO, and signed
+each off with its own checks, in 4,827 s (exit 2)::
+
+   A:   SIGNOFF PASS mbisr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   B:   SIGNOFF OPEN mbisr_revb (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   A1:  SIGNOFF PASS mbisr_a1: 31 passed; not applicable: rebuilt, levels, faults
+   B1:  SIGNOFF OPEN mbisr_b1 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - proof of 19 (s, command to log)
+     - draw over all modules
+     - mutants check (s)
+   * - A
+     - proved (19.9)
+     - 26 of 30
+     - 1,026
+   * - B
+     - undecided (19.1)
+     - 25 of 30, open under the row
+     - 1,060
+   * - A1
+     - proved (18.4)
+     - 26 of 30
+     - 1,118
+   * - B1
+     - undecided (21.2)
+     - 25 of 30, open under the row
+     - 1,188
+
+Every other check passed in all four, ``record`` included, so the figures
+equal those of ``runs/signoff.csv``, which did not change. Every own check
+passed on every layout: scan shift through every chain, the four-state
+reset check on RTL and netlist, the clock report (6,052 registers for A and
+B, 6,096 for A1 and B1, within 3.5 ns and 0.6 ns at every corner), the
+floorplan and scan check with each revision's pin order (and B's fault copy
+rejected), and the proof of mutant 19 (``check-mutant19`` for A and B,
+``release11-check-mutant19`` for A1 and B1). ``make signoff`` exits 2
+because B and B1 are OPEN, not PASS. With this run the proof has finished in
+15 of the 26 runs counted above.
+
+CI
+--
+
+``.ci/run --no-install`` on a clean clone of commit ``a9f5361`` with an
+empty HOME, on this machine: all 26 steps passed in 793 s. In
+``coverage-mutants`` (311 s) the command's proof of mutant 19 finished and
+the check passed with the note on the row. ``mutant19-proof`` took 16 s,
+``mutant19-proof-fault`` 47 s, and the same two on the changed RTL 17 s and
+46 s.
