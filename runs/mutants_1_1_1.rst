@@ -139,7 +139,7 @@ tree, on the machine of 15 threads, one run at a time::
      - 26 of 30
      - pass, 157 s, with the note
 
-The runs ``a_j12`` and ``p1`` were the first two of the session, about ten
+The runs ``a_j12`` and ``p1`` were the first two of this record, about ten
 minutes apart; the later seven all finished the proof, so the load alone
 does not decide it. The survivors were 2, 9, 18 and 33 (all) and 91 and 107
 (control) in every run, with mutant 19 among them where its proof ended
