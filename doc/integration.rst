@@ -577,7 +577,8 @@ not always finish stands in (open items; ``runs/mutants_1_1_1.rst``). No
 RTL, bench, constraint or layout changed. From a clean checkout of commit
 ``a9f5361``, ``make signoff`` gave SIGNOFF PASS for A and A1 and SIGNOFF
 OPEN for B and B1, on ``mutants`` alone, with the same figures as above and
-every own check passing (run ``signoff_1_1_1``).
+every own check passing (run ``signoff_1_1_1``). ``--release`` then gave
+SIGNOFF PASS for A1 and SIGNOFF FAIL for B1, on ``mutants`` alone.
 
 Checked and not checked
 -----------------------

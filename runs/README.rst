@@ -267,7 +267,8 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - a9f5361
      - all four revisions to GDS from a clean checkout; ``make signoff``:
        A and A1 PASS, B and B1 OPEN on mutants alone (proof of 19
-       undecided, under the ``tool:`` row); every own check passed
+       undecided, under the ``tool:`` row); every own check passed;
+       ``--release``: A1 PASS, B1 FAIL on mutants (proof undecided)
      - 0 (A1 +0.847, B1 +0.886)
      - 0
      - +0.063 (A1), +0.063 (B1)

@@ -295,8 +295,21 @@ B, 6,096 for A1 and B1, within 3.5 ns and 0.6 ns at every corner), the
 floorplan and scan check with each revision's pin order (and B's fault copy
 rejected), and the proof of mutant 19 (``check-mutant19`` for A and B,
 ``release11-check-mutant19`` for A1 and B1). ``make signoff`` exits 2
-because B and B1 are OPEN, not PASS. With this run the proof has finished in
-15 of the 26 runs counted above.
+because B and B1 are OPEN, not PASS. With this run and the two below the proof has
+finished in 16 of the 28 runs counted in this record.
+
+In the same clone, ``signoff run signoff/mbisr_a1.toml --release -j 4`` and
+then the same for B1::
+
+   --release, A1:  SIGNOFF PASS mbisr_a1: 31 passed; not applicable: rebuilt, levels, faults
+   --release, B1:  SIGNOFF FAIL mbisr_b1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+In A1's (1,252 s) the proof of 19 finished (19.9 s) and ``mutants`` passed
+with the note on the row, so a ``tool:`` row under which nothing fails does
+not stop a release. In B1's (1,279 s) the proof ended undecided, 25 of 30,
+and at a release an open item fails the run; the proof's log was empty, 4.2
+s after its command was written. ``record`` compared 17 figures and passed
+in both. B1 was not run again.
 
 CI
 --
