@@ -193,3 +193,16 @@ proc channel_span {gap_low gap_high side_low side_high boxes axis} {
     }
     return [list $low $gap_low $high $gap_high]
 }
+
+# Places a macro with the given orientation, its bounding box's lower-left corner at x y.
+proc place_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lassign [macro_box $inst] x0 y0 x1 y1
+    if {abs($x0 - $x) > 0.001 || abs($y0 - $y) > 0.001} {
+        error [format "macro %s lies at %.3f %.3f, not at %.3f %.3f" [$inst getName] $x0 $y0 $x $y]
+    }
+    puts [format "macro %-40s %-36s %-2s at %9.3f %9.3f  top %9.3f" [$inst getName] \
+              [[$inst getMaster] getName] $orient $x0 $y0 $y1]
+}
