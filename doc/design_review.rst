@@ -352,3 +352,86 @@ patch, and worked the cases in a simulation of the patched ring slave.
        shortest pulse of each sweep, and every single pulse, is 0.6 ns,
        just above the 0.59 ns minimum; in RTL simulation that length is
        the same as any other that spans no clock edge
+
+Compact derivative floorplan
+----------------------------
+
+The floorplan plan of the compact derivative was reviewed by a reviewer who
+had no part in it and had only the requirements, the plan, its limits, the
+SRAM and cell views and the synthesized netlist. The reviewer worked the
+timing cases on the slow library with estimated wires and no placement; the
+layout runs then measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1
+     - The north strip (86 um in the plan) falls under the rule that keeps
+       cells out of channels under 100 um, yet the plan put the write
+       registers of port engines 2 and 3 and bank 1's read capture there.
+       Under the blockage their wires to the mirrored buffers' north pins
+       go 416 um round each buffer through the columns.
+     - medium
+     - The strip stays free of cells and the plan says so. With cells
+       allowed there, the loader and parts of analyzers 2 and 3 filled it
+       and the columns overflowed (runs 2 and 3), while the detour of about
+       90 write wires through the columns routed without overflow.
+     - run record ``compact_layout``, runs 2, 3 and 10 (global-route
+       overflow by layer); floorplan check of the keep-outs
+   * - CR2
+     - Analyzers 0 and 2 (and 1 and 3) over the same buffer share
+       683 x 240 um, 55% local density in strips of 5.7:1, and the
+       one-cycle table loop has about 11.0 to 12.9 ns of 12.12 ns once scan
+       enables and strip-length wires are counted.
+     - high
+     - The analyzers are placed side by side along the channel, each over
+       its own buffer's read pins, at placement density 0.45; a placement
+       region was tried and dropped (run 5). The loop closes with +0.544 ns
+       (``u_ana1.search_first`` to ``result_spares``) after the route.
+     - run record ``compact_layout`` (unit places, routed timing at ss);
+       sign-off ``slack`` check on the compact layout
+   * - CR3
+     - The release 1.1 path from an analyzer's ``read_ptr`` to its port
+       engine's ``peak_fill`` crosses the lower row, about 1.1 to 1.24 mm
+       of wire on 14 to 16 levels with an 8-stage ripple carry, estimated
+       at 11.7 to 12.8 ns for pair 1.
+     - high
+     - No change: the placed and routed path has +0.548 ns
+       (``u_ana3.read_ptr`` to ``u_port3.peak_fill``, 1,278 um apart). An
+       RTL change (a registered copy of ``read_ptr``) would change the
+       release 1.1 function and is not needed.
+     - run record ``compact_layout`` (worst routed paths); sign-off
+       ``slack`` check
+   * - CR4
+     - The plan gave the SRAM pin sides incompletely: 7 of the 9 read
+       address bits of each buffer reach its east side or far edge, and the
+       banks' read address is spread over four edges.
+     - low
+     - The plan lists every pin's side, and the 28 address wires and the
+       banks' shared address are counted in the columns.
+     - floorplan plan, section Macros; global-route overflow in the
+       columns (run record ``compact_layout``)
+   * - CR5
+     - The outline is 1.59:1 at 61.5% starting utilization, against the
+       first outline's 1.2:1 at 46%, and the plan did not say so, so the
+       floorplan check had no target for it.
+     - low
+     - The plan states the departure and its cause (fixed width and area
+       limit); the floorplan check holds the derivative to its own outline
+       and area.
+     - ``make compact-check-floorplan`` and its fault test
+   * - CR6
+     - The derivative's locked limits carry no insertion delay, skew or
+       port-register spread, so without a script of the project's own the
+       derivative is never held to them.
+     - low
+     - The clock report runs on the compact layout at ss, tt and ff with
+       the limits of 3.5 ns, 0.6 ns and 0.5 ns.
+     - ``make compact-clock-report`` (3.041 ns, 0.328 ns and 0.107 ns at
+       ss in run record ``compact_layout``)

@@ -99,3 +99,243 @@ for the tree, on met3 and met4 with strong buffers, against the limits of
 3.5 ns insertion delay and 0.6 ns skew. ``ring_clk`` has its own small tree
 for the ring node near the west pins. The measured figures are in the README
 and the run records.
+
+Compact derivative
+------------------
+
+The compact derivative (``mbisr_compact``) carries the release 1.1 function
+in the slot of the next microcontroller, which keeps the south edge and takes
+a quarter of the area away. It is a new layout from synthesis, planned here
+again from the data flow. Its scripts are in ``flow/mbisr_compact``, and the
+runs that settled the figures below are in the run record
+``compact_layout``.
+
+Outline
+~~~~~~~
+
+The die keeps revision A's width, so the south pin row and its distance from
+the south-west corner stay as they are, and the height comes from the area
+limit of 3,000,000 um2. The outline is therefore 1.59:1 and starts at 61.5%,
+not the 1.2:1 and 46% of the first outline; the floorplan check holds the
+derivative to its own outline instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells, release 1.1 at ``CAND_DEPTH`` 12
+     - 27,216 cells, 277,237 um2, 6,202 registers
+   * - SRAM area
+     - 1,519,579 um2
+   * - die width (revision A)
+     - 2,185.46 um
+   * - tallest die under the limit
+     - 3,000,000 / 2,185.46 = 1,372.7 um
+   * - core rows (2.72 um) between the 10.88 um margins
+     - 496 rows, 1,349.12 um
+   * - core (width x height)
+     - 2,165.22 x 1,349.12 um, 2,921,143 um2
+   * - die
+     - 2,185.46 x 1,370.88 um, 2,996,003 um2
+   * - starting utilization, cells and SRAMs over the core
+     - 61.5%
+
+The SRAMs alone take 52% of the core, so the cells have about
+1.34 mm2 outside the macros and their 5 um halos. After scan, clock tree and
+repair, revision A carried about 395,000 um2 of cells, which is 29% of that
+space here, against 17% in revision A.
+
+Cell area by unit, from synthesis of each unit alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - area each (um2)
+     - registers each
+   * - analyzer
+     - 4
+     - 4,314
+     - 37,360
+     - 561
+   * - port engine
+     - 4
+     - 1,356
+     - 17,050
+     - 560
+   * - March sequencer
+     - 1
+     - 1,213
+     - 16,637
+     - 465
+   * - chain loader
+     - 1
+     - 957
+     - 14,490
+     - 558
+   * - merger
+     - 1
+     - 1,189
+     - 13,509
+     - 312
+   * - ring slave
+     - 1
+     - 1,160
+     - 14,763
+     - 379
+
+The four analyzers hold 54% of the cell area and 63% of the cells, so their
+place decides the layout.
+
+Macros
+~~~~~~
+
+The columns are those of revision A, because the width does not change: a
+west logic strip, the image banks (479.8 um), a column, the fail buffers 0
+and 2 (683.1 um), a 60 um column, the buffers 1 and 3 and a 60 um column to
+the east core edge. Revision A gave the 19 um left over to the west strip.
+Here it goes to the column between the banks and buffers 0 and 2, which is
+78.7 um wide, because that column carries the side pins of both macros and
+the west half's wires between the south band and the channel. The west
+strip is 120 um. Two rows of 416.5 um leave 516 um of height for everything
+else, against 973 um in revision A.
+
+The pins of the two SRAMs lie on these sides in R0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - fail buffer (512x32)
+     - image bank (256x32)
+   * - north
+     - ``dout1``, ``clk1``, ``addr1[0:1]``
+     - ``dout1``, ``clk1``, ``addr1[0]``
+   * - south
+     - ``din0``, ``wmask0``, ``addr0[0:1]``, ``addr1[7:8]``
+     - ``din0``, ``wmask0``, ``clk0``, ``addr0[0]``, ``addr1[4:7]``
+   * - west
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[2:8]``
+     - ``csb0``, ``web0``, ``addr0[1:7]``
+   * - east
+     - ``addr1[2:6]``, ``csb1``
+     - ``addr1[1:3]``, ``csb1``
+
+In revision A both rows are R0, so analyzers 2 and 3 sit north of the upper
+row. Here the strip north of the upper row is 89 um, so the upper buffers
+are mirrored (MX): their read data faces the channel between the rows, and
+all four analyzers work from that channel, each beside its own buffer's
+``dout1``. The upper buffers' write data then faces the north strip, which
+is kept free of cells: the write registers of port engines 2 and 3 stay in
+the channel and their 45 wires each go round the buffer's west side through
+the columns. The image banks stay R0 in both rows, with the loader in the
+west strip and the merger between the south band and the channel. Seven of
+the nine read-address bits of each buffer reach pins on its side or far
+edge, so 28 address wires and the banks' shared read address also run in
+the columns; none of them is timing-critical.
+
+Heights from the south core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - height (um)
+     - holds
+   * - south band
+     - 187.7
+     - port register band, four port engines, sequencer, ring slave, fuse
+       link registers at the east end
+   * - lower row
+     - 416.5
+     - buffers 0 and 1 (R0), bank 0 (R0)
+   * - channel between the rows
+     - 239.0
+     - analyzers 0 to 3, the merger's result side, the clock roots at the
+       die centre
+   * - upper row
+     - 416.5
+     - buffers 2 and 3 (MX), bank 1 (R0)
+   * - north strip
+     - 89.4
+     - wires only
+
+Each macro's top edge sits about 0.8 um above a 6.9 um line of the routing
+grid, as in revision A. For the lower row this allows a south band of 125 or
+188 um and nothing between. At 125 um the port data along the edge
+overflowed the band under buffer 1, so the band is 188 um and the channel
+239 um.
+
+Cells are kept out of these areas by soft blockages, each for a cause found
+in the placements of the run record:
+
+- the columns and the north strip, which are under 100 um, as in revision A;
+- the west strip beside the upper bank, whose only way out is round the
+  bank's corners;
+- 30 um under the lower row, for the wires to its write ports and the port
+  data along the edge;
+- 10 um beside each macro edge that faces the channel, for the read ports.
+
+Placement density is 0.45. At 0.35 the cells needed about the whole free
+area, so the placer filled every open strip evenly and units went where
+room was left rather than where their pins are. The port register band
+takes 987 registers in 12 rows at half fill, 33 um.
+
+Pins
+~~~~
+
+The south edge is revision B's: the same 742 slots at 2.9 um on met2, at the
+same x from the south-west corner, with the command and data groups in slots
+35 to 706 and the fuse group in slots 707 to 741, in its bit order. Slots 0
+to 34 stay empty. The fuse handshake registers go beside the fuse pins at
+the east end.
+
+The west edge keeps its groups on met3 at 2.72 um: ``clk`` at the middle of
+the edge with ``rst_n``, ``test_mode`` and ``scan_en`` beside it, the repair
+chains at the lower bank beside the loader, and each scan chain's pair of
+pins at the height of its band. The ring group of 106 pins (288 um) starts
+at the south end of the edge. The ring slave's registers load the
+sequencer's element table and read the port engines, so the placer keeps it
+in the south-west, and with the ring pins at the upper bank, as in revision
+A, 100 of the 170 nets across the lower row were ring nets. The edge is
+1,349 um long and its 134 pins take 365 um.
+
+Clock
+~~~~~
+
+The trunk runs from the middle of the west edge (y 685 um) to the die
+centre at x 1,093 um, 1,080 um of wide met3 and met4, as in revision A. The
+centre lies in the channel between the rows. The farthest sinks are the port
+registers at the south-east corner, about 1,080 + 1,750 um of wire from the
+pin, against 1,080 + 1,980 um in revision A, whose tree measured 3.21 ns of
+insertion and 0.35 ns of skew at ss (run ``signoff_1_1_1``). We keep revision
+A's budget of 1.0 ns for the trunk and 2.3 ns for the tree, with 0.2 ns in
+reserve. The mirrored buffers' clock pins lie on other sides than in
+revision A (``clk0`` on the west side near the north edge, ``clk1`` on the
+channel edge). The tree measured 3.04 ns and 0.33 ns at ss (run record
+``compact_layout``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is revision A's: met1 rails, met4 straps of 1.6 um at 27.14 um and
+met5 straps of 1.6 um at 27.2 um, which cross the SRAMs and reach their met4
+rings, mirrored or not. The chip grid feeds both ends of every met5 strap.
+The block draws about the same current as revision A (89.6 mW in run
+``signoff_1_1_1``, 54 mW of it in the SRAMs) from 50 pairs of straps instead
+of 67, so each strap carries about 1.33 times the current over the same
+length. Revision A's drop of 0.28% scales to about 0.4%, well under the 3%
+limit.
+
+Congestion
+~~~~~~~~~~
+
+The channel between the rows is the hardest region. It carries the four
+analyzers' table logic, each buffer's read port, the analyzers' results west
+to the merger and the clock trunk, and every north-south net crosses it in
+one of the columns beside the buffers. We judged each placement by the
+overflow on each layer, the congestion map and the picture, and routed in
+detail only from a global route with no overflow.

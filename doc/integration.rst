@@ -580,6 +580,83 @@ OPEN for B and B1, on ``mutants`` alone, with the same figures as above and
 every own check passing (run ``signoff_1_1_1``). ``--release`` then gave
 SIGNOFF PASS for A1 and SIGNOFF FAIL for B1, on ``mutants`` alone.
 
+Compact derivative
+------------------
+
+Release 1.2 adds the compact derivative (``mbisr_compact``) for the smaller
+slot of the next microcontroller. It carries the release 1.1 function, so
+its register map, resets, boot sequence and ``ID`` (``0x4D420002``) are
+those of revisions A1 and B1, and software cannot tell it from them. It is a
+new layout from synthesis, not an ECO, and has its own netlist, scan chains
+and clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - revision B
+   * - die
+     - 2,185.46 x 1,370.88 um (2,996,003 um2)
+     - 2,185.46 x 1,827.84 um (3,994,671 um2)
+   * - core
+     - 2,165.22 x 1,349.12 um, from (10.12, 10.88) to (2,175.34, 1,360.00) um
+     - 2,165.22 x 1,806.08 um
+   * - south edge
+     - revision B's: every pin at the same x, on met2, in the same order, the
+       fuse group in slots 707 to 741
+     - the same
+   * - west edge (met3, 2.72 um)
+     - ring group y 36.4 to 322.0 um, repair chains 406.3 to 425.3 um,
+       ``rst_n``, ``scan_en``, ``clk`` and ``test_mode`` 675.6 to 697.3 um,
+       scan pins from 30.9 to 1,265.8 um
+     - ring group centred at y 1,175 um, repair chains at 520 um, ``clk``
+       at 914 um
+   * - supply pins
+     - ``vccd1`` 49 and ``vssd1`` 50 met5 straps at the chip grid's pitch
+     - 66 each
+   * - SRAMs
+     - lower buffers and both banks R0, upper buffers 2 and 3 MX
+     - all R0
+   * - test-port budgets
+     - read data 6.8 ns in, commands 6.25 ns out, in both modes
+     - the same
+   * - scan
+     - 7 core chains of 870 or 871 flops and the ring chain of 106
+     - 7 core chains of 864 to 884 flops in B1, the ring chain of 106
+
+The LEF obstructs li1 to met4 over the whole die, as for the other levels.
+The hub's wiring to the south edge is unchanged, since the south edge and its
+distance from the south-west corner are revision B's; the west edge's pins
+sit closer together and in another order from south to north, so the chip's
+wiring to them changes. The constraints (``constraints/mbisr_compact_func.sdc``
+and ``constraints/mbisr_compact_shift.sdc``) read revision B's port budgets.
+
+Figures of the first compact sign-off, run ``signoff_compact`` at commit
+``0799d78`` (run record ``compact_layout``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact derivative
+   * - setup ``func``, ss (ns)
+     - +0.561 (``u_ana3.read_ptr`` to ``u_port3.peak_fill``)
+   * - recovery ``shift``, ss (ns)
+     - +0.250 (``rst_n`` through the test-mode bypass)
+   * - hold, ff (ns)
+     - +0.096
+   * - command outputs against 6.25 ns, ss (ns)
+     - +4.097
+   * - insertion delay and skew, ss (ns)
+     - 3.041, 0.328
+   * - port registers about their mean, ss (ps)
+     - 150 (sign-off), 107 (own clock report)
+   * - power and static drop
+     - 88.5 mW, 0.41% (an estimate)
+   * - cells after layout
+     - 36,841, utilization 66.0%
+
 Checked and not checked
 -----------------------
 

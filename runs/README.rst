@@ -276,6 +276,41 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - mutants_1_1_1.rst
+   * - compact_place 1 to 9
+     - 0799d78 (settings as recorded)
+     - compact derivative, placement: ring pins, keep-outs, band and
+       channel heights and density tried in turn; overflow came from units
+       placed away from their pins, fixed at density 0.45
+     - -1.809 to +1.160 (ideal clocks)
+     - not recorded
+     - +0.030 (ideal clocks)
+     - 1,418 to 109,687 (placement settings); 0 to 1,103 (route settings)
+     - not routed
+     - die 2,996,003
+     - compact_layout.rst
+   * - compact_place 10
+     - 0799d78
+     - compact derivative, to GDS: 10 um kept free beside the read ports;
+       routed ECO buffered one reset branch for shift mode
+     - 0 (+0.544 func, +0.172 shift)
+     - 0
+     - +0.092
+     - 0
+     - 0 (router), 0 antenna
+     - die 2,996,003
+     - compact_layout.rst
+   * - signoff_compact
+     - 0799d78
+     - compact derivative, whole sign-off of the layout of compact_place
+       10: every check passed but ``record``, which had no row for the
+       level yet (SIGNOFF FAIL)
+     - 0 (+0.561 func, +0.250 shift recovery)
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - die 2,996,003
+     - compact_layout.rst
 
 RTL freeze
 ----------

@@ -12,6 +12,7 @@ set out_dir [file normalize [setting CLOCK_OUT $project/build/mbisr/clock]]
 set sdc [file normalize [setting CLOCK_SDC $project/constraints/mbisr_func.sdc]]
 set max_latency [setting CLOCK_MAX_LATENCY 3.5]
 set max_skew [setting CLOCK_MAX_SKEW 0.6]
+set max_port_offset [setting CLOCK_MAX_PORT_OFFSET 0.5]  ;# port registers from their mean
 set clock clk
 file mkdir $out_dir
 
@@ -165,9 +166,12 @@ foreach corner $corner_names {
     if {$high - $low > $max_skew} {
         lappend failures [format "%s: skew %.3f ns over %.3f ns" $corner [expr {$high - $low}] $max_skew]
     }
+    if {$port_off > $max_port_offset} {
+        lappend failures [format "%s: a port register %.3f ns from the mean, over %.3f ns" $corner $port_off $max_port_offset]
+    }
 }
 puts $table "registers [llength $registers], macro clock pins [llength $macros], port registers [dict size $port_registers], $group_label registers [llength $fuse_registers]"
-puts $table "limits: insertion delay $max_latency ns, skew $max_skew ns"
+puts $table "limits: insertion delay $max_latency ns, skew $max_skew ns, port registers $max_port_offset ns from their mean"
 foreach failure $failures {
     puts "clock_report: FAIL $failure"
     puts $table "FAIL $failure"
@@ -176,4 +180,4 @@ close $table
 if {[llength $failures]} {
     exit 1
 }
-puts "clock_report: PASS, [llength $registers] registers within $max_latency ns and $max_skew ns at every corner"
+puts "clock_report: PASS, [llength $registers] registers within $max_latency ns and $max_skew ns, port registers within $max_port_offset ns of their mean, at every corner"
