@@ -1,6 +1,6 @@
 --- scripts/check_floorplan.py
 +++ scripts/check_floorplan.py
-@@ -197,14 +197,16 @@
+@@ -208,14 +208,16 @@
  
  
  # EXPECTED PIN ORDER
@@ -19,17 +19,8 @@
  
  
  # NETLIST TRACING
-@@ -478,7 +480,7 @@
-     checks.expect(placed_names == wanted_names,
-                   "south pins differ from the hub's order" + first_difference(placed_names, wanted_names))
-     if south:
--        origin = south[0][0]
-+        origin = south[0][0] - expected.index(south[0][1]) * SOUTH_PITCH_UM if south[0][1] in expected else south[0][0]
-         for (x, name) in south:
-             if name in expected:
-                 slot = expected.index(name)
-@@ -500,6 +502,23 @@
-     print(f"pins: {len(south)} south, {len(west)} west")
+@@ -571,6 +573,23 @@
+     print(f"reference: {len(wanted) - len(moved)} of {len(wanted)} south pins where revision B has them")
  
  
 +# Every pin but the fuse group lies where revision A has it.
@@ -52,7 +43,7 @@
  def first_difference(placed, wanted):
      for index, (have, want) in enumerate(zip(placed, wanted)):
          if have != want:
-@@ -585,13 +604,14 @@
+@@ -658,6 +677,7 @@
      parser.add_argument("--settings", default="flow/mbisr/setup.tcl")
      parser.add_argument("--limits", default="signoff/mbisr.limits.toml")
      parser.add_argument("--lef", action="append", default=[], help="LEF files; the kit's by default")
@@ -60,19 +51,20 @@
      options = parser.parse_args()
  
      lefs = options.lef or (
-         [os.path.expandvars("$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")]
-         + sorted(glob.glob(os.path.expandvars("$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef"))))
-     checks = Checks()
--    for path in [options.def_file, options.netlist, options.settings, options.limits] + lefs:
-+    for path in [options.def_file, options.netlist, options.settings, options.limits, options.reference_def] + lefs:
+@@ -667,7 +687,7 @@
+     if options.compact and not options.south_reference:
+         print("FAIL: the compact derivative is checked against a --south-reference layout")
+         return 1
+-    for path in [options.def_file, options.netlist, options.settings, options.limits] + lefs \
++    for path in [options.def_file, options.netlist, options.settings, options.limits, options.reference_def] + lefs \
+             + ([options.south_reference] if options.compact else []):
          if not os.path.isfile(path):
              print(f"FAIL: {path} is missing")
-             return 1
-@@ -605,6 +625,7 @@
-     check_outline(checks, layout, masters, options.netlist)
-     check_macros(checks, layout, masters)
-     check_pins(checks, layout)
-+    check_reference_pins(checks, layout, read_def(options.reference_def))
+@@ -686,6 +706,7 @@
+         check_south_reference(checks, layout, read_def(options.south_reference, pins_only=True))
+     else:
+         check_pins(checks, layout)
++        check_reference_pins(checks, layout, read_def(options.reference_def))
      check_routing(checks, layout)
      check_scan(checks, layout, masters)
  

@@ -30,6 +30,15 @@ RING_CHAIN = 7
 SCAN_FANOUT_LIMIT = 64
 SITE_UM = (0.46, 2.72)
 
+# COMPACT DERIVATIVE
+# Revision A's width and south row in at most 3,000,000 um2, with the upper fail buffers mirrored.
+COMPACT_DIE_WIDTH_UM = 2185.46
+COMPACT_MAX_DIE_AREA_UM2 = 3000000.0
+COMPACT_UTILIZATION_PCT = 61.5
+COMPACT_UPPER_ORIENT = "MX"
+COMPACT_ORIENTATIONS = {"u_fbuf0": "N", "u_fbuf1": "N", "u_fbuf2": "FS", "u_fbuf3": "FS", "u_bank0": "N", "u_bank1": "N"}
+ORIENTATION_NAMES = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+
 
 class Checks:
     def __init__(self):
@@ -90,7 +99,7 @@ def section(text, name):
     return match.group(1) if match else ""
 
 
-def read_def(path):
+def read_def(path, pins_only=False):
     with open(path) as handle:
         text = handle.read()
     layout = {}
@@ -107,7 +116,7 @@ def read_def(path):
                       max(r[2] for r in rows), max(r[3] for r in rows)) if rows else None
 
     components = {}
-    for words in def_statements(section(text, "COMPONENTS")):
+    for words in def_statements("" if pins_only else section(text, "COMPONENTS")):
         if words[0] != "-":
             continue
         entry = {"master": words[2], "place": None, "orient": None, "status": None}
@@ -138,6 +147,8 @@ def read_def(path):
                 entry["place"] = (int(words[index + 2]) / units, int(words[index + 3]) / units)
         pins[words[1]] = entry
     layout["pins"] = pins
+    if pins_only:
+        return layout
 
     nets = {}
     routed_layers = {}
@@ -314,13 +325,21 @@ def is_scan_flop(master):
 
 
 # CHECKS
-def check_settings(checks, settings, limits):
+def check_settings(checks, settings, limits, compact=False):
     def value(name):
         return settings.get(name)
 
-    checks.expect(value("utilization") == f"{UTILIZATION_PCT:g}",
-                  f"setting utilization is {value('utilization')}, not {UTILIZATION_PCT:g}")
-    checks.expect(value("aspect") == f"{ASPECT:g}", f"setting aspect is {value('aspect')}, not {ASPECT:g}")
+    if compact:
+        checks.expect(value("die_width") == f"{COMPACT_DIE_WIDTH_UM:g}",
+                      f"setting die_width is {value('die_width')}, not {COMPACT_DIE_WIDTH_UM:g}")
+        checks.expect(value("max_die_area") is not None and float(value("max_die_area")) <= COMPACT_MAX_DIE_AREA_UM2,
+                      f"setting max_die_area is {value('max_die_area')}, over {COMPACT_MAX_DIE_AREA_UM2:.0f} um2")
+        checks.expect(value("upper_orient") == COMPACT_UPPER_ORIENT,
+                      f"setting upper_orient is {value('upper_orient')}, not {COMPACT_UPPER_ORIENT}")
+    else:
+        checks.expect(value("utilization") == f"{UTILIZATION_PCT:g}",
+                      f"setting utilization is {value('utilization')}, not {UTILIZATION_PCT:g}")
+        checks.expect(value("aspect") == f"{ASPECT:g}", f"setting aspect is {value('aspect')}, not {ASPECT:g}")
     checks.expect(value("macro_channel") is not None and float(value("macro_channel")) >= MACRO_CHANNEL_UM,
                   f"setting macro_channel is {value('macro_channel')}, under {MACRO_CHANNEL_UM:g} um")
     checks.expect(value("macro_halo") is not None and float(value("macro_halo")) >= MACRO_HALO_UM,
@@ -328,8 +347,9 @@ def check_settings(checks, settings, limits):
     checks.expect(value("south_layer") == SOUTH_LAYER, f"setting south_layer is {value('south_layer')}")
     checks.expect(value("south_pitch") == f"{SOUTH_PITCH_UM:g}", f"setting south_pitch is {value('south_pitch')}")
     checks.expect(value("south_slots") == str(SOUTH_SLOTS), f"setting south_slots is {value('south_slots')}")
-    checks.expect(value("south_spare_slots") == str(SOUTH_SPARE_SLOTS),
-                  f"setting south_spare_slots is {value('south_spare_slots')}")
+    # The compact's flow calls the spare slots free, since its fuse group fills the east end already.
+    spare = "south_free_slots" if compact else "south_spare_slots"
+    checks.expect(value(spare) == str(SOUTH_SPARE_SLOTS), f"setting {spare} is {value(spare)}")
     checks.expect(value("scan_chains") == str(SCAN_CHAINS), f"setting scan_chains is {value('scan_chains')}")
     checks.expect(value("ring_chain") == str(RING_CHAIN), f"setting ring_chain is {value('ring_chain')}")
     top = limits.get("routing", {}).get("top_layer")
@@ -354,14 +374,26 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_outline(checks, layout, masters, netlist_path):
+def check_outline(checks, layout, masters, netlist_path, compact=False):
     core = layout["core"]
     if not checks.expect(core is not None, "the layout has no rows"):
         return
     width = core[2] - core[0]
     height = core[3] - core[1]
-    checks.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                  f"core aspect is {width / height:.3f}, not {ASPECT}")
+    die = layout["die"]
+    if compact:
+        die_width = die[2] - die[0]
+        die_area = die_width * (die[3] - die[1])
+        checks.expect(die[:2] == [0.0, 0.0], f"the die starts at {die[0]:g} {die[1]:g}, not at 0 0")
+        checks.expect(abs(die_width - COMPACT_DIE_WIDTH_UM) < 0.001,
+                      f"die width is {die_width:.2f} um, not {COMPACT_DIE_WIDTH_UM}")
+        checks.expect(die_area <= COMPACT_MAX_DIE_AREA_UM2,
+                      f"die area is {die_area:.0f} um2, over {COMPACT_MAX_DIE_AREA_UM2:.0f} um2")
+        target = COMPACT_UTILIZATION_PCT
+    else:
+        checks.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                      f"core aspect is {width / height:.3f}, not {ASPECT}")
+        target = UTILIZATION_PCT
     area = 0.0
     missing = set()
     for _, master in netlist_instances(netlist_path):
@@ -372,23 +404,28 @@ def check_outline(checks, layout, masters, netlist_path):
             missing.add(master)
     checks.expect(not missing, f"netlist masters without a LEF: {sorted(missing)[:5]}")
     starting = 100.0 * area / (width * height)
-    checks.expect(abs(starting - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                  f"starting utilization is {starting:.2f}%, not {UTILIZATION_PCT}%")
+    checks.expect(abs(starting - target) <= UTILIZATION_TOLERANCE,
+                  f"starting utilization is {starting:.2f}%, not {target}%")
     placed = 0.0
     for entry in layout["components"].values():
         master = masters.get(entry["master"])
         if master and "SPACER" not in master["class"]:
             placed += master["size"][0] * master["size"][1]
-    print(f"core {width:.2f} x {height:.2f} um, die {layout['die'][2]:.2f} x {layout['die'][3]:.2f} um, "
-          f"starting utilization {starting:.2f}%, placed {100.0 * placed / (width * height):.2f}%")
+    print(f"core {width:.2f} x {height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
+          f"starting utilization {starting:.2f}%, placed {100.0 * placed / (width * height):.2f}%"
+          + (f", die area {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2" if compact else ""))
 
 
-def check_macros(checks, layout, masters):
+def check_macros(checks, layout, masters, orientations=None):
     boxes = macro_boxes(layout, masters)
     core = layout["core"]
     checks.expect(len(boxes) == 6, f"{len(boxes)} macros, not 6")
     for name, (master, orient, box) in sorted(boxes.items()):
-        checks.expect(orient == "N", f"{name} is placed {orient}, not R0")
+        wanted = "N"
+        for unit, unit_orient in (orientations or {}).items():
+            if re.search(rf"(^|[./]){unit}([./]|$)", name):
+                wanted = unit_orient
+        checks.expect(orient == wanted, f"{name} is placed {orient}, not {ORIENTATION_NAMES.get(wanted, wanted)}")
         checks.expect(layout["components"][name]["status"] in ("FIXED", "FIRM", "PLACED"), f"{name} is not placed")
         for axis, (low, site) in enumerate(zip(core[:2], SITE_UM)):
             offset = (box[axis] - low) / site
@@ -453,7 +490,7 @@ def check_macros(checks, layout, masters):
                 checks.expect(covered, f"no soft blockage in the channel east of {first}")
 
 
-def check_pins(checks, layout):
+def check_pins(checks, layout, expected=None):
     pins = layout["pins"]
     die = layout["die"]
     signal_pins = {name: pin for name, pin in pins.items()
@@ -471,14 +508,14 @@ def check_pins(checks, layout):
             checks.expect(False, f"pin {name} is on neither the south nor the west edge")
         checks.expect(pin["layer"] in SIGNAL_LAYERS, f"pin {name} is on {pin['layer']}")
     south.sort()
-    expected = south_order()
+    expected = expected or south_order()
     checks.expect(len(expected) == SOUTH_SLOTS, "the south order has the wrong slot count")
     placed_names = [name for _, name in south]
     wanted_names = [name for name in expected if name]
     checks.expect(placed_names == wanted_names,
                   "south pins differ from the hub's order" + first_difference(placed_names, wanted_names))
     if south:
-        origin = south[0][0]
+        origin = south[0][0] - expected.index(south[0][1]) * SOUTH_PITCH_UM if south[0][1] in expected else south[0][0]
         for (x, name) in south:
             if name in expected:
                 slot = expected.index(name)
@@ -498,6 +535,40 @@ def check_pins(checks, layout):
         checks.expect(abs(pins["clk"]["place"][1] - middle) <= 0.01 * (die[3] - die[1]),
                       "clk is not at the middle of the west edge")
     print(f"pins: {len(south)} south, {len(west)} west")
+
+
+def south_pins(layout):
+    die = layout["die"]
+    return sorted((pin["place"][0], name) for name, pin in layout["pins"].items()
+                  if pin["box"] is not None and pin["use"] not in ("POWER", "GROUND")
+                  and pin["place"][1] + pin["box"][1] <= die[1] + 1e-6)
+
+
+# Revision B's south row: the fuse group moved to the spare slots at the east end, in its order.
+def fuse_east(order):
+    fuse = order[:SOUTH_SPARE_SLOTS]
+    return [""] * SOUTH_SPARE_SLOTS + order[SOUTH_SPARE_SLOTS:SOUTH_SLOTS - SOUTH_SPARE_SLOTS] + fuse
+
+
+# Every south pin where revision B's final layout has it, on the same layer.
+def check_south_reference(checks, layout, reference):
+    south = south_pins(layout)
+    wanted = south_pins(reference)
+    names = [name for _, name in south]
+    wanted_names = [name for _, name in wanted]
+    checks.expect(names == wanted_names,
+                  "south pins differ from revision B's in name or order" + first_difference(names, wanted_names))
+    pins = layout["pins"]
+    moved = []
+    for x, name in wanted:
+        pin = pins.get(name)
+        if pin is None:
+            moved.append(f"{name} (missing)")
+        elif abs(pin["place"][0] - x) > 0.0005 or pin["layer"] != reference["pins"][name]["layer"]:
+            moved.append(f"{name} ({pin['place'][0]:.3f} um on {pin['layer']}, "
+                         f"not {x:.3f} um on {reference['pins'][name]['layer']})")
+    checks.expect(not moved, f"{len(moved)} south pins off revision B's place, such as {', '.join(moved[:2])}")
+    print(f"reference: {len(wanted) - len(moved)} of {len(wanted)} south pins where revision B has them")
 
 
 def first_difference(placed, wanted):
@@ -582,6 +653,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--netlist", required=True, help="synthesized netlist the outline was sized from")
+    parser.add_argument("--compact", action="store_true", help="hold the layout to the compact derivative's targets")
+    parser.add_argument("--south-reference", help="revision B's final layout, whose south row the compact keeps")
     parser.add_argument("--settings", default="flow/mbisr/setup.tcl")
     parser.add_argument("--limits", default="signoff/mbisr.limits.toml")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; the kit's by default")
@@ -591,7 +664,11 @@ def main():
         [os.path.expandvars("$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")]
         + sorted(glob.glob(os.path.expandvars("$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef"))))
     checks = Checks()
-    for path in [options.def_file, options.netlist, options.settings, options.limits] + lefs:
+    if options.compact and not options.south_reference:
+        print("FAIL: the compact derivative is checked against a --south-reference layout")
+        return 1
+    for path in [options.def_file, options.netlist, options.settings, options.limits] + lefs \
+            + ([options.south_reference] if options.compact else []):
         if not os.path.isfile(path):
             print(f"FAIL: {path} is missing")
             return 1
@@ -601,10 +678,14 @@ def main():
     with open(options.limits, "rb") as handle:
         limits = tomllib.load(handle)
 
-    check_settings(checks, settings, limits)
-    check_outline(checks, layout, masters, options.netlist)
-    check_macros(checks, layout, masters)
-    check_pins(checks, layout)
+    check_settings(checks, settings, limits, options.compact)
+    check_outline(checks, layout, masters, options.netlist, options.compact)
+    check_macros(checks, layout, masters, COMPACT_ORIENTATIONS if options.compact else None)
+    if options.compact:
+        check_pins(checks, layout, fuse_east(south_order()))
+        check_south_reference(checks, layout, read_def(options.south_reference, pins_only=True))
+    else:
+        check_pins(checks, layout)
     check_routing(checks, layout)
     check_scan(checks, layout, masters)
 

@@ -26,11 +26,26 @@ def pin_position(text, name):
     return pattern
 
 
+# The flop whose SCD takes scan_in[chain], through the port and hold buffers of a final layout,
+# and the place of that terminal in the text.
+def chain_head(layout, chain):
+    line = re.search(r"^    - \S+ \( PIN scan_in\[" + str(chain) + r"\] \).*$", layout, re.M)
+    for _ in range(16):
+        terminals = list(re.finditer(r"\( (\S+) (\S+) \)", line.group(0)))
+        heads = [terminal for terminal in terminals if terminal.group(2) == "SCD"]
+        if heads:
+            return heads[0].group(1), line.start() + heads[0].start(1), line.start() + heads[0].end(1)
+        buffer = [terminal.group(1) for terminal in terminals if terminal.group(2) == "A"][0]
+        line = re.search(r"^    - \S+ .*\( " + re.escape(buffer) + r" X \).*$", layout, re.M)
+    raise ValueError(f"no head flop found for chain {chain}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--compact", action="store_true", help="the compact derivative's faults")
     options = parser.parse_args()
     with open(options.def_file) as handle:
         layout = handle.read()
@@ -65,22 +80,63 @@ def main():
     write(options.out, "halo_intrusion", "1 cells inside a macro halo", intruded)
 
     # the heads of a core chain and the ring chain trade places, so both chains cross clocks
-    heads = {}
-    for chain in (0, 7):
-        match = re.search(r"^    - (\S+) \( PIN scan_in\[" + str(chain) + r"\] \) \( (\S+) SCD \)", layout, re.M)
-        heads[chain] = match
-    crossed = layout
-    for chain, other in ((0, 7), (7, 0)):
-        line = heads[chain].group(0)
-        crossed = crossed.replace(line, line.replace(f"( {heads[chain].group(2)} SCD )", f"( @{other} SCD )"))
-    crossed = crossed.replace("@7", heads[7].group(2)).replace("@0", heads[0].group(2))
+    core_head, core_start, core_end = chain_head(layout, 0)
+    ring_head, ring_start, ring_end = chain_head(layout, 7)
+    first, second = sorted([(core_start, core_end, ring_head), (ring_start, ring_end, core_head)])
+    crossed = layout[:first[0]] + first[2] + layout[first[1]:second[0]] + second[2] + layout[second[1]:]
     write(options.out, "chain_crossing", "chain 0 holds", crossed)
 
     # settings that leave the targets
-    write(options.out, "utilization_setting", "setting utilization is 40", source=options.def_file,
-          settings=re.sub(r"(set utilization \[setting UTILIZATION )46\]", r"\g<1>40]", settings))
+    if not options.compact:
+        write(options.out, "utilization_setting", "setting utilization is 40", source=options.def_file,
+              settings=re.sub(r"(set utilization \[setting UTILIZATION )46\]", r"\g<1>40]", settings))
     write(options.out, "layer_setting", "setting signal_layers", source=options.def_file,
           settings=settings.replace("set signal_layers met1-met4", "set signal_layers met1-met5"))
+    if options.compact:
+        compact_faults(options, layout, settings)
+
+
+# COMPACT DERIVATIVE
+def compact_faults(options, layout, settings):
+    # the whole south row one slot east, in order and on the pitch, but off revision B's places
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", layout).group(1))
+    start = layout.index("\nPINS ")
+    end = layout.index("\nEND PINS", start)
+    pins = layout[start:end]
+    bottom = int(re.search(r"DIEAREA \( -?\d+ (-?\d+) \)", layout).group(1))
+
+    pattern = re.compile(r"(- \S+ \+ NET [^;]*?\+ LAYER \S+ \( -?\d+ (-?\d+) \) [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)")
+    shifted = 0
+
+    def shift(match):
+        nonlocal shifted
+        low, x, y = int(match.group(2)), int(match.group(3)), int(match.group(4))
+        if y + low > bottom:
+            return match.group(0)
+        shifted += 1
+        return f"{match.group(1)}{x + round(2.9 * units)} {y}"
+
+    moved_pins = pattern.sub(shift, pins)
+    assert shifted > 700
+    write(options.out, "south_row_shifted", "[0-9]+ south pins off revision B's place",
+          layout[:start] + moved_pins + layout[end:])
+
+    # an upper fail buffer left in R0
+    upright, count = re.subn(r"(- \S*u_fbuf2\S* sky130_sram_2kbyte\S* \+ \w+ \( -?\d+ -?\d+ \) )FS ;",
+                             r"\1N ;", layout)
+    assert count == 1
+    write(options.out, "upper_buffer_upright", "\\S*u_fbuf2\\S* is placed N, not MX", upright)
+
+    # a die wider than revision A's, and one taller than the area allows
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", layout)
+    wider = layout[:die.start(3)] + str(int(die.group(3)) + round(5.0 * units)) + layout[die.end(3):]
+    write(options.out, "die_width", "die width is [0-9.]+ um, not 2185.46", wider)
+    taller = layout[:die.start(4)] + str(int(die.group(4)) + round(30.0 * units)) + layout[die.end(4):]
+    write(options.out, "die_area", "die area is [0-9]+ um2, over 3000000 um2", taller)
+
+    # the upper row upright in the settings
+    write(options.out, "upper_orient_setting", "setting upper_orient is R0, not MX", source=options.def_file,
+          settings=re.sub(r"^set upper_orient MX\b", "set upper_orient R0", settings, flags=re.M))
 
 
 if __name__ == "__main__":
