@@ -43,6 +43,20 @@ mbisr_b1,setup_slack_ns,0.886267
 mbisr_b1,synth_cells,27216
 mbisr_b1,timed_endpoints,32753
 mbisr_b1,wire_length_um,3.15772e+06
+mbisr_compact,bench_port_ops_per_cycle,3.9985
+mbisr_compact,cell_area_um2,387387
+mbisr_compact,core_area_um2,2.92114e+06
+mbisr_compact,die_area_um2,2.996e+06
+mbisr_compact,excepted_endpoints,4960
+mbisr_compact,exceptions,9
+mbisr_compact,hold_slack_ns,0.096244
+mbisr_compact,max_delays_ns,12.5
+mbisr_compact,period_ns,12.5
+mbisr_compact,power_mw,88.5039
+mbisr_compact,setup_slack_ns,0.249918
+mbisr_compact,synth_cells,27193
+mbisr_compact,timed_endpoints,32753
+mbisr_compact,wire_length_um,2.6493e+06
 mbisr_revb,bench_port_ops_per_cycle,3.9985
 mbisr_revb,cell_area_um2,399259
 mbisr_revb,cells_touched,709
