@@ -125,7 +125,7 @@ derivative to its own outline instead.
    * - quantity
      - value
    * - synthesized cells, release 1.1 at ``CAND_DEPTH`` 12
-     - 27,216 cells, 277,237 um2, 6,202 registers
+     - 27,193 cells, 277,217 um2, 6,202 registers
    * - SRAM area
      - 1,519,579 um2
    * - die width (revision A)

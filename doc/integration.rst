@@ -12,7 +12,9 @@ The two revisions have the same RTL, outline and west edge. Revision B moves
 the fuse pins on the south edge and carries tighter test-port budgets.
 Everything else below holds for both. Release 1.1 adds revisions A1 and B1,
 a functional ECO of A and B with the same pins, outline and grid (section
-Release 1.1).
+Release 1.1). Release 1.2 adds the compact derivative, a new layout of the
+release 1.1 function in a smaller die with revision B's south edge (section
+Compact derivative).
 
 Outline and pins
 ----------------
@@ -657,6 +659,14 @@ Figures of the first compact sign-off, run ``signoff_compact`` at commit
    * - cells after layout
      - 36,841, utilization 66.0%
 
+From a clean checkout of release 1.2 (commit ``8d0789d``) ``make signoff``
+rebuilt the derivative with the same figures and gave SIGNOFF PASS, and
+``--release`` gave SIGNOFF PASS as well (run ``release_1_2``).
+``make handoff-compact`` builds its views into ``build/mbisr_compact/handoff``
+and reads each back (``HANDOFF revision compact PASS``), and
+``make handoff-check-fault-compact`` plants 8 faults in copies of them, each
+of which a read-back rejected.
+
 Checked and not checked
 -----------------------
 
@@ -719,7 +729,7 @@ integration:
 Open items:
 
 - The sign-off's ``mutants`` check is open under a ``tool:`` row in
-  ``signoff/pending`` (``mbisr*:mutants:all``), for all four revisions. Its
+  ``signoff/pending`` (``mbisr*:mutants:all``), for all five levels. Its
   draw over all modules meets the bar of 26 of 30 only when the command's
   proof replaces mutant 19 (equivalent); the other survivors, 2, 9, 18 and
   33, can be caught by no sequence at the ports (``runs/mutants_1_0_1.rst``,
@@ -734,7 +744,8 @@ Open items:
   and not PASS, and ``make signoff`` and ``--release`` fail on it; where the
   proof finishes, the check passes with a note on the row. In its place,
   ``make check-mutant19`` (and ``release11-check-mutant19`` on the changed
-  RTL) proves the mutant equal to the RTL with the project's equivalence
+  RTL, which the compact derivative carries too) proves the mutant equal to
+  the RTL with the project's equivalence
   checker, and its fault test sees a changed ID read fail that proof; both
   run with the own checks of every sign-off and in CI. While the row
   stands, a fall of the draw to 25 of 30 for another reason would also show
@@ -770,3 +781,11 @@ Open items:
   crossings and the shift mode are timed flat at the chip, on the netlist and
   SPEF (integration notes, section Constraints and views).
 - The block is flat, so flat timing across a hierarchy does not apply to it.
+- The compact derivative's west edge differs from revision B's (section
+  Compact derivative), so the chip's wiring to it changes. Its clock slew at
+  tt is 141.8 ps against the sign-off's 150 ps limit. Its early sign-off
+  notes that the release 1.1 design file names revision A's functional
+  constraints, while the derivative's configuration lists its own.
+- In run ``release_1_2`` the ``mutants`` check left A1 OPEN, on the proof of
+  mutant 19 (above); every other check and every own check passed at all
+  five levels.

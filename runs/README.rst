@@ -311,6 +311,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 2,996,003
      - compact_layout.rst
+   * - release_1_2
+     - 8d0789d
+     - all five levels to GDS from a clean checkout; ``make signoff``: A,
+       B, B1 and compact PASS, A1 OPEN on mutants alone (proof of 19 cut
+       off, under the ``tool:`` row); every own check passed; ``--release``
+       of the compact derivative: PASS
+     - 0 (compact +0.250)
+     - 0
+     - +0.096 (compact)
+     - 0
+     - 0
+     - die 2,996,003 (compact)
+     - release_1_2.rst
 
 RTL freeze
 ----------

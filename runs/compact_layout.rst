@@ -3,7 +3,8 @@ Compact derivative: floorplan to route
 
 These runs took the compact derivative from its first floorplan to a clean
 route. The netlist is the release 1.1 RTL at ``CAND_DEPTH`` 12 from
-``make compact-synth``: 27,216 cells, 277,237 um2, 6,202 registers. Every
+``make compact-synth``, with the derivative's own constraints: 27,193 cells,
+277,217 um2, 6,202 registers. Every
 run used 8 threads, but for the two density runs, which used 4 each side by
 side (run 9 gave the same placement again at 8). Each placement was judged
 by the overflow of its own global route (adjustments 0.45, 0.35, 0.1 and 0.1
