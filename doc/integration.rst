@@ -667,6 +667,121 @@ and reads each back (``HANDOFF revision compact PASS``), and
 ``make handoff-check-fault-compact`` plants 8 faults in copies of them, each
 of which a read-back rejected.
 
+Clock report and feed point faults
+----------------------------------
+
+The clock report and the feed point check are held to planted faults, as
+the other own checks are. Each fault target first runs its check on the
+level's final layout, which must pass. It then runs the same check on copies
+of that check's input, each with one fault, and passes only when the check
+fails on every copy with the failure named for that fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - copied input
+     - planted fault
+     - required failure
+   * - ``clock-report-fault``
+     - the parasitics at ss, tt and ff that the clock report extracted
+     - 1 pF more on the driver of the largest leaf that clocks only
+       analyzer registers
+     - skew over 0.6 ns at ss
+   * - ``clock-report-fault``
+     - the same
+     - 1 pF more on the driver of the leaf of the register behind ``tp0_we``
+     - that port register more than 0.5 ns from the port registers' mean
+       at ss
+   * - ``power-sources-fault``
+     - the final DEF
+     - the middle ``vccd1`` met5 strap moved halfway to the next ``vssd1``
+       strap
+     - feed points that differ from the committed file and hold the moved
+       strap's ends
+   * - ``power-sources-fault``
+     - the same
+     - the middle ``vssd1`` strap removed
+     - two ``vssd1`` feed points fewer, and a difference from the committed
+       file
+
+The other levels have the same targets with the prefixes ``eco-``, ``a1-``,
+``b1-`` and ``compact-`` (``eco-clock-report-fault`` and so on). They need
+the final layout, so CI does not run them. We ran each target once on the
+layouts that commit ``5cff880`` builds, with the targets not yet committed.
+The intact reports passed with the figures of the Targets table in the
+README, and every planted fault was caught. The ss figures of the loaded
+copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - skew, analyzer leaf loaded (ns)
+     - port register from the mean, ``tp0_we`` leaf loaded (ns)
+     - feed point faults caught
+   * - A
+     - 0.933
+     - 0.634
+     - 2 of 2
+   * - B
+     - 0.937
+     - 0.633
+     - 2 of 2
+   * - A1
+     - 0.952
+     - 0.635
+     - 2 of 2
+   * - B1
+     - 0.952
+     - 0.630
+     - 2 of 2
+   * - compact
+     - 0.910
+     - 0.662
+     - 2 of 2
+
+The load also takes the insertion delay over 3.5 ns at ss. At tt and ff the
+port register fault stays within its limit, so only the ss corner is
+required.
+
+Design files of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sign-off configuration names a design file whose ``flow.sdc`` is the
+level's own functional constraints, the file that its ``func`` mode lists.
+The copies for B, B1 and the compact derivative are written by
+``scripts/level_design.py`` and differ from their source in ``flow.sdc``
+alone. Make writes them before the sign-off of these levels and before the
+compact's early sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design file
+     - ``flow.sdc``
+   * - A
+     - ``design.json``
+     - ``constraints/mbisr_func.sdc``
+   * - B
+     - ``build/designs/mbisr_revb.json``, from ``design.json``
+     - ``eco/constraints/mbisr_revb_func.sdc``
+   * - A1
+     - ``build/release_1_1/src/design.json``, the release 1.1 copy
+     - ``constraints/mbisr_func.sdc``
+   * - B1
+     - ``build/designs/mbisr_b1.json``, from the release 1.1 copy
+     - ``eco/constraints/mbisr_revb_func.sdc``
+   * - compact
+     - ``build/designs/mbisr_compact.json``, from the release 1.1 copy
+     - ``constraints/mbisr_compact_func.sdc``
+
+With ``--only lock,design`` all five levels gave the same items before and
+after the change, and the compact's early sign-off no longer notes that its
+design file names revision A's functional constraints. Its other items,
+notes and figures stayed the same.
+
 Checked and not checked
 -----------------------
 

@@ -20,8 +20,8 @@ define eco_stage
 		-- bash -o pipefail -c '$(ECO_ENV) $(PNR) $(2) 2>&1 | tee $(ECO_DIR)/logs/$(1).log'
 endef
 
-.PHONY: eco eco-edit eco-route eco-final eco-gds eco-equiv eco-power-sources eco-clock-report eco-check-floorplan \
-	eco-check-floorplan-fault eco-check-scan eco-check-xprop eco-signoff
+.PHONY: eco eco-edit eco-route eco-final eco-gds eco-equiv eco-power-sources eco-power-sources-fault eco-clock-report \
+	eco-clock-report-fault eco-check-floorplan eco-check-floorplan-fault eco-check-scan eco-check-xprop eco-signoff
 
 # EDIT
 # Fuse pins to the east end of the south row, the fuse link's registers and gates beside them on
@@ -62,12 +62,18 @@ eco-power-sources: eco-final
 	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/6_final.def --out $(ECO_DIR)/power_sources.toml
 	cmp $(ECO_DIR)/power_sources.toml $(POWER_SOURCES) || { echo "eco-power-sources: the grid differs from revision A's"; exit 1; }
 
+eco-power-sources-fault: eco-power-sources
+	$(call power_sources_fault,$@,$(ECO_DIR)/6_final.def,$(POWER_SOURCES),$(ECO_CHECKS_DIR)/power_sources_fault)
+
 # CLOCK FIGURES
 eco-clock-report: eco-final
 	mkdir -p $(ECO_DIR)/clock
 	CLOCK_DEF=$(ECO_DIR)/6_final.def CLOCK_OUT=$(ECO_DIR)/clock CLOCK_SDC=$(ECO_FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee $(ECO_DIR)/clock/clock_report.log'
+
+eco-clock-report-fault: eco-clock-report
+	$(call clock_report_fault,$@,$(ECO_DIR)/6_final.def,$(ECO_DIR)/clock,$(ECO_FUNC_SDC),$(ECO_CHECKS_DIR)/clock_fault)
 
 # FLOORPLAN AND SCAN CHECK
 # Revision B's pin order comes from a patched copy of the check: the fuse group in the last slots
@@ -102,8 +108,15 @@ eco-check-scan: eco-final
 eco-check-xprop: eco-final
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
+# DESIGN FILE
+# design.json names revision A's functional constraints, so revision B's sign-off reads a copy that
+# names its own.
+ECO_DESIGN = build/designs/$(TOP)_revb.json
+$(ECO_DESIGN): design.json scripts/level_design.py
+	$(PYTHON) scripts/level_design.py --design design.json --sdc $(ECO_FUNC_SDC) --out $@
+
 # WHOLE SIGN-OFF OF REVISION B
-eco-signoff: eco-gds eco-power-sources
+eco-signoff: eco-gds eco-power-sources $(ECO_DESIGN)
 	mkdir -p $(ECO_SIGNOFF_OUT)
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_$(TOP)_revb.log 2>&1 || status=1; \

@@ -193,3 +193,57 @@ check-mutant19: $(SRAM_LIBS)
 
 check-mutant19-fault: $(SRAM_LIBS)
 	$(call mutant19_fault,$@,$(CHECKS_DIR)/mutant19_fault,$(RTL_FILES))
+
+# CLOCK REPORT FAULTS
+# Copies of the parasitics that the clock report extracted, each with 1 pF more on the driver of
+# one clock leaf, must fail the report on that leaf: a leaf of analyzer registers on the skew, and
+# the leaf of the register behind tp0_we on that port register's distance from the mean.
+CLOCK_FAULT_LOAD ?= 1
+
+# $(call clock_report_fault,target,final DEF,parasitics,functional SDC,fault folder)
+define clock_report_fault
+	rm -rf $(5)
+	mkdir -p $(5)
+	$(PYTHON) tests/cases/clock_faults.py --def $(2) --spef-dir $(3) --load $(CLOCK_FAULT_LOAD) --out $(5)
+	@set -e; for fault in $(5)/*.expect; do \
+		name=$$(basename $$fault .expect); base=$(5)/$$name; expect="clock_report: FAIL $$(cat $$fault)"; \
+		if CLOCK_DEF=$(2) CLOCK_OUT=$$base.report CLOCK_SPEF_DIR=$$base CLOCK_SDC=$(4) SRAM_VIEWS=$(SRAM_VIEWS) \
+			CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+			$(PNR) scripts/clock_report.tcl > $$base.log 2>&1; then \
+			echo "$(1): $$name was not caught"; exit 1; \
+		fi; \
+		grep -qE "$$expect" $$base.log || \
+			{ echo "$(1): $$name failed for another reason"; grep -v WARNING $$base.log | tail -20; exit 1; }; \
+		echo "$(1): $$name caught: $$(grep -m1 -E "$$expect" $$base.log)"; \
+	done
+endef
+
+.PHONY: clock-report-fault
+clock-report-fault: clock-report
+	$(call clock_report_fault,$@,$(LAYOUT_DIR)/6_final.def,$(or $(CLOCK_SPEF_DIR),$(CLOCK_DIR)),$(FUNC_SDC),$(CHECKS_DIR)/clock_fault)
+
+# POWER FEED POINT FAULTS
+# Copies of the final DEF, one with a vccd1 strap moved off its track and one without a vssd1
+# strap. The feed points derived from each must differ from the committed ones at that strap.
+
+# $(call power_sources_fault,target,final DEF,committed feed points,fault folder)
+define power_sources_fault
+	rm -rf $(4)
+	mkdir -p $(4)
+	$(PYTHON) tests/cases/strap_faults.py --def $(2) --out $(4)
+	@set -e; for fault in $(4)/*.def; do \
+		name=$$(basename $$fault .def); base=$(4)/$$name; \
+		$(PYTHON) scripts/power_sources.py --def $$fault --out $$base.toml > $$base.log 2>&1 || \
+			{ echo "$(1): $$name failed for another reason"; cat $$base.log; exit 1; }; \
+		if cmp $$base.toml $(3) >> $$base.log 2>&1; then \
+			echo "$(1): $$name was not caught"; exit 1; \
+		fi; \
+		grep -qF "$$(cat $$base.expect)" $$base.log $$base.toml || \
+			{ echo "$(1): $$name failed for another reason"; cat $$base.log; exit 1; }; \
+		echo "$(1): $$name caught: $$(head -1 $$base.log | cut -d' ' -f2-), $$(tail -1 $$base.log | sed 's/.* differ: /differs from the committed points at /')"; \
+	done
+endef
+
+.PHONY: power-sources-fault
+power-sources-fault: power-sources
+	$(call power_sources_fault,$@,$(BUILD)/6_final.def,$(POWER_SOURCES),$(CHECKS_DIR)/power_sources_fault)

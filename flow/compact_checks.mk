@@ -6,8 +6,8 @@ COMPACT_SIGNOFF_OUT = build/signoff/$(COMPACT)
 COMPACT_POWER_SOURCES = signoff/$(COMPACT)_power.toml
 
 .PHONY: compact-equiv compact-signoff-early compact-check-floorplan compact-check-floorplan-fault compact-check-scan \
-	compact-check-scan-fault compact-check-xprop compact-check-xprop-fault compact-clock-report compact-power-sources \
-	compact-checks compact-signoff handoff-compact handoff-check-fault-compact
+	compact-check-scan-fault compact-check-xprop compact-check-xprop-fault compact-clock-report compact-clock-report-fault \
+	compact-power-sources compact-power-sources-fault compact-checks compact-signoff handoff-compact handoff-check-fault-compact
 
 # EQUIVALENCE
 # The placed netlist against the release 1.1 RTL.
@@ -16,8 +16,15 @@ compact-equiv: $(SRAM_LIBS) release11-src
 	$(EQUIV) --netlist $(COMPACT_BUILD)/2_place.v --stages $(COMPACT_SYNTH_DIR)/stages --work $(COMPACT_CHECKS_DIR)/equiv/place \
 		$(COMPACT_RTL_FILES)
 
+# DESIGN FILE
+# The release copy's design file names revision A's functional constraints, so the compact's
+# sign-off reads a copy that names its own.
+COMPACT_DESIGN = build/designs/$(COMPACT).json
+$(COMPACT_DESIGN): $(RELEASE11_SRC)/.patched scripts/level_design.py
+	$(PYTHON) scripts/level_design.py --design $(RELEASE11_SRC)/design.json --sdc $(COMPACT_FUNC_SDC) --out $@
+
 # EARLY SIGN-OFF
-compact-signoff-early:
+compact-signoff-early: $(COMPACT_DESIGN)
 	test -f $(COMPACT_BUILD)/2_place.def || { echo "compact-signoff-early: $(COMPACT_BUILD)/2_place.def is missing; run make compact-place first"; exit 1; }
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/2_place.def --out build/signoff-early-compact -j $(THREADS)
 
@@ -75,6 +82,9 @@ compact-clock-report: compact-final
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee $(COMPACT_CHECKS_DIR)/clock/clock_report.log'
 
+compact-clock-report-fault: compact-clock-report
+	$(call clock_report_fault,$@,$(COMPACT_BUILD)/6_final.def,$(COMPACT_CHECKS_DIR)/clock,$(COMPACT_FUNC_SDC),$(COMPACT_CHECKS_DIR)/clock_fault)
+
 # POWER SOURCES
 # The compact has a grid of its own, so the drop analysis takes its own feed points.
 compact-power-sources: compact-final
@@ -83,10 +93,13 @@ compact-power-sources: compact-final
 	cmp $(COMPACT_CHECKS_DIR)/power_sources.toml $(COMPACT_POWER_SOURCES) || { echo "compact-power-sources:" \
 		"$(COMPACT_POWER_SOURCES) differs from the final DEF's straps; copy $(COMPACT_CHECKS_DIR)/power_sources.toml over it"; exit 1; }
 
+compact-power-sources-fault: compact-power-sources
+	$(call power_sources_fault,$@,$(COMPACT_BUILD)/6_final.def,$(COMPACT_POWER_SOURCES),$(COMPACT_CHECKS_DIR)/power_sources_fault)
+
 # WHOLE SIGN-OFF
 # The sign-off command, then the project's own checks on the same layout. Revision B's final
 # layout is built too, as the reference of the south row.
-compact-signoff: compact-gds compact-power-sources eco-final
+compact-signoff: compact-gds compact-power-sources eco-final $(COMPACT_DESIGN)
 	mkdir -p $(COMPACT_SIGNOFF_OUT)
 	status=0; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) > build/signoff_$(COMPACT).log 2>&1 || status=1; \

@@ -1,6 +1,6 @@
 include = ["signoff/mbisr_compact.limits.toml", "signoff/mbisr_compact_power.toml"]
 name = "mbisr_compact"
-design = "build/release_1_1/src/design.json"
+design = "build/designs/mbisr_compact.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 

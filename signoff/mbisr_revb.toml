@@ -1,6 +1,6 @@
 include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
 name = "mbisr_revb"
-design = "design.json"
+design = "build/designs/mbisr_revb.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 

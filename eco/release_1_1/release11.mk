@@ -111,12 +111,15 @@ $(eval $(call r11_revision,b1,$(ECO_BUILD)/6_final.odb,$(ECO_FUNC_SDC),$(ECO_SHI
 # The whole sign-off run and the project's own checks: scan shift and the reset check on the final
 # netlist against the changed RTL, the clock report, the floorplan and scan check, and the grid's
 # feed points, which the ECO must leave as they were.
-# $(call r11_signoff,name,floorplan check command,power sources of the start)
+# $(call r11_signoff,name,floorplan check command,power sources of the start[,design file])
 define r11_signoff
-.PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-clock-report
+.PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-power-sources-fault $(1)-clock-report $(1)-clock-report-fault
 $(1)-power-sources: $(1)-final
 	$(PYTHON) scripts/power_sources.py --def build/$(TOP)_$(1)/6_final.def --out build/$(TOP)_$(1)/power_sources.toml
 	cmp build/$(TOP)_$(1)/power_sources.toml $$(POWER_SOURCES) || { echo "$(1)-power-sources: the grid differs from the start's"; exit 1; }
+
+$(1)-power-sources-fault: $(1)-power-sources
+	$$(call power_sources_fault,$$@,build/$(TOP)_$(1)/6_final.def,$$(POWER_SOURCES),build/checks_$(1)/power_sources_fault)
 
 $(1)-clock-report: $(1)-final
 	mkdir -p build/$(TOP)_$(1)/clock
@@ -124,6 +127,9 @@ $(1)-clock-report: $(1)-final
 		CLOCK_GROUP_PATTERN='$(R11_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
 		CLOCK_MAX_LATENCY=$$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/$(TOP)_$(1)/clock/clock_report.log'
+
+$(1)-clock-report-fault: $(1)-clock-report
+	$$(call clock_report_fault,$$@,build/$(TOP)_$(1)/6_final.def,build/$(TOP)_$(1)/clock,$(3),build/checks_$(1)/clock_fault)
 
 $(1)-checks: $(1)-final
 	status=0; \
@@ -135,7 +141,7 @@ $(1)-checks: $(1)-final
 	$(MAKE) --no-print-directory release11-check-mutant19 || status=1; \
 	exit $$$$status
 
-$(1)-signoff: $(1)-gds $(1)-power-sources
+$(1)-signoff: $(1)-gds $(1)-power-sources $(4)
 	mkdir -p build/signoff/$(TOP)_$(1)
 	status=0; \
 	signoff run signoff/$(TOP)_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
@@ -146,8 +152,15 @@ $(1)-signoff: $(1)-gds $(1)-power-sources
 	exit $$$$status
 endef
 
+# DESIGN FILE OF B1
+# The release copy's design file names revision A's functional constraints, which are revision
+# A1's as well. Revision B1 signs off with a copy that names revision B's.
+R11_DESIGN_b1 = build/designs/$(TOP)_b1.json
+$(R11_DESIGN_b1): $(R11_SRC)/.patched scripts/level_design.py
+	$(PYTHON) scripts/level_design.py --design $(R11_SRC)/design.json --sdc $(ECO_FUNC_SDC) --out $@
+
 $(eval $(call r11_signoff,a1,$(CHECK_FLOORPLAN),$(FUNC_SDC)))
-$(eval $(call r11_signoff,b1,$(ECO_CHECK_FLOORPLAN),$(ECO_FUNC_SDC)))
+$(eval $(call r11_signoff,b1,$(ECO_CHECK_FLOORPLAN),$(ECO_FUNC_SDC),$(R11_DESIGN_b1)))
 
 # HAND-OFF VIEWS OF A1 AND B1
 # The same views and read-backs as for revisions A and B, against the changed RTL's synthesis.

@@ -1,0 +1,26 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description="a copy of a design file that names a level's own functional constraints")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    with open(args.design) as handle:
+        design = json.load(handle)
+    for path in args.sdc:
+        if not os.path.isfile(path):
+            raise SystemExit(f"{path}: no such constraints file")
+    design["flow"]["sdc"] = args.sdc
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
