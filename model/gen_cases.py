@@ -30,6 +30,7 @@ class Case:
     reasons: dict = field(default_factory=dict)    # instance: why the model finds it unrepairable
     every_read_fails: bool = False
     hidden_by_repairs: bool = False
+    follows: str = None      # case whose completed run comes before this one's in the bench
 
 
 def slot_mask(slots):
@@ -544,7 +545,7 @@ def config_b():
                     elements=elements(model.element_word(False, "w0"), model.element_word(True, "r0")))
     fused, faults = config_faults()
     return Case("config_b", "second of two runs over one fault map: w0 and r0 only, slots 13, 17, 21, 22",
-                config, fused, faults)
+                config, fused, faults, follows="config_a")
 
 
 @case
@@ -716,19 +717,45 @@ def write_case(folder, built, result):
     write_hex(folder / "status.hex", built, status, 8)
     for port in range(NUM_PORTS):
         write_hex(folder / f"records_p{port}.hex", built, [record.encode() for record in result.records[port]], 8)
-    # Release 1.1 only; the release 1.0 bench does not read it.
-    limits = [value for low_high in result.peak_fill for value in low_high]
+    # Release 1.1 only; the release 1.0 bench does not read it. Lowest and highest value of
+    # each port, which are equal now that the timeline gives the peak exactly.
+    limits = [value for peak in result.peak_fill for value in (peak, peak)]
     write_hex(folder / "peak_fill.hex", built, limits, 8)
+    write_hex(folder / "timing.hex", built, result.timing.words(), 8)
+
+
+TIMING_WORDS = ("F", "L", "G", "T", "PEAK_FILL0", "PEAK_FILL1", "PEAK_FILL2", "PEAK_FILL3")
+
+
+def pointer_effect(built, cand_depth, schedule, timing):
+    """Words of timing.hex that another pointer of the merger at the start of the run changes."""
+    changed = set()
+    for pointer in range(model.COPY_SOURCE + 1):
+        other = model.run(built.config, built.fused, built.faults, cand_depth=cand_depth,
+                          fuse_failed=built.fuse_failed, release="1.1", schedule=schedule, last_served=pointer)
+        words, base = other.timing.words(), timing.words()
+        if len(words) != len(base):
+            changed.add("gaps")
+        for index, (word, want) in enumerate(zip(words, base)):
+            if word != want:
+                changed.add(TIMING_WORDS[index] if index < len(TIMING_WORDS) else "gaps")
+    return sorted(changed)
 
 
 def generate(out_dir, names, cand_depth, verbose):
     failures = 0
+    pointers = {}
     for builder in CASE_BUILDERS:
         built = builder()
+        # The bench runs a case after a core reset, which sets the merger's pointer as if the
+        # copy source had been served last, or after the completed run of the case it follows.
+        last_served = pointers.get(built.follows, model.COPY_SOURCE)
+        schedule = model.march_schedule(built.config, built.faults)
+        result = model.run(built.config, built.fused, built.faults, cand_depth=cand_depth,
+                           fuse_failed=built.fuse_failed, release="1.1", schedule=schedule, last_served=last_served)
+        pointers[built.name] = result.timing.last_served
         if names and built.name not in names:
             continue
-        result = model.run(built.config, built.fused, built.faults, cand_depth=cand_depth,
-                           fuse_failed=built.fuse_failed, release="1.1")
         problems = check_case(built, result)
         for problem in problems:
             print(f"{built.name}: {problem}")
@@ -742,9 +769,15 @@ def generate(out_dir, names, cand_depth, verbose):
                           "search" if "search" in item.reason else "budget")
                 reasons[reason] = reasons.get(reason, 0) + 1
         tally = ", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items()))
+        timing = result.timing
         print(f"{built.name:13s} slots {slots:22s} faults {len(built.faults):3d}  rc_fail {result.rc_fail}  "
               f"repaired {result.repaired:2d}  failed {result.failed:2d}  port ops {result.port_operations}"
               + (f"  ({tally})" if tally else ""))
+        print(f"{'':13s} F {timing.first_offset}  L {timing.load_offset}  T {timing.span}  gaps {len(timing.gaps)}  "
+              f"stall cycles {timing.stall_cycles}  peak fill {' '.join(map(str, timing.peak_fill))}")
+        moved = pointer_effect(built, cand_depth, schedule, timing)
+        if moved:
+            print(f"{'':13s} the merger's pointer at the start changes {', '.join(moved)}")
         if verbose:
             print(model.summary(result, verbose=True))
     return failures

@@ -34,8 +34,6 @@ RING_ID = {"1.0": 0x4D420001, "1.1": 0x4D420002}
 FBUF_DEPTH = 512
 FBUF_NEAR_FULL = 496
 PEAK_FILL_ADDRESS = 0x008
-# A slot of at least this many operations gives the analyzer time to apply its end record.
-QUIET_SLOT_OPERATIONS = 64
 
 
 def package_cand_depth(path=PACKAGE):
@@ -334,6 +332,10 @@ class Memory:
                 if mask >> b & 1 and (self.cell_value[cell_address] >> b & 1) != value:
                     clash()
 
+    @property
+    def faulty(self):
+        return bool(self.column_mask or self.row_value or self.cell_mask)
+
     def write(self, address, word):
         self.words[address] = word
 
@@ -393,11 +395,39 @@ def compare(instance, row, mismatch):
 
 def slot_records(config, slot, memories):
     """Run one slot on all four ports; return the records of each port."""
+    return [[record for _, record in port] for port in slot_schedule(config, slot, memories)[1]]
+
+
+def reads_match_writes(config):
+    """True when every read expects the word that the run last wrote at its address.
+
+    Every element visits every address with the same operations, so all addresses see one
+    sequence, and a memory without faults then fails no read."""
+    written = None
+    for code in config.enabled_backgrounds():
+        for element in config.valid_elements():
+            for is_read, polarity in element.operations:
+                if not is_read:
+                    written = (code, polarity)
+                elif written != (code, polarity):
+                    return False
+    return True
+
+
+def slot_schedule(config, slot, memories):
+    """Run one slot on all four ports; return its operation count and, for each port, the
+    records with the index of the operation that gives them (the end record takes the index
+    of the end-of-slot operation, which follows the last operation)."""
     mux = slot_mux_log2(slot)
     column_mask = (1 << mux) - 1
     records = [[] for _ in range(NUM_PORTS)]
     instances = [slot_instance(port, slot) for port in range(NUM_PORTS)]
-    for is_read, polarity, code, address in slot_operations(config, slot):
+    if not any(memories[instance].faulty for instance in instances) and reads_match_writes(config):
+        operations = port_operation_count(Config(config.rd_latency, config.backgrounds, 1 << slot,
+                                                 config.addr_limit, config.elements))
+        return operations, [[(operations, end_record(instance))] for instance in instances]
+    index = 0
+    for index, (is_read, polarity, code, address) in enumerate(slot_operations(config, slot), 1):
         row = address >> mux
         word = background_word(code, polarity, row, address & column_mask)
         for port, instance in enumerate(instances):
@@ -405,12 +435,12 @@ def slot_records(config, slot, memories):
             if is_read:
                 mismatch = memory.read(address) ^ word
                 if mismatch:
-                    records[port].append(compare(instance, row, mismatch))
+                    records[port].append((index - 1, compare(instance, row, mismatch)))
             else:
                 memory.write(address, word)
     for port, instance in enumerate(instances):
-        records[port].append(end_record(instance))
-    return records
+        records[port].append((index, end_record(instance)))
+    return index, records
 
 
 # REPAIR WORD
@@ -564,23 +594,29 @@ class Analyzer:
             self.free_empty_entries()
 
     def settle(self):
+        """Commit must-repair lines one at a time; return how many commits it took."""
+        commits = 0
         while not self.unrepairable:
             rows = [i for i in range(self.depth)
                     if self.row_entry[i] is not None and self.row_count(i) > self.columns_left]
             if rows:
                 self.commit_row(self.row_entry[rows[0]], "settling")
+                commits += 1
                 continue
             columns = [j for j in range(self.depth)
                        if self.column_entry[j] is not None and self.column_count(j) > self.rows_left]
             if columns:
                 self.commit_column(self.column_entry[columns[0]], "settling")
+                commits += 1
                 continue
             break
+        return commits
 
     # RECORD RULES
     def apply(self, record):
+        """Apply one record; return the number of settling commits that follow it."""
         self.apply_rules(record)
-        self.settle()
+        return self.settle()
 
     def apply_rules(self, record):
         row = record.row
@@ -655,6 +691,31 @@ class Analyzer:
             sets += [(i, j) for a, i in enumerate(in_use) for j in in_use[a + 1:]]
         return sets
 
+    def search_steps(self):
+        """Sets that the search tries before it ends, less one.
+
+        The search steps through every set of table indices, in use or not, in the order of
+        candidate_sets, one per cycle, up to the sets that rows_left allows."""
+        if self.unrepairable:
+            return 0
+        depth = self.depth
+        order = [()]
+        if self.rows_left >= 1:
+            order += [(i,) for i in range(depth)]
+        if self.rows_left >= 2:
+            order += [(i, j) for i in range(depth) for j in range(i + 1, depth)]
+        for step, chosen in enumerate(order):
+            if any(self.row_entry[i] is None for i in chosen):
+                continue
+            if self.covers(chosen):
+                return step
+        return len(order) - 1
+
+    def covers(self, chosen):
+        columns = [j for j in range(self.depth) if self.column_entry[j] is not None
+                   and any(self.bitmap[i][j] for i in range(self.depth) if i not in chosen)]
+        return len(columns) <= self.columns_left
+
     def finish(self):
         instance = self.instance
         if self.unrepairable:
@@ -713,6 +774,290 @@ def merge(fused_word, result):
     return merged.encode(), repaired, False
 
 
+# BOOT TIMELINE
+# Cycle 0 is the first cycle of the March phase, and the bench samples the chain clear's
+# rc_update at the edge that opens it. An operation issued in cycle c is sampled at the ports
+# at the edge that opens cycle c + 3.
+STROBE_SAMPLED = 3           # issue cycle to the edge that samples the strobes
+RECORD_COUNTED = 5           # plus RD_LATENCY: issue cycle to the first cycle whose fill level counts the record
+RECORD_VISIBLE = 7           # plus RD_LATENCY: issue cycle to the first cycle in which the analyzer may read it
+JOB_CYCLES = 6               # merger grant cycle to its next grant cycle
+JOB_ANSWER = 5               # grant cycle to seed_valid, result_ack and the merged count
+WAIT_AFTER_WALK = 2          # last issue to the first cycle of the wait phase
+FIRST_SHIFT_SAMPLED = 11     # cycle in which the wait phase sees image_done to the sampled first load shift
+COPY_SOURCE = 4
+
+
+@dataclass
+class Timing:
+    first_offset: int        # F: sampled chain clear rc_update to the first operation
+    load_offset: int         # L: last operation to the first load shift
+    gaps: list               # (N, D): D edges without strobes after the N-th operation
+    span: int                # T: first to last operation
+    first_shift: int         # sampled chain clear rc_update to the sampled first load shift
+    peak_fill: list          # highest fill level of each port
+    operations: int
+    last_served: int         # arbiter pointer when the run ends
+    image_done: int          # first cycle with image_done high
+    walk_end: int            # cycle of the last issue, end-of-slot included
+    stall_cycles: int = 0
+    jobs: list = field(default_factory=list)        # (grant cycle, source, "seed", "result" or "copy")
+    instances: list = field(default_factory=list)   # (port, instance, open, search, answered)
+
+    def words(self):
+        # A run without an operation gives F = 0, T = 0 and, as L, the edges from the clear's
+        # rc_update to the first load shift.
+        if self.first_offset is None:
+            return [0, self.first_shift, 0, 0] + list(self.peak_fill)
+        words = [self.first_offset, self.load_offset, len(self.gaps), self.span] + list(self.peak_fill)
+        for position, length in self.gaps:
+            words += [position, length]
+        return words
+
+
+class TimedAnalyzer:
+    """One analyzer and its read-ahead of the fail buffer, cycle by cycle."""
+
+    def __init__(self, port, records, fused_image, depth):
+        self.port = port
+        self.records = records                   # record at each buffer position of the run
+        self.fused_image = fused_image
+        self.analyzer = Analyzer(depth)
+        self.fetch = 0                           # next position to read
+        self.applied = 0                         # read pointer: positions before it are applied
+        self.reads = [None, None, None]          # address register, macro sample, record register
+        self.head = None
+        self.state = "idle"
+        self.wait = 0                            # settling commits or search sets still to go
+        self.instance = None
+        self.opened = self.searched = None
+        self.log = []
+
+    def quiet(self, visible):
+        return (self.state == "idle" and self.head is None and self.reads == [None, None, None]
+                and self.applied == visible)
+
+    def requesting(self):
+        return self.state in ("seed", "result")
+
+    def step(self, cycle, visible, answered):
+        """Advance by one cycle. visible: buffer positions that the read-ahead may read."""
+        state = self.state
+        pop = self.head is not None and state == "open" and self.wait == 0
+        hold = self.head is not None and not pop
+        arriving = self.reads[2]
+        drop = arriving is not None and hold
+        issue = not hold and self.fetch != visible
+
+        if state == "idle":
+            if self.head is not None:
+                self.state = "seed"
+                self.instance = self.records[self.head].instance
+        elif state == "seed":
+            if answered:
+                self.state = "open"
+                self.analyzer.seed(self.instance, self.fused_image[self.instance])
+                self.opened = cycle + 1
+        elif state == "open":
+            if self.wait:
+                self.wait -= 1
+            elif pop:
+                record = self.records[self.head]
+                if record.is_end:
+                    self.state = "search"
+                    self.wait = self.analyzer.search_steps()
+                    self.analyzer.finish()
+                    self.searched = cycle + 1
+                else:
+                    self.wait = self.analyzer.apply(record)
+        elif state == "search":
+            if self.wait:
+                self.wait -= 1
+            else:
+                self.state = "result"
+        elif answered:
+            self.state = "idle"
+            self.log.append((self.port, self.instance, self.opened, self.searched, cycle))
+
+        # A record that reaches a held head is dropped with every read behind it, and the
+        # reads start again after the head.
+        address = self.fetch
+        if drop:
+            self.fetch = self.applied + 1
+            self.reads = [None, None, None]
+        else:
+            if issue:
+                self.fetch += 1
+            self.reads = [address if issue else None, self.reads[0], self.reads[1]]
+        if pop:
+            self.applied += 1
+            self.head = None
+        if arriving is not None and not hold:
+            self.head = arriving
+
+
+def operation_stream(schedule):
+    """Global operation indices of a run: the records of each port with the index of the
+    operation that gives them, the end-of-slot indices and the total."""
+    port_records = [[] for _ in range(NUM_PORTS)]
+    port_operations = [[] for _ in range(NUM_PORTS)]
+    slot_ends = set()
+    base = 0
+    for operations, port_lists in schedule:
+        for port, entries in enumerate(port_lists):
+            for index, record in entries:
+                port_records[port].append(record)
+                port_operations[port].append(base + index)
+        slot_ends.add(base + operations)
+        base += operations + 1
+    return port_records, port_operations, slot_ends, base
+
+
+def boot_timeline(config, schedule, fused_image, depth, last_served=COPY_SOURCE):
+    """Cycle timeline of the March, the analysis and the merge of one run.
+
+    schedule: (operations, records of each port with their operation index) of each enabled
+    slot, as slot_schedule gives them. fused_image: RepairWord of each instance as the seed
+    reads it. last_served: the source that the merger served last before the run (the reset
+    value of its pointer acts as the copy source)."""
+    latency = config.rd_latency
+    port_records, port_operations, slot_ends, total = operation_stream(schedule)
+    producers = sorted(set(index for indices in port_operations for index in indices))
+    producer_at = {index: [] for index in producers}
+    for port in range(NUM_PORTS):
+        for index in port_operations[port]:
+            producer_at[index].append(port)
+    analyzers = [TimedAnalyzer(port, port_records[port], fused_image, depth) for port in range(NUM_PORTS)]
+    issued = [[] for _ in range(NUM_PORTS)]       # issue cycle of each record
+    counted = [0] * NUM_PORTS
+    visible = [0] * NUM_PORTS
+    near_full = [False] * NUM_PORTS
+    peak = [0] * NUM_PORTS
+
+    # merger and the masked-slot copy
+    masked = [not config.slot_mask >> slot & 1 for slot in range(NUM_SLOTS)]
+    pointer = last_served
+    job = None                                    # (grant cycle, source, kind)
+    idle_from = 0
+    copy_active, copy_slot, copy_port = False, 0, 0
+    merged = 0
+    image_done = None
+    jobs = []
+
+    operation = 0
+    next_producer = 0
+    first = last = None
+    count = 0
+    gaps = []
+    stalls = 0
+    walk_end = -1 if total == 0 else None
+    cycle = 0
+    while True:
+        # pointers and fill levels seen in this cycle
+        for port in range(NUM_PORTS):
+            cycles = issued[port]
+            while counted[port] < len(cycles) and cycles[counted[port]] + latency + RECORD_COUNTED <= cycle:
+                counted[port] += 1
+            while visible[port] < len(cycles) and cycles[visible[port]] + latency + RECORD_VISIBLE <= cycle:
+                visible[port] += 1
+        fill = [counted[port] - analyzers[port].applied for port in range(NUM_PORTS)]
+        for port in range(NUM_PORTS):
+            peak[port] = max(peak[port], fill[port])
+
+        # sequencer
+        if operation < total:
+            if any(near_full):
+                stalls += 1
+            else:
+                if operation not in slot_ends:
+                    if first is None:
+                        first = cycle
+                    elif cycle - last > 1:
+                        gaps.append((count, cycle - last - 1))
+                    last = cycle
+                    count += 1
+                if next_producer < len(producers) and producers[next_producer] == operation:
+                    for port in producer_at[operation]:
+                        issued[port].append(cycle)
+                    next_producer += 1
+                if operation == total - 1:
+                    walk_end = cycle
+                operation += 1
+
+        # merger answers and grants
+        answered = [False] * NUM_PORTS
+        copy_taken = False
+        if job is not None:
+            grant, source, kind = job
+            if cycle == grant + 1 and source == COPY_SOURCE:
+                copy_taken = True
+            if cycle == grant + JOB_ANSWER:
+                if source != COPY_SOURCE:
+                    answered[source] = True
+                if kind != "seed":
+                    merged += 1
+                    if merged == NUM_INST:
+                        image_done = cycle
+        copy_request = copy_active and masked[copy_slot]
+        if cycle >= idle_from:
+            requests = [analyzers[port].requesting() for port in range(NUM_PORTS)] + [copy_request]
+            if any(requests):
+                above = [source for source in range(pointer + 1, COPY_SOURCE + 1) if requests[source]]
+                source = above[0] if above else requests.index(True)
+                if source == COPY_SOURCE:
+                    kind = "copy"
+                else:
+                    kind = "seed" if analyzers[source].state == "seed" else "result"
+                job = (cycle, source, kind)
+                jobs.append(job)
+                pointer = source
+                idle_from = cycle + JOB_CYCLES
+
+        # copy walk: copy_start is high in cycle 0
+        if cycle == 0:
+            copy_active, copy_slot, copy_port = True, 0, 0
+        elif copy_active:
+            if not masked[copy_slot] or (copy_taken and copy_port == 3):
+                copy_active = copy_slot != NUM_SLOTS - 1
+                copy_slot += 1
+                copy_port = 0
+            elif copy_taken:
+                copy_port += 1
+
+        for port in range(NUM_PORTS):
+            analyzers[port].step(cycle, visible[port], answered[port])
+        near_full = [level >= FBUF_NEAR_FULL for level in fill]
+
+        if walk_end is not None and image_done is not None:
+            break
+
+        # Nothing moves until the next operation that gives a record: jump to it.
+        cycle += 1
+        if (operation < total and not copy_active and cycle >= idle_from and not any(near_full)
+                and all(visible[port] == len(issued[port]) and counted[port] == len(issued[port])
+                        and analyzers[port].quiet(visible[port]) for port in range(NUM_PORTS))
+                and all(issued[port][-1] + latency + RECORD_VISIBLE <= cycle - 1
+                        for port in range(NUM_PORTS) if issued[port])):
+            skip = producers[next_producer] - operation
+            if skip > 0:
+                if first is None:
+                    first = cycle
+                elif cycle - last > 1:
+                    gaps.append((count, cycle - last - 1))
+                last = cycle + skip - 1
+                count += skip
+                operation += skip
+                cycle += skip
+
+    first_shift = max(image_done, walk_end + WAIT_AFTER_WALK) + FIRST_SHIFT_SAMPLED
+    instances = sorted(entry for analyzer in analyzers for entry in analyzer.log)
+    if first is None:
+        return Timing(None, None, gaps, None, first_shift, peak, count, pointer, image_done, walk_end, stalls,
+                      jobs, instances)
+    return Timing(first + STROBE_SAMPLED, first_shift - (last + STROBE_SAMPLED), gaps, last - first, first_shift,
+                  peak, count, pointer, image_done, walk_end, stalls, jobs, instances)
+
+
 # CHAINS
 def chain_streams(merged_image):
     """Bits of each chain in shift order, first bit first."""
@@ -748,52 +1093,50 @@ class RunResult:
     port_operations: int
     fuse_failed: bool
     release: str = DEFAULT_RELEASE
-    peak_fill: list = None  # release 1.1: (lowest, highest) PEAK_FILL value of each port
+    peak_fill: list = None  # release 1.1: PEAK_FILL of each port
+    timing: "Timing" = None
 
 
-def march(config, faults):
-    """Run the March test of every enabled slot; return the records of each port."""
+def march_schedule(config, faults):
+    """Run the March test of every enabled slot; return slot_schedule of each."""
     by_instance = {instance: [] for instance in range(NUM_INST)}
     for fault in faults:
         by_instance[fault.instance].append(fault)
     memories = {instance: Memory(instance, by_instance[instance]) for instance in range(NUM_INST)}
+    return [slot_schedule(config, slot, memories) for slot in config.enabled_slots()]
+
+
+def schedule_records(schedule):
     records = [[] for _ in range(NUM_PORTS)]
-    for slot in config.enabled_slots():
-        for port, port_records in enumerate(slot_records(config, slot, memories)):
-            records[port] += port_records
+    for _, port_lists in schedule:
+        for port, entries in enumerate(port_lists):
+            records[port] += [record for _, record in entries]
     return records
 
 
-def peak_fill_limits(config, port_records):
-    """Lowest and highest PEAK_FILL value of one port after a run.
-
-    The exact peak depends on the analyzer's cycle timing. It is 0 without records, 1 when every
-    record is an end record and every slot is long enough for the analyzer, and otherwise lies
-    between 1 and the number of records, at most the buffer depth.
-    """
-    count = len(port_records)
-    if count == 0:
-        return 0, 0
-    slots = config.enabled_slots()
-    per_address = sum(len(element.operations) for element in config.valid_elements())
-    shortest = min(len(config.enabled_backgrounds()) * per_address * (last_address(slot, config.addr_limit) + 1)
-                   for slot in slots)
-    if all(record.is_end for record in port_records) and shortest >= QUIET_SLOT_OPERATIONS:
-        return 1, 1
-    return 1, min(count, FBUF_DEPTH)
+def march(config, faults):
+    """Run the March test of every enabled slot; return the records of each port."""
+    return schedule_records(march_schedule(config, faults))
 
 
-def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records=None, release=DEFAULT_RELEASE):
+def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records=None, release=DEFAULT_RELEASE,
+        schedule=None, last_served=COPY_SOURCE):
+    """Run the model. The timeline needs the operation schedule, so a run given only its
+    records has no timing and, in release 1.1, no peak fill."""
     if cand_depth is None:
         cand_depth = package_cand_depth()
     if len(fused_words) != NUM_INST:
         raise ValueError(f"a fused image has {NUM_INST} words")
+    if release not in RELEASES:
+        raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
     for word in fused_words:
         check_fused_word(word)
     seen = list(fused_words) if not fuse_failed else [0] * NUM_INST
     fused_image = [RepairWord.decode(word) for word in seen]
     if records is None:
-        records = march(config, faults)
+        if schedule is None:
+            schedule = march_schedule(config, faults)
+        records = schedule_records(schedule)
 
     merged_image = list(seen)
     results = {}
@@ -807,13 +1150,14 @@ def run(config, fused_words, faults, cand_depth=None, fuse_failed=False, records
             failed += got_fail
 
     rc_fail = int(fuse_failed or failed > 0)
+    timing = None
+    if schedule is not None:
+        timing = boot_timeline(config, schedule, fused_image, cand_depth, last_served)
     peak_fill = None
-    if release == "1.1":
-        peak_fill = [peak_fill_limits(config, records[port]) for port in range(NUM_PORTS)]
-    elif release not in RELEASES:
-        raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+    if release == "1.1" and timing is not None:
+        peak_fill = list(timing.peak_fill)
     return RunResult(config, seen, records, results, merged_image, repaired, failed, rc_fail,
-                     port_operation_count(config), fuse_failed, release, peak_fill)
+                     port_operation_count(config), fuse_failed, release, peak_fill, timing)
 
 
 # CASE FILES
@@ -846,8 +1190,7 @@ def summary(result, verbose=False):
     lines.append(f"rc_fail {result.rc_fail}, repaired {result.repaired}, failed {result.failed}, "
                  f"port operations {result.port_operations}" + (", fuse phase failed" if result.fuse_failed else ""))
     if result.peak_fill is not None:
-        lines.append("peak fill " + ", ".join(f"port {port} {low}" if low == high else f"port {port} {low} to {high}"
-                                              for port, (low, high) in enumerate(result.peak_fill)))
+        lines.append("peak fill " + ", ".join(f"port {port} {value}" for port, value in enumerate(result.peak_fill)))
     if not verbose:
         return "\n".join(lines)
     for instance in range(NUM_INST):
@@ -890,14 +1233,22 @@ def main(argv=None):
     parser.add_argument("--fuse-fail", action="store_true", help="the fuse phase fails")
     parser.add_argument("--verbose", action="store_true", help="print every instance")
     parser.add_argument("--chains", help="write the four chain bit streams to this file")
-    parser.add_argument("--compare", action="store_true", help="compare with the case's expect.hex and status.hex")
+    parser.add_argument("--compare", action="store_true",
+                        help="compare with the case's expect.hex, status.hex, records and timing.hex")
+    parser.add_argument("--last-served", type=int, default=COPY_SOURCE, choices=range(COPY_SOURCE + 1),
+                        help="merger source served last before the run (default: %(default)s, the reset value)")
     parser.add_argument("--release", choices=RELEASES, default=DEFAULT_RELEASE,
                         help="RTL release: 1.1 adds the peak fill registers (default: %(default)s)")
     args = parser.parse_args(argv)
 
     config, fused, faults = load_case(args.case)
-    result = run(config, fused, faults, args.cand_depth, args.fuse_fail, release=args.release)
+    result = run(config, fused, faults, args.cand_depth, args.fuse_fail, release=args.release,
+                 last_served=args.last_served)
     print(summary(result, args.verbose))
+    timing = result.timing
+    if timing is not None and timing.first_offset is not None:
+        print(f"F {timing.first_offset}, L {timing.load_offset}, T {timing.span}, {len(timing.gaps)} gaps, "
+              f"{timing.stall_cycles} stall cycles, peak fill {' '.join(map(str, timing.peak_fill))}")
 
     if args.chains:
         streams = chain_streams(result.merged_image)
@@ -917,6 +1268,8 @@ def main(argv=None):
             path = folder / f"records_p{port}.hex"
             if read_hex(path) != [record.encode() for record in result.records[port]]:
                 errors.append(f"{path.name} differs")
+        if (folder / "timing.hex").exists() and read_hex(folder / "timing.hex") != timing.words():
+            errors.append("timing.hex differs")
         for error in errors:
             print(error)
         print("case matches the model" if not errors else "case does not match the model")

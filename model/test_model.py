@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import contextlib
+import io
 import itertools
 import random
 import sys
@@ -482,35 +484,192 @@ def test_unknown_release_refused():
 
 def test_peak_fill_without_records_is_zero():
     result = run_one([], slots=(), release="1.1")
-    assert result.peak_fill == [(0, 0)] * 4
+    assert result.peak_fill == [0] * 4
 
 
 def test_peak_fill_of_end_records_only_is_one():
     result = run_one([], slots=(16, 17), addr_limit=63, release="1.1",
                      elements=[element_word(False, "w0")] + [0] * 15)
-    assert result.peak_fill == [(1, 1)] * 4
+    assert result.peak_fill == [1] * 4
 
 
-def test_peak_fill_of_short_slots_is_bounded_by_the_records():
+def test_peak_fill_of_short_slots_counts_the_waiting_end_records():
+    # Slots of four writes: the end records come every five cycles, faster than the
+    # merger serves the seeds and results of four analyzers and the copy of 21 masked
+    # slots, so they wait in the buffers. The values were read back from the RTL.
     result = run_one([], slots=(16, 17, 18), addr_limit=3, release="1.1",
                      elements=[element_word(False, "w0")] + [0] * 15)
-    assert result.peak_fill == [(1, 3)] * 4
+    assert result.peak_fill == [2, 2, 2, 3]
 
 
-def test_peak_fill_with_fails_is_bounded_by_the_records():
-    faults = [Fault(16, COLUMN, 0, 7, 1)]
-    result = run_one(faults, release="1.1")
-    records = len(result.records[0])
-    assert records > 2
-    assert result.peak_fill[0] == (1, min(records, 512))
-    assert result.peak_fill[1] == (1, 1)
-
-
-def test_peak_fill_never_above_the_buffer():
+def test_peak_fill_never_above_the_reserve():
     faults = [Fault(16, COLUMN, 0, bit, 1) for bit in (3, 9)]
     result = run_one(faults, addr_limit=2047, release="1.1")
     assert len(result.records[0]) > 512
-    assert result.peak_fill[0] == (1, 512)
+    assert result.peak_fill[0] <= model.FBUF_NEAR_FULL + 4 + 5
+    assert result.peak_fill[1] == 1
+
+
+# BOOT TIMELINE
+def timeline(faults, slots=(23,), depth=12, fused=None, last_served=model.COPY_SOURCE, **config_fields):
+    fused_image = [0] * model.NUM_INST
+    for instance, word in (fused or {}).items():
+        fused_image[instance] = word
+    config = Config(slot_mask=sum(1 << slot for slot in slots), **config_fields)
+    return model.run(config, fused_image, faults, cand_depth=depth, last_served=last_served).timing
+
+
+def ring(instance, rows, bits):
+    """Cells over len(rows) rows and as many bits, two per row, each bit in two rows: no
+    line is must-repair and no pair of rows leaves two columns or fewer."""
+    faults = []
+    for index, row in enumerate(rows):
+        faults.append(cell(instance, row, bits[index], 1, column=0))
+        faults.append(cell(instance, row, bits[(index + 1) % len(rows)], 1, column=1))
+    return faults
+
+
+def test_first_operation_three_edges_after_the_clear():
+    timing = timeline([], addr_limit=63)
+    assert timing.first_offset == 3
+    assert timing.span == timing.operations - 1
+
+
+def test_end_of_slot_costs_one_idle_cycle():
+    timing = timeline([], slots=(20, 21, 22), addr_limit=63)
+    per_slot = 4 * 10 * 64
+    assert timing.gaps == [(per_slot, 1), (2 * per_slot, 1)]
+    assert timing.span == 3 * per_slot + 2 - 1
+
+
+def test_load_offset_without_fails():
+    # End op in cycle a + 1, head at a + 1 + RD_LATENCY + 7 + 4, seed requests in the next
+    # cycle, four seeds and four results one job apart, then the load start.
+    latency = 4
+    head = 1 + latency + model.RECORD_VISIBLE + 4
+    last_grant = head + 1 + 7 * model.JOB_CYCLES
+    image_done = last_grant + model.JOB_ANSWER
+    expected = image_done + model.FIRST_SHIFT_SAMPLED - model.STROBE_SAMPLED
+    assert expected == 72
+    assert timeline([], addr_limit=63, rd_latency=latency).load_offset == expected
+
+
+def test_read_latency_moves_the_tail():
+    short = timeline([], addr_limit=63, rd_latency=2).load_offset
+    long = timeline([], addr_limit=63, rd_latency=8).load_offset
+    assert long - short == 6
+
+
+def test_full_search_adds_its_sets_to_the_tail():
+    # Every port's instance of slot 23 opens early with the same pattern. A single cell is
+    # covered by the empty set, the ring by no set, after 1 + D + D(D-1)/2 sets.
+    for depth in (8, 12):
+        single = []
+        full = []
+        for port in range(4):
+            instance = 24 * port + 23
+            single.append(cell(instance, 5, 40, 1))
+            full += ring(instance, [250, 251, 252, 253, 254, 255], [10, 20, 30, 40, 50, 60])
+        quick = timeline(single, depth=depth, addr_limit=1023)
+        slow = timeline(full, depth=depth, addr_limit=1023)
+        assert slow.load_offset - quick.load_offset == depth + depth * (depth - 1) // 2
+    assert slow.load_offset == 127
+
+
+def test_overflow_ends_the_search_at_once():
+    # Thirteen rows of one cell each overflow the row table at depth 12, so the end record
+    # finds the instance unrepairable and the search ends in its first cycle.
+    overflow = []
+    single = []
+    for port in range(4):
+        instance = 24 * port + 23
+        overflow += [cell(instance, row, 5 * row, 1) for row in range(13)]
+        single.append(cell(instance, 5, 40, 1))
+    assert timeline(overflow, addr_limit=1023).load_offset == timeline(single, addr_limit=1023).load_offset
+
+
+def test_search_tries_unused_indices():
+    # Rows 1, 4 and 7 fail on two bits each, so only a pair of rows leaves two columns.
+    # The pair of entries 0 and 1 is set number 1 + D, after every single index in use or not.
+    faults = []
+    for port in range(4):
+        instance = 24 * port + 23
+        faults += [cell(instance, 1, 10, 1), cell(instance, 1, 20, 1, column=2),
+                   cell(instance, 4, 30, 1), cell(instance, 4, 40, 1, column=2),
+                   cell(instance, 7, 50, 1), cell(instance, 7, 60, 1, column=2)]
+    single = [cell(24 * port + 23, 5, 40, 1) for port in range(4)]
+    for depth in (8, 12):
+        pair = timeline(faults, depth=depth, addr_limit=1023).load_offset
+        assert pair - timeline(single, depth=depth, addr_limit=1023).load_offset == 1 + depth
+
+
+def reserve_faults(slots):
+    faults = []
+    for slot in slots:
+        for port in range(4):
+            instance = 24 * port + slot
+            faults += [Fault(instance, COLUMN, 0, 0, 0), Fault(instance, COLUMN, 0, 2, 1)]
+    return faults
+
+
+RESERVE_ELEMENTS = ([element_word(False, "w0")]
+                    + [element_word(index % 2 == 1, "r0 r0 r0 r0") for index in range(7)]
+                    + [element_word(False, "r0 r0 r0 w1")]
+                    + [element_word(index % 2 == 1, "r1 r1 r1 r1") for index in range(7)])
+
+
+def test_reserve_stalls_and_keeps_the_level_below_the_buffer():
+    timing = timeline(reserve_faults(range(24)), slots=range(24), addr_limit=0, rd_latency=8,
+                      elements=RESERVE_ELEMENTS)
+    assert timing.stall_cycles > 0
+    assert max(timing.peak_fill) >= model.FBUF_NEAR_FULL
+    assert max(timing.peak_fill) <= model.FBUF_NEAR_FULL + 8 + 5
+    idle = sum(length for _, length in timing.gaps)
+    assert idle == timing.stall_cycles + 23
+
+
+def test_pointer_rotates_the_first_grant():
+    # Four ports with the same records raise their first seed requests together. The
+    # analyzer after the pointer is served first, so the peaks rotate with it; the RTL
+    # gave the same values with the pointer left at 0 and 1 by an earlier run.
+    runs = {pointer: timeline(reserve_faults(range(24)), slots=range(24), addr_limit=0, rd_latency=8,
+                              elements=RESERVE_ELEMENTS, last_served=pointer) for pointer in (0, 1, 4)}
+    assert runs[4].peak_fill == [495, 501, 506, 508]
+    assert runs[0].peak_fill == [508, 495, 501, 506]
+    assert runs[1].peak_fill == [506, 508, 495, 501]
+    assert len({tuple(run.words()[:4] + run.words()[8:]) for run in runs.values()}) == 1
+
+
+def test_pointer_does_nothing_with_a_masked_slot():
+    # The copy's request in cycle 1 is the only one, so it sets the pointer for the run.
+    slots = range(1, 24)
+    words = {tuple(timeline(reserve_faults(slots), slots=slots, addr_limit=0, rd_latency=8,
+                            elements=RESERVE_ELEMENTS, last_served=pointer).words()) for pointer in (0, 1, 2, 3, 4)}
+    assert len(words) == 1
+
+
+def test_run_without_slots_copies_every_word():
+    timing = timeline([], slots=())
+    assert timing.operations == 0
+    assert timing.image_done == 1 + 95 * model.JOB_CYCLES + model.JOB_ANSWER
+    assert timing.first_shift == 587
+
+
+def test_compare_catches_a_wrong_timing_word():
+    import tempfile
+    import gen_cases
+    built = gen_cases.one_port()
+    result = model.run(built.config, built.fused, built.faults, release="1.1")
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch) / built.name
+        gen_cases.write_case(folder, built, result)
+        with contextlib.redirect_stdout(io.StringIO()):
+            assert model.main([str(folder), "--compare"]) == 0
+        lines = (folder / "timing.hex").read_text().splitlines()
+        lines[2] = f"{int(lines[2], 16) + 1:08x}"
+        (folder / "timing.hex").write_text("\n".join(lines) + "\n")
+        with contextlib.redirect_stdout(io.StringIO()):
+            assert model.main([str(folder), "--compare"]) == 1
 
 
 def main():
