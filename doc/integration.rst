@@ -283,11 +283,58 @@ update, and that ``rc_done`` rises in the cycle after the load's update.
      - 5,856 in 5,961 (82 stall cycles) and 5,856 in 5,956 (77)
 
 In each case the cycles are the operations plus one end-of-slot cycle for
-every slot after the first plus the stalls. No boot at full size was
-simulated. At the reset values the March run covers 258,048 words a port with
-ten operations and four backgrounds, so 10,321,920 operations per port. With
-the fuse beats back to back and no stall, a boot therefore takes about
-10.33 million ``clk`` cycles, 129 ms at 80 MHz.
+every slot after the first plus the stalls. Since release 1.3 the
+specification gives the cycle of every boot event (sections Boot timing,
+Issue cycles to End of the March), the reference model predicts them, and
+the testbench checks each to the cycle in every run.
+
+Worst-case boot time
+~~~~~~~~~~~~~~~~~~~~
+
+At the reset values of every register (``RD_LATENCY`` 4, four backgrounds,
+all 24 slots, ``ADDR_LIMIT`` 0x7FFF, March C-) the March covers 258,048
+words a port with ten operations each. It cannot stall, because every
+background of every slot begins with a write element of at least 1,024
+operations, during which the analyzers close the slot before it. The fail
+pattern can therefore lengthen only the tail from the last operation to the
+first load shift. That tail is longest when all four instances of slot 23
+(23, 47, 71 and 95) need the full search of 79 sets at ``CAND_DEPTH`` 12, so
+that their four results queue in the merger. A pattern that does this in
+each of them is a ring of six cells stuck at 1 in rows 250 to 255: row
+``250 + i`` fails at bit ``b(i)`` in column 0 and at bit ``b((i + 1) mod 6)``
+in column 1, with ``b`` = 10, 20, 30, 40, 50, 60. No line is must-repair
+and no pair of rows leaves two columns or fewer, so each instance ends
+unrepairable after the whole search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase, in ``clk`` edges
+     - cycles
+   * - first edge with ``rst_n`` high to the chain clear's ``rc_update``
+       (reset synchronizer, 192 fuse beats back to back, start, 1,536 clear
+       shifts)
+     - 1,736
+   * - to the first March operation
+     - 3
+   * - first to last March operation
+     - 10,321,942
+   * - last operation to the first load shift (no fail: 72)
+     - 127
+   * - first load shift to ``rc_done``
+     - 1,537
+   * - total
+     - 10,325,345 (129.067 ms at 80 MHz)
+
+The figures come from the reference model's boot timeline, and one
+simulation of the whole boot of the frozen RTL with this pattern and a fuse
+controller without gaps (10.3 million cycles) agreed with every line to the
+cycle. A search of the model over about 570 other patterns of slot 23
+(cells, clusters, columns and rows) found no longer tail. A boot without any
+failing memory takes 55 cycles less. A slower fuse controller adds its idle
+cycles between beats to the first line, up to 4,095 a beat before the
+time-out ends the phase, and each restart adds a drain, a start, a chain
+clear and a new March.
 
 Constraints and views
 ---------------------

@@ -196,6 +196,58 @@ order is in the specification's Repair-chain loader section. ``rc_done`` rises
 in the cycle after the load's ``rc_update``. ``rc_shift`` and ``rc_update`` are
 never high together.
 
+Boot events
+-----------
+
+The table gives the ``clk`` edge at which each boot event is first seen at
+the ports, counted from an earlier event. The specification's section Boot
+timing derives these edges, gives the status register fields at each edge
+and the edges of a restart that is held. The intervals of the March and from
+its last operation to the load depend on the fails and are given in the
+specification's sections Issue cycles to Service cycles and End of the March.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen at edge
+   * - ``fuse_req`` and ``fuse_ready`` rise
+     - 4, counting as 1 the first edge at which ``rst_n`` is sampled high
+       (2 in ``test_mode``)
+   * - ``fuse_req`` falls (``F``) after the 192nd beat or a beat out of order
+     - one edge after that beat is taken
+   * - ``fuse_req`` falls on a time-out
+     - 4,097 edges after the last beat was taken, or 4,096 after
+       ``fuse_req`` was first seen high if no beat was taken
+   * - first shift of the boot run's chain clear
+     - ``F + 4``
+   * - restart: core performs the ``CONTROL`` write (``P``)
+     - the third ``clk`` edge after the ``ring_clk`` edge at which the node
+       takes the write's first frame
+   * - restart: last operation of the stopped run
+     - ``P + 3`` at the latest
+   * - restart: first shift of the next run's chain clear
+     - ``P + 21``, or, if the restart is held, 21 edges after phase 1 of the
+       run that ends the hold (``F + 22`` after the fuse phase)
+   * - ``rc_done`` and ``rc_fail`` fall at a run start
+     - two edges before the first shift of the chain clear
+   * - shifts of a chain clear or load starting at ``S``
+     - ``S`` to ``S + 1535``, every edge
+   * - ``rc_update`` of that burst
+     - ``S + 1536``, for one edge
+   * - first operation of the March
+     - three edges after the chain clear's ``rc_update``
+   * - ``rc_done`` and ``rc_fail`` rise after a load
+     - one edge after the load's ``rc_update``
+   * - a burst cut by a run start
+     - its last shift three edges before the next chain clear's first shift,
+       with no ``rc_update``
+
+A restart is held while the engine is in the fuse phase, the start cycle of
+a run or a drain, and is acted on after the next run start. A ring read
+returns the status at the edge at which the core performs it, by the same
+rule as the ``CONTROL`` write.
+
 Register ring
 -------------
 

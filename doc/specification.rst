@@ -153,6 +153,253 @@ A restart requested during steps 1 to 3 of this sequence is kept and starts
 one more run after the new one has started. The chain clear of every run means
 that a restart never tests memories with repairs from an earlier run active.
 
+End of the March
+~~~~~~~~~~~~~~~~
+
+With the last issue of the run in cycle ``e`` (section Issue cycles), the wait
+phase begins in cycle ``e + 2``. The load begins in the cycle after the first
+cycle of the wait phase in which ``image_done`` is high (section Service
+cycles). The loader then reads the first word of each chain, one per cycle,
+and starts shifting when the last of them is in its buffer. With
+``image_done`` first high in cycle ``w``, the first shift of the load is
+sampled at the edge that begins cycle ``max(w, e + 2) + 11``. In a run with an
+enabled slot the results of the last slot come later than ``e + 2``, so this
+is cycle ``w + 11``. A run with no enabled slot has ``e = -1`` and copies all
+96 words, which puts ``w`` at 576 and the first shift at 587.
+
+Cycles beyond the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL spends some cycles that the function does not need. They are kept,
+because the RTL is frozen, and the rules above include them:
+
+- The first operation is sampled three edges after ``rc_update``, where one
+  would do. The sequencer waits for ``chain_done``, which is registered with
+  ``rc_update``, and its output register adds a stage (two cycles per run).
+- The end-of-slot operation takes a cycle of its own instead of marking the
+  last operation of the slot (one cycle per enabled slot).
+- The analyzer's copy of the write pointer delays the first read of a record
+  by one cycle (edge 7 where edge 6 would do).
+- The reads in flight behind a held head are discarded and repeated, so the
+  record after a held head is applied four cycles after it instead of one.
+  This happens at every instance and after every settling sequence.
+- The analyzer passes through the idle state for one cycle between a result
+  answer and the next seed request.
+- The search spends a cycle on every set with an index not in use, up to 78
+  cycles per instance at ``CAND_DEPTH`` 12.
+- A merger job takes six cycles, of which the select cycle that registers the
+  job and the cycle between the answer and the next grant are two more than
+  the bank read needs.
+- From ``image_done`` to the first shift the sequencer's step from wait to
+  load and the loader's step from idle to fetch take a cycle each, and the
+  registered ``buffer_ready`` one more (three cycles per run).
+
+Only those on the path of the last slot lengthen the boot. The others are
+hidden behind the March.
+
+Boot timing
+-----------
+
+Every boot event at the ports follows an earlier one by a fixed number of
+``clk`` edges, except the intervals that depend on the fails, which sections
+Issue cycles to Service cycles and End of the March give. Here an event
+happens at edge ``n`` when a port sampled at the rising edge ``n`` first shows
+it, so an output register that changes after edge ``n - 1`` is seen at edge
+``n``. The status registers count the same way: a ring read returns what the
+ports and a sampler of the phase would show at the edge at which the core
+performs the read.
+
+Fuse phase
+~~~~~~~~~~
+
+The first edge at which ``rst_n`` is sampled high counts as edge 1 of the
+release. ``fuse_req`` and ``fuse_ready`` are seen high at edge 4: the reset
+synchronizer releases the core at edge 2, and the merger raises its request
+register at edge 3. In ``test_mode`` the synchronizer is bypassed and they are
+seen at edge 2. ``fuse_ready`` equals ``fuse_req`` at every edge.
+
+The fuse phase ends at the edge ``F`` at which ``fuse_req`` is first seen low
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - ``F``
+   * - complete
+     - ``B + 1``, with ``B`` the edge at which the 192nd beat is taken
+   * - beat out of order
+     - ``B + 1``, with ``B`` the edge at which that beat is taken
+   * - time-out
+     - ``B + 4097``, with ``B`` the edge at which the last beat was taken, or
+       the edge before ``fuse_req`` was seen high if no beat was taken
+
+The run control sees the end one edge later, so the boot run starts with
+phase 1 at ``F + 1``.
+
+Run start and chain clear
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run, after the fuse phase or after a drain, starts at the edge ``X`` at
+which phase 1 is seen. The start cycle copies the configuration and clears the
+run state, and the loader starts the chain clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - phase 1
+     - ``X = F + 1`` after the fuse phase, ``X = D + 16`` after a drain
+       that began at ``D``
+   * - runs started + 1, ``rc_done``, ``rc_fail`` and ``rc_data`` low
+       (release 1.1: ``PEAK_FILL0`` to ``PEAK_FILL3`` cleared)
+     - ``X + 1``
+   * - first shift of the chain clear
+     - ``X + 3``
+   * - last shift
+     - ``X + 1538``, the 1,536 shifts at consecutive edges
+   * - ``rc_update`` of the clear, high for one edge
+     - ``X + 1539``
+   * - phase 2
+     - one edge after ``rc_update``
+
+The first operation follows ``rc_update`` as section Issue cycles gives.
+
+Load
+~~~~
+
+Section End of the March places the first shift ``L`` of the load. The load
+then runs as the clear does, and the status follows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - phase 3
+     - one edge after the last operation, and one edge later for every cycle
+       that a stall holds the end-of-slot operation of the last slot. In a run
+       without operations, ``rc_update + 2 + n`` with ``n`` enabled slots
+   * - ``RESULT_COUNT`` takes the run's counts
+     - ``L - 10``, with the 96th merged word
+   * - phase 4
+     - ``L - 9``
+   * - last shift
+     - ``L + 1535``, the 1,536 shifts at consecutive edges
+   * - ``rc_update`` of the load, high for one edge
+     - ``L + 1536``
+   * - ``rc_done``, ``rc_fail`` where it applies, phase 5
+     - ``L + 1537``
+
+``RESULT_COUNT`` therefore changes when the image is complete, not when the
+load is, so a run stopped during its load has already set it.
+
+Restart
+~~~~~~~
+
+Let ``P`` be the edge at which the core performs the write of 1 to
+``CONTROL``. The run control acts on it at edge ``P + 1``, unless it is in the
+fuse phase, the start cycle or a drain, in which case the restart is held.
+
+A restart that is not held:
+
+- lets out no operation seen after ``P + 3``, so the last operation of the
+  stopped run is seen at ``P + 3`` at the latest,
+- begins the drain with phase 6 at ``D = P + 2``,
+- starts the next run at ``X = D + 16 = P + 18``, whose chain clear shifts
+  first at ``P + 21``.
+
+A held restart sets the restart-pending bit of ``STATUS`` from ``P + 2``. The
+run that the fuse end or the drain starts begins as above at ``X``, and the
+held restart drains it at ``D = X + 2``, where the pending bit clears. The
+next run starts at ``X + 18`` and shifts first at ``X + 21``. After a fuse
+phase that ended at ``F``, the chain clear of the boot run starts at ``F + 4``,
+is cut after its 16th shift, and the clear of the next run starts at
+``F + 22``.
+
+A burst that is still shifting when a run starts is cut: its last shift is
+seen at that run's ``X``, it gets no ``rc_update``, and the next clear shifts
+first three edges later. A load that completes during the drain pulses
+``rc_update`` and raises ``rc_done`` as usual, and ``rc_done`` falls again at
+``X + 1``.
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+The core performs a ring access at the third ``clk`` edge after the
+``ring_clk`` edge at which the node takes the access's first frame, when the
+channel is idle: the request rises at that ``ring_clk`` edge, the request
+synchronizer passes it at the second ``clk`` edge after it, and the access is
+performed at the next. In silicon the synchronizer can take one edge more. A
+read performed at edge ``n`` returns the fields of ``STATUS`` and
+``RESULT_COUNT`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value at edge ``n``
+   * - phase
+     - as the rules above give, 0 from ``rst_n`` to ``F``
+   * - fuse failed
+     - 1 from ``F`` of a failed fuse phase until ``rst_n``
+   * - ``rc_done``, ``rc_fail``
+     - as the ports show them at ``n``
+   * - restart pending
+     - 1 from ``P + 2`` of a held restart up to ``D - 1``
+   * - runs started
+     - the count of runs with ``X + 1 <= n`` since ``rst_n``
+   * - ``RESULT_COUNT``
+     - the counts set at ``L - 10`` of the last run that got that far
+
+In release 1.1 the peak fill registers are cleared at ``X + 1`` and follow the
+fill level otherwise (section Peak fill level).
+
+Cycles spent at start and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides those in section Cycles beyond the function, the RTL spends these
+cycles that the function does not need:
+
+- The run control sees the end of the fuse phase through the registered
+  ``fuse_done``, one cycle after ``fuse_req`` falls.
+- The clear shifts first three edges after phase 1, where one would do. The
+  start pulse to the loader is registered, and the loader enters its shift
+  state one cycle before it drives ``rc_shift`` (two cycles per run).
+- The drain lasts 16 cycles in every phase. Only operations in flight need it,
+  so after a restart in the chain clear, wait, load or done phase the 16
+  cycles serve nothing, and in the March they are more than needed when
+  ``RD_LATENCY`` is below 8.
+- A held restart lets the run it waits for start, count and begin its chain
+  clear, and then drains it, which costs 18 cycles and one more count of
+  runs started.
+- A load cut by a restart goes on shifting through the drain and can complete
+  with an ``rc_update`` and ``rc_done`` that the next run clears.
+
+What the testbench pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench checks every rule of this section at every occurrence in every
+run. It takes ``P`` from the time of the ``ring_clk`` edge at which the node
+took the first frame of the write, and it checks every read of ``STATUS`` and
+``RESULT_COUNT`` that it makes at the edge at which the core performed it. In
+the restart and repair tests it aims reads, by moving one ``ring_clk`` edge,
+at the edge before and the edge of each change of phase 2 to 5 and of
+``RESULT_COUNT``. It cannot pin:
+
+- phase 3 when a stall can hold the last end-of-slot operation, which in the
+  reserve cases can happen. There a read from one edge after the last
+  operation until phase 4 may show phase 2 or 3,
+- the value of ``RESULT_COUNT`` in a run whose counts no case gives, which it
+  takes from the first read after ``L - 10`` and then holds every later read
+  to,
+- the peak fill registers during a run, which it holds to their bounds only.
+
+The 16 edges of phase 6 are seen at the ring only by a read that happens to
+land in them, which none of the present runs does. The drain is pinned at the
+ports by the last operation and the first shift of the next clear.
+
 March sequencer
 ---------------
 
@@ -218,6 +465,26 @@ operation of a slot the sequencer issues an end-of-slot operation, which
 makes each port engine write the slot's end record. A slot with no valid
 element or no enabled background issues only the end-of-slot operation.
 
+Issue cycles
+~~~~~~~~~~~~
+
+We count the cycles of a run from the rising edge of ``clk`` at which the
+testbench samples ``rc_update`` of the run's chain clear high. Cycle 0 begins
+at that edge and cycle ``n`` at the ``n``-th edge after it. The March phase
+begins in cycle 0, and the sequencer issues the first operation in that cycle.
+An operation issued in cycle ``c`` is in the sequencer's output register in
+cycle ``c + 1`` and in the port engine's command register in cycle ``c + 2``,
+so the hub samples it at the edge that begins cycle ``c + 3``. The first
+operation of a run is therefore sampled three edges after ``rc_update``.
+
+The sequencer issues one operation, end-of-slot operations included, in every
+cycle that is not stalled (section Stall cycles). Without a stall, the
+``k``-th operation of the run, counted from 0, is issued in cycle ``k``. The
+end-of-slot operation drives no strobe, so the ports rest for one cycle
+between two slots, plus the stalled cycles. The last issue of a run is the
+end-of-slot operation of its last enabled slot, and a run with no enabled slot
+issues nothing.
+
 Data backgrounds
 ~~~~~~~~~~~~~~~~
 
@@ -257,6 +524,26 @@ OR again. The reserve of 16 entries covers the operation in the sequencer's
 output register, up to 8 cycles of hub latency, the five pipeline stages,
 the registered flag and the end record.
 
+Stall cycles
+~~~~~~~~~~~~
+
+The fill level of a port in cycle ``x`` is the number of its records whose
+operations were issued in cycle ``x - RD_LATENCY - 5`` or earlier, less the
+number of records that its analyzer has applied before cycle ``x`` (section
+Analyzer cycles). The flag of a port is set in cycle ``x + 1`` when its fill
+level in cycle ``x`` is 496 or more, and the sequencer issues nothing in a
+cycle in which any flag is set. Every later operation then moves one cycle
+on. The flags are clear in cycle 0 of every run.
+
+An open instance takes one record per cycle, so a backlog builds up only while
+an analyzer is between instances or settling, and it drains only in cycles
+whose operations give no record. The reserve cases of the testbench (one word per slot,
+every read failing) stall. A run of the reset configuration does not: each
+background of a slot begins with a write element of 1,024 operations or more,
+in which the analyzers finish the instances before it, and after that a port
+gives at most one record per cycle, which its analyzer applies as it comes,
+but for a few settling cycles per instance.
+
 Port engine
 -----------
 
@@ -292,6 +579,17 @@ The expected-data pipeline delays the compact operation by the run's
 mismatching bit gives one record. The end-of-slot operation travels down the
 same pipeline and gives the end record at the stage where a read would give
 its record.
+
+Record cycles
+~~~~~~~~~~~~~
+
+For an operation issued in cycle ``c`` (section Issue cycles), edge 1 of the
+table above begins cycle ``c + RD_LATENCY + 2``. The record is registered at
+edge 4, which begins cycle ``c + RD_LATENCY + 5``, and the fill level counts
+it from that cycle on. The fail buffer captures it at edge 5. The analyzer
+sees the write pointer through a register of its own, so it can request the
+record from cycle ``c + RD_LATENCY + 7`` and registers the read address at
+edge 7.
 
 Fail record
 ~~~~~~~~~~~
@@ -368,7 +666,9 @@ check exactly:
   applies each end record before the next arrives. This holds for each port
   on its own, so a run with no failing read gives 1 on every port.
 
-Other values depend on the analyzers' cycle timing and are not specified.
+Every other value follows from the cycle rules: the peak of a run is the
+highest fill level (section Stall cycles) of any of its cycles, and the
+reference model gives it exactly.
 
 Redundancy analyzer
 -------------------
@@ -458,6 +758,81 @@ With must-repair lines committed as they appear, a repairable instance leaves
 at most ``rows_left * (cols_left + 1)`` row candidates and likewise for
 columns, which is at most six, so a ``CAND_DEPTH`` of 6 to 12 holds it.
 
+Analyzer cycles
+~~~~~~~~~~~~~~~
+
+The analyzer applies the record at the head of a short read-ahead of its fail
+buffer, which follows these rules:
+
+- It requests a read in every cycle in which the head is not held and the
+  buffer holds a record that it may request (section Record cycles) and has
+  not requested yet. Records are requested in buffer order.
+- A record requested in cycle ``r`` becomes the head in cycle ``r + 4``.
+- The head is held in every cycle in which it is not applied: while no
+  instance is open and while a settling commit is made. A record requested in
+  cycle ``r`` is discarded, with every request made after it, if the head is
+  held in cycle ``r + 3``. Requests start again with the record after the
+  head in the first cycle in which the head is applied, so that record is
+  applied four cycles after the head at the earliest.
+- The read pointer counts the applied records. It advances at the end of
+  every cycle in which a head is applied.
+
+Each instance passes through the states below. In the open state each cycle
+makes at most one step: a settling commit if one is due, or else the head is
+applied. A record that changes nothing (on a committed row, or in an
+unrepairable instance) takes its cycle like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event in cycle ``x``
+     - effect
+   * - idle
+     - a head is present
+     - seed request for the head's instance from ``x + 1``
+   * - seed
+     - the merger answers (``seed_valid``)
+     - open from ``x + 1``, with the seed applied
+   * - open
+     - a record is applied and leaves ``s`` settling commits
+     - commits in cycles ``x + 1`` to ``x + s``, next head applied at
+       ``x + s + 1`` at the earliest
+   * - open
+     - the end record is applied
+     - search from ``x + 1``
+   * - search
+     - the set that ends the search is tried
+     - result request from ``x + 1``
+   * - result
+     - the merger answers (``result_ack``)
+     - idle from ``x + 1``
+
+The search tries one set per cycle in the order of section End of an
+instance, but over every index of the row table, in use or not. A set with an
+index not in use does not cover. With ``D`` for ``CAND_DEPTH``, set number 0
+is the empty set, ``1 + i`` is the single index ``i`` and
+``1 + D + i*D - i*(i+1)/2 + j - i - 1`` is the pair ``(i, j)``. If the end
+record is applied in cycle ``x``, set ``k`` is tried in cycle ``x + 1 + k``
+and the result request is raised in cycle ``x + 2 + k``, where ``k`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance at its end record
+     - ``k``
+   * - unrepairable by the record rules or a table overflow
+     - 0
+   * - repairable
+     - number of the first set that covers
+   * - no set covers, ``rows_left`` 0, 1 or 2
+     - 0, ``D`` or ``D + D*(D-1)/2`` (78 at ``D`` 12), and the instance is
+       unrepairable
+
+An instance with no failing read raises its seed request in the cycle after
+its end record becomes the head, and its result request three cycles after the
+seed answer.
+
 Repair merger
 -------------
 
@@ -545,6 +920,47 @@ word of every instance in a masked slot. It counts merged words, and the
 image is complete when all 96 are written. It also counts the instances that
 got a soft repair and those that are out of spares or unrepairable, for
 ``RESULT_COUNT``.
+
+Service cycles
+~~~~~~~~~~~~~~
+
+The merger serves one request at a time. Its sources are the four analyzers
+(0 to 3), each with its seed or result request, and the masked-slot copy (4).
+In a cycle in which the merger is idle and a request is raised, it grants the
+first raised request after the source that it served last, in the order 0 to
+4 and around. A job granted in cycle ``g``:
+
+- answers its analyzer with ``seed_valid`` or ``result_ack`` in cycle
+  ``g + 5``,
+- counts its merged word, for a result or a copy, in cycle ``g + 5``,
+- leaves the merger idle again in cycle ``g + 6``, when the answered request
+  has fallen.
+
+The copy starts in cycle 0 of the March phase and visits the slots in
+ascending order from cycle 1, spending one cycle on each enabled slot. In a
+masked slot it raises a request for ports 0 to 3 in turn, and after a copy
+grant in cycle ``g`` its next request rises in cycle ``g + 2``, one cycle
+later for each enabled slot that it passes. ``image_done`` is high from cycle
+``g + 5`` of the job that counts the 96th merged word.
+
+The start of a run does not clear the pointer to the source served last.
+``rst_n`` sets it as if the copy had been served last. The pointer only
+changes a run if two or more requests are raised in the run's first grant
+cycle. With a masked slot the copy's request in cycle 1 is alone, so this
+needs a run with every slot enabled, in which two analyzers raise their first
+seed requests in the same cycle. The run then depends on the last grant before
+its start: the last job of the run before it, if that run completed, or
+whichever job of a stopped run or its drain came last. In the testbench every
+case runs after ``rst_n``, and the boot run is restarted before its first
+read, so the pointer is at its reset value. The reference model takes the
+pointer as an input. Of the verification cases only the two reserve cases,
+whose ports see the same records, change with it, and then only their peak
+fill levels move between the ports.
+
+No other state left by the run before changes the cycles of a run. The fail
+buffers keep their contents, but the analyzers read only behind the new write
+pointers, and every other register on the path of the rules above is cleared
+in the start cycle or loaded before it is used.
 
 Repair-chain loader
 -------------------

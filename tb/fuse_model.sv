@@ -131,13 +131,13 @@ module fuse_model (
         ended = 1'b1;
         if (beats_taken == BEATS) begin
           outcome = COMPLETE;
-          if (cycle - last_beat_cycle > 3)
+          if (cycle - last_beat_cycle != 1)
             complain($sformatf("fuse_req fell %0d cycles after the last beat", cycle - last_beat_cycle));
         end else if (bad_taken_cycle >= 0) begin
           outcome = ORDER_FAILED;
-          if (cycle - bad_taken_cycle > 3)
+          if (cycle - bad_taken_cycle != 1)
             complain($sformatf("fuse_req fell %0d cycles after the beat out of order", cycle - bad_taken_cycle));
-        end else if (idle_cycles >= TIMEOUT - 2) begin
+        end else if (idle_cycles == TIMEOUT) begin
           outcome = TIMED_OUT;
         end else begin
           complain($sformatf("fuse_req fell after %0d beats and %0d idle cycles, with no cause",
@@ -146,11 +146,11 @@ module fuse_model (
         end
       end
       if (fuse_req === 1'b1) begin
-        if (idle_cycles > TIMEOUT + 3)
+        if (idle_cycles > TIMEOUT)
           complain($sformatf("no timeout after %0d cycles without a beat", idle_cycles));
-        if (beats_taken == BEATS && cycle - last_beat_cycle > 3)
+        if (beats_taken == BEATS && cycle > last_beat_cycle)
           complain("fuse_req still high after the 192nd beat");
-        if (bad_taken_cycle >= 0 && cycle - bad_taken_cycle > 3)
+        if (bad_taken_cycle >= 0 && cycle > bad_taken_cycle)
           complain("the beat out of order did not end the fuse phase");
         if (beats_taken > BEATS)
           complain("more than 192 beats taken");

@@ -56,9 +56,20 @@ module mbisr_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A read aimed at one clk edge lengthens one low phase of ring_clk by
+  // ring_stretch, so that its frame is taken where the core performs it then.
+  real ring_stretch = 0.0;
+
   initial begin
     #(3.71);
-    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
+    end
   end
 
   // DESIGN
@@ -346,6 +357,8 @@ module mbisr_tb;
   bit     last_update = 1'b0;
   bit     last_done = 1'b0;
   bit     last_fail = 1'b0;
+  bit     last_fuse_req = 1'b0;
+  bit     last_shift = 1'b0;
   bit     restart_since_done = 1'b0;
   int     starts_allowed = 0;      // reset and restarts not yet followed by a run
   int     clears = 0;
@@ -384,6 +397,324 @@ module mbisr_tb;
       if (run_failing[p] > most) most = run_failing[p];
     return most + run_ends;
   endfunction
+
+  // BOOT TIMING
+  // Edges are counted as the bench samples the outputs: a register written at
+  // one edge is seen at the next, and a ring read that the core performs at
+  // edge n returns the status as seen at edge n.
+  localparam int RELEASE_TO_FUSE_REQ = 4;   // first edge after rst_n rises counts 1
+  localparam int FUSE_END_TO_START = 1;     // fuse_req seen low to phase 1
+  localparam int START_TO_CLEARED = 1;      // phase 1 to run count, rc_done and rc_fail
+  localparam int START_TO_SHIFT = 3;        // phase 1 to the chain clear's first shift
+  localparam int CHAIN_BITS = 1536;
+  localparam int UPDATE_TO_OP = 3;          // clear's rc_update to the first operation
+  localparam int PERFORM_SYNC = 3;          // clk edges from the ring edge to the core's access
+  localparam int PERFORM_TO_DRAIN = 2;      // restart performed to phase 6
+  localparam int PERFORM_TO_LAST_OP = 3;    // restart performed to the last operation it lets out
+  localparam int DRAIN_CYCLES = 16;
+  localparam int HELD_DRAIN = 2;            // phase 1 to the drain of a held restart
+  localparam int LOAD_TO_SHIFT = 9;         // phase 4 to the load's first shift
+  localparam int COUNT_TO_SHIFT = 10;       // RESULT_COUNT to the load's first shift
+
+  localparam int PHASE_START = 1;
+  localparam int PHASE_WAIT  = 3;
+  localparam int PHASE_LOAD  = 4;
+  localparam int PHASE_DRAIN = 6;
+
+  // output history, for ring reads whose edge lies behind the bench
+  realtime edge_times [1024];
+  bit      done_history [1024];
+  bit      fail_history [1024];
+
+  // status timeline since the last core reset
+  longint  phase_edges [$];
+  int      phase_values [$];
+  longint  run_starts [$];          // edges of phase 1
+  longint  drains [$];              // edges of phase 6
+  longint  pending_from [$];        // restart pending, from and to
+  longint  pending_to [$];
+  longint  count_edges [$];         // RESULT_COUNT changes
+  logic [31:0] count_values [$];
+  bit      count_known [$];         // the value is known once a read has given it
+  longint  fuse_end = -1;           // fuse_req seen low, -1 while the phase runs
+  bit      fuse_end_failed = 1'b0;
+  bit      restart_held = 1'b0;     // a restart waits for the end of the fuse phase
+  longint  held_from = -1;
+  longint  wait_from = -1;          // phase 3 from here, exact unless wait_free
+  bit      wait_free = 1'b0;        // a stall can hold the end-of-slot operation
+  longint  reset_edge = 0;
+  longint  clear_predicted = -1;    // first shift of the last chain clear predicted
+  logic [31:0] next_counts = '0;    // RESULT_COUNT of the next load, if known
+  bit      next_counts_known = 1'b0;
+  int      fuse_ends_seen = 0;
+  int      restarts_pinned = 0;
+  int      clears_checked = 0;
+  int      status_checked = 0;
+  int      counts_checked = 0;
+  bit [7:0] phases_read = '0;
+
+  // chain bursts and operations
+  longint  burst_first = -1;        // first shift of the burst in progress
+  longint  burst_history [$];
+  longint  clears_due [$];          // predicted first shifts of chain clears
+  longint  unexplained [$];         // bursts that wait for a restart's edge
+  bit      unexplained_load [$];
+  longint  cut_last = -1;           // last shift of a burst cut by a run start
+  longint  first_op_due = -1;
+  longint  ops_stop = -1;           // no operation of the run after this edge
+  int      restarts_open = 0;       // restart writes whose edge is not known yet
+  longint  run_clear_update = -1;   // rc_update of the run's chain clear
+  longint  run_load_first = -1;
+  int      run_gap_after [$];
+  int      run_gap_length [$];
+  longint  done_clear_update = -1;
+  longint  done_load_first = -1;
+  int      done_gap_after [$];
+  int      done_gap_length [$];
+
+  function automatic longint perform_edge(input realtime taken);
+    longint first;
+    first = cycle;
+    while (first > 1 && cycle - first < 1000 && edge_times[(first - 1) % 1024] > taken) first--;
+    return first + PERFORM_SYNC - 1;
+  endfunction
+
+  function automatic bit in_drain(input longint at);
+    foreach (drains[i])
+      if (at > drains[i] && at < drains[i] + DRAIN_CYCLES) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void set_phase(input longint at, input int value);
+    int i;
+    if (in_drain(at)) return;
+    i = phase_edges.size();
+    while (i > 0 && phase_edges[i - 1] > at) i--;
+    if (i > 0 && phase_edges[i - 1] == at) begin
+      phase_values[i - 1] = value;
+    end else begin
+      phase_edges.insert(i, at);
+      phase_values.insert(i, value);
+    end
+  endfunction
+
+  function automatic int phase_at(input longint at);
+    int value;
+    value = PHASE_FUSE;
+    foreach (phase_edges[i])
+      if (phase_edges[i] <= at) value = phase_values[i];
+    return value;
+  endfunction
+
+  function automatic int runs_at(input longint at);
+    int count;
+    count = 0;
+    foreach (run_starts[i])
+      if (run_starts[i] + START_TO_CLEARED <= at) count++;
+    return count;
+  endfunction
+
+  function automatic bit pending_at(input longint at);
+    foreach (pending_from[i])
+      if (at >= pending_from[i] && (pending_to[i] < 0 || at <= pending_to[i])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit burst_seen(input longint at);
+    foreach (burst_history[i])
+      if (burst_history[i] == at) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic timeline_reset();
+    phase_edges.delete();
+    phase_values.delete();
+    run_starts.delete();
+    drains.delete();
+    pending_from.delete();
+    pending_to.delete();
+    count_edges.delete();
+    count_values.delete();
+    count_known.delete();
+    count_edges.push_back(cycle);
+    count_values.push_back(32'h0);
+    count_known.push_back(1'b1);
+    clears_due.delete();
+    unexplained.delete();
+    unexplained_load.delete();
+    fuse_end = -1;
+    fuse_end_failed = 1'b0;
+    restart_held = 1'b0;
+    wait_from = -1;
+    burst_first = -1;
+    cut_last = -1;
+    first_op_due = -1;
+    ops_stop = -1;
+    restarts_open = 0;
+    reset_edge = cycle;
+  endtask
+
+  // A chain clear due at an edge already passed must have started there.
+  task automatic clear_due(input longint at);
+    if (at > cycle) begin
+      foreach (clears_due[i])
+        if (clears_due[i] == at) return;
+      clears_due.push_back(at);
+      return;
+    end
+    if (!burst_seen(at)) begin
+      complain($sformatf("no chain clear starts at edge %0d, %0d edges after phase 1", at, START_TO_SHIFT));
+      return;
+    end
+    clears_checked++;
+    foreach (unexplained[i])
+      if (unexplained[i] == at) begin
+        unexplained.delete(i);
+        unexplained_load.delete(i);
+        return;
+      end
+  endtask
+
+  task automatic run_start(input longint at);
+    foreach (run_starts[i])
+      if (run_starts[i] == at) return;
+    run_starts.push_back(at);
+    set_phase(at, PHASE_START);
+    clear_predicted = at + START_TO_SHIFT;
+    clear_due(at + START_TO_SHIFT);
+  endtask
+
+  // The drain starts at this edge and the next run 16 edges later; nothing
+  // that the bench read from the ports after it belongs to the stopped run.
+  task automatic drain_start(input longint at);
+    for (int i = phase_edges.size() - 1; i >= 0; i--)
+      if (phase_edges[i] > at) begin
+        phase_edges.delete(i);
+        phase_values.delete(i);
+      end
+    for (int i = count_edges.size() - 1; i >= 0; i--)
+      if (count_edges[i] > at) begin
+        count_edges.delete(i);
+        count_values.delete(i);
+        count_known.delete(i);
+      end
+    if (wait_from > at) wait_from = -1;
+    drains.push_back(at);
+    set_phase(at, PHASE_DRAIN);
+    foreach (pending_to[i])
+      if (pending_to[i] < 0) pending_to[i] = at - 1;
+    run_start(at + DRAIN_CYCLES);
+  endtask
+
+  task automatic fuse_phase_end(input longint at, input bit failed);
+    fuse_ends_seen++;
+    fuse_end = at;
+    fuse_end_failed = failed;
+    run_start(at + FUSE_END_TO_START);
+    if (restart_held) begin
+      restart_held = 1'b0;
+      drain_start(at + FUSE_END_TO_START + HELD_DRAIN);
+    end
+  endtask
+
+  // The run control acts on a restart one edge after the core performs the
+  // write, unless it is in the fuse phase, the start cycle or a drain, where
+  // the restart is held and acted on after the next start.
+  task automatic restart_performed(input longint at);
+    longint held_start;
+    if (at <= reset_edge) return;
+    restarts_pinned++;
+    held_start = -1;
+    if (fuse_end < 0 || fuse_end >= at) begin
+      pending_from.push_back(at + PERFORM_TO_DRAIN);
+      pending_to.push_back(-1);
+      if (fuse_end < 0) restart_held = 1'b1;
+      else drain_start(fuse_end + FUSE_END_TO_START + HELD_DRAIN);
+      return;
+    end
+    foreach (run_starts[i])
+      if (run_starts[i] == at + 1) held_start = run_starts[i];
+    foreach (drains[i])
+      if (at + 1 >= drains[i] && at + 1 < drains[i] + DRAIN_CYCLES) held_start = drains[i] + DRAIN_CYCLES;
+    if (held_start >= 0) begin
+      pending_from.push_back(at + PERFORM_TO_DRAIN);
+      pending_to.push_back(-1);
+      drain_start(held_start + HELD_DRAIN);
+      return;
+    end
+    if (run_last_op > at + PERFORM_TO_LAST_OP)
+      complain($sformatf("operation at edge %0d, after a restart performed at edge %0d", run_last_op, at));
+    ops_stop = at + PERFORM_TO_LAST_OP;
+    drain_start(at + PERFORM_TO_DRAIN);
+  endtask
+
+  // Bursts that started while a restart was in flight are clears only if a
+  // run start explains them, and loads only if a March had ended.
+  task automatic explain_bursts();
+    if (restarts_open > 0) return;
+    foreach (unexplained[i])
+      if (!unexplained_load[i])
+        complain($sformatf("chain burst from edge %0d: no run start and no finished March explains it", unexplained[i]));
+    unexplained.delete();
+    unexplained_load.delete();
+  endtask
+
+  task automatic load_started(input longint at);
+    run_load_first = at;
+    set_phase(at - LOAD_TO_SHIFT, PHASE_LOAD);
+    if (!in_drain(at - COUNT_TO_SHIFT)) begin
+      count_edges.push_back(at - COUNT_TO_SHIFT);
+      count_values.push_back(next_counts);
+      count_known.push_back(next_counts_known);
+      next_counts_known = 1'b0;
+    end
+  endtask
+
+  function automatic logic [31:0] status_at(input longint at, output bit phase_free);
+    logic [31:0] value;
+    int phase;
+    phase = phase_at(at);
+    phase_free = wait_free && wait_from >= 0 && at >= wait_from && (phase == PHASE_WAIT || phase == PHASE_MARCH);
+    value = '0;
+    value[2:0] = 3'(phase);
+    value[3] = fuse_end >= 0 && fuse_end_failed && at >= fuse_end;
+    value[4] = done_history[at % 1024];
+    value[5] = fail_history[at % 1024];
+    value[6] = pending_at(at);
+    value[15:8] = 8'(runs_at(at));
+    return value;
+  endfunction
+
+  // Exact check of a STATUS or RESULT_COUNT read against the timeline.
+  task automatic check_status_read(input logic [9:0] addr, input logic [31:0] value);
+    longint at;
+    logic [31:0] wanted;
+    bit free;
+    int index;
+    if (u_ring.first_drops != 0) return;
+    at = perform_edge(u_ring.first_time);
+    if (at <= reset_edge + 2) return;
+    if (addr == REG_STATUS) begin
+      wanted = status_at(at, free);
+      status_checked++;
+      phases_read[value[2:0]] = 1'b1;
+      if (free && (value[2:0] == 3'(PHASE_MARCH) || value[2:0] == 3'(PHASE_WAIT))) wanted[2:0] = value[2:0];
+      if (value !== wanted)
+        complain($sformatf("STATUS read at edge %0d gives 0x%08h, the timing rules give 0x%08h", at, value, wanted));
+    end else if (addr == REG_RESULT_COUNT) begin
+      index = -1;
+      foreach (count_edges[i])
+        if (count_edges[i] <= at) index = i;
+      if (index < 0) return;
+      counts_checked++;
+      if (!count_known[index]) begin
+        count_values[index] = value;
+        count_known[index] = 1'b1;
+      end else if (value !== count_values[index])
+        complain($sformatf("RESULT_COUNT read at edge %0d gives 0x%08h, expected 0x%08h, set at edge %0d",
+                           at, value, count_values[index], count_edges[index]));
+    end
+  endtask
 
   task automatic check_reset_outputs();
     if ({tp0_we, tp1_we, tp2_we, tp3_we, tp0_re, tp1_re, tp2_re, tp3_re} !== '0
@@ -443,12 +774,22 @@ module mbisr_tb;
                          run_ops, data[0], slot, address, expected));
     stream_advance();
 
+    if (ops_stop >= 0 && cycle > ops_stop)
+      complain($sformatf("operation %0d edges after a restart was performed", cycle - ops_stop + PERFORM_TO_LAST_OP));
+
     // stalls, and the end-of-slot cycle between slots
     if (run_first_op < 0) begin
       run_first_op = cycle;
+      if (first_op_due >= 0 && cycle != first_op_due)
+        complain($sformatf("first operation of the run %0d edges after the chain clear's rc_update, not %0d",
+                           cycle - run_clear_update, UPDATE_TO_OP));
     end else begin
       longint idle;
       idle = cycle - run_last_op - 1;
+      if (idle > 0) begin
+        run_gap_after.push_back(int'(run_ops));
+        run_gap_length.push_back(int'(idle));
+      end
       if (slot != run_last_slot) begin
         run_ends++;
         if (idle < 1)
@@ -481,13 +822,27 @@ module mbisr_tb;
     end
     run_last_slot = slot;
     run_ops++;
+
+    // phase 3 follows the end-of-slot operation of the last slot, which a
+    // stall can hold only while some buffer can be nearly full
+    if (stream_done) begin
+      wait_from = cycle + 1;
+      wait_free = most_records() >= NEAR_FULL;
+      set_phase(wait_from, PHASE_WAIT);
+    end
   endtask
 
   always @(posedge clk) begin
     bit strobe;
     cycle++;
+    edge_times[cycle % 1024] = $realtime;
+    done_history[cycle % 1024] = rc_done === 1'b1;
+    fail_history[cycle % 1024] = rc_fail === 1'b1;
     if (rst_n !== 1'b1) begin
+      timeline_reset();
       release_edges = 0;
+      last_fuse_req = 1'b0;
+      last_shift = 1'b0;
       if (reset_edges >= 1) begin
         check_reset_outputs();
         core_checking = 1'b1;
@@ -502,9 +857,46 @@ module mbisr_tb;
     end else if (core_checking) begin
       reset_edges = 0;
       if (release_edges < 100) release_edges++;
-      if (release_edges == 5 && fuse_req !== 1'b1 && !u_fuse.ended)
-        complain("fuse_req not raised within 5 cycles after rst_n was released");
       strobe = (tp0_we | tp0_re | tp1_we | tp1_re | tp2_we | tp2_re | tp3_we | tp3_re) === 1'b1;
+
+      // fuse phase
+      begin
+        int rise;
+        rise = test_mode ? RELEASE_TO_FUSE_REQ - 2 : RELEASE_TO_FUSE_REQ;
+        if (release_edges < rise && fuse_req === 1'b1)
+          complain($sformatf("fuse_req high at edge %0d after rst_n was released, before edge %0d", release_edges, rise));
+        if (release_edges == rise && fuse_req !== 1'b1)
+          complain($sformatf("fuse_req not high at edge %0d after rst_n was released", rise));
+      end
+      if (fuse_req !== 1'b1 && last_fuse_req && fuse_end < 0)
+        fuse_phase_end(cycle, u_fuse.beats_taken != 192);
+
+      // chain bursts
+      if (rc_shift === 1'b1 && !last_shift) burst_begin();
+      if (rc_shift === 1'b1 && burst_first >= 0 && cycle - burst_first >= CHAIN_BITS)
+        complain($sformatf("rc_shift high for more than %0d edges", CHAIN_BITS));
+      if (rc_shift !== 1'b1 && last_shift) begin
+        if (rc_update === 1'b1) begin
+          if (cycle - burst_first != CHAIN_BITS)
+            complain($sformatf("rc_update after a burst of %0d shifts", cycle - burst_first));
+        end else begin
+          cut_last = cycle - 1;
+        end
+        burst_first = -1;
+      end
+      if (rc_update === 1'b1 && !(last_shift && rc_shift !== 1'b1))
+        complain("rc_update not in the edge after the last shift of a burst");
+      while (clears_due.size() > 0 && clears_due[0] <= cycle) begin
+        if (clears_due[0] == cycle && !(rc_shift === 1'b1 && !last_shift))
+          complain($sformatf("no chain clear starts at edge %0d, %0d edges after phase 1", cycle, START_TO_SHIFT));
+        else if (clears_due[0] == cycle)
+          clears_checked++;
+        void'(clears_due.pop_front());
+      end
+      if (rc_done !== 1'b1 && last_done) clear_due(cycle + START_TO_SHIFT - START_TO_CLEARED);
+      if (rc_done === 1'b1 && !last_done) set_phase(cycle, PHASE_DONE);
+      if (first_op_due == cycle && !strobe && restarts_open == 0 && !in_drain(cycle))
+        complain($sformatf("no operation %0d edges after the chain clear's rc_update", UPDATE_TO_OP));
 
       // a run starts only after the fuse phase
       if ((rc_shift === 1'b1 || strobe) && !u_fuse.ended)
@@ -536,6 +928,10 @@ module mbisr_tb;
           done_failing = run_failing;
           done_single = run_single;
           done_total = stream_total;
+          done_clear_update = run_clear_update;
+          done_load_first = run_load_first;
+          done_gap_after = run_gap_after;
+          done_gap_length = run_gap_length;
         end else begin
           if (!u_chains.update_zero)
             complain("first shift sequence of a run is not an all-zero chain clear");
@@ -563,6 +959,19 @@ module mbisr_tb;
           run_ends = 0;
           run_active = 1'b1;
           march_open = 1'b1;
+          run_clear_update = cycle - 1;
+          run_load_first = -1;
+          run_gap_after.delete();
+          run_gap_length.delete();
+          ops_stop = -1;
+          set_phase(cycle, PHASE_MARCH);
+          first_op_due = stream_total > 0 ? run_clear_update + UPDATE_TO_OP : -1;
+          if (stream_total == 0) begin
+            // only end-of-slot operations, one per enabled slot
+            wait_from = run_clear_update + 2 + stream_slot_count;
+            wait_free = 1'b0;
+            set_phase(wait_from, PHASE_WAIT);
+          end
         end
       end
 
@@ -582,8 +991,31 @@ module mbisr_tb;
       last_update = rc_update === 1'b1;
       last_done = rc_done === 1'b1;
       last_fail = rc_fail === 1'b1;
+      last_fuse_req = fuse_req === 1'b1;
+      last_shift = rc_shift === 1'b1;
     end
   end
+
+  task automatic burst_begin();
+    bit load_possible;
+    burst_first = cycle;
+    burst_history.push_back(cycle);
+    if (burst_history.size() > 32) void'(burst_history.pop_front());
+    if (cut_last >= 0 && cycle != cut_last + START_TO_SHIFT)
+      complain($sformatf("burst cut at edge %0d, and the next starts %0d edges later, not %0d",
+                         cut_last, cycle - cut_last, START_TO_SHIFT));
+    cut_last = -1;
+    foreach (clears_due[i])
+      if (clears_due[i] == cycle) return;
+    load_possible = run_active && stream_done;
+    if (load_possible) load_started(cycle);
+    if (restarts_open > 0) begin
+      unexplained.push_back(cycle);
+      unexplained_load.push_back(load_possible);
+    end else if (!load_possible) begin
+      complain("chain burst that no run start and no finished March explains");
+    end
+  endtask
 
   // RING ACCESSES
   task automatic register_write(input logic [9:0] addr, input logic [31:0] value,
@@ -596,9 +1028,16 @@ module mbisr_tb;
     if (addr == REG_CONTROL && value[0]) begin
       restart_since_done = 1'b1;
       starts_allowed++;
+      restarts_open++;
       u_chains.interrupt();
     end
     u_ring.access(1'b1, addr, value, resp, data, first, polls);
+    if (addr == REG_CONTROL && value[0]) begin
+      if (resp == OK && first == RETRY && u_ring.first_drops == 0)
+        restart_performed(perform_edge(u_ring.first_time));
+      if (restarts_open > 0) restarts_open--;
+      explain_bursts();
+    end
     if (resp != wanted) begin
       complain($sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d", value, addr, resp, wanted));
     end else if (resp == OK && addr != REG_ID && first != RETRY) begin
@@ -623,6 +1062,37 @@ module mbisr_tb;
     else if (resp == OK && addr != REG_ID && first != RETRY)
       complain($sformatf("read of core register 0x%03h answered %0d at its first frame, not split",
                          addr, first));
+    else if (resp == OK && (addr == REG_STATUS || addr == REG_RESULT_COUNT))
+      check_status_read(addr, value);
+  endtask
+
+  // A read that the core performs at the given edge: its first frame is
+  // taken at the ring_clk edge two after the one it waits for, moved by
+  // ring_stretch to the middle of the clk period three edges before.
+  int aimed_reads = 0;
+
+  task automatic read_at_edge(input logic [9:0] addr, input longint target, output logic [31:0] value);
+    real    edge_time;
+    real    wanted;
+    real    stretch;
+    longint at;
+    forever begin
+      @(posedge ring_clk);
+      edge_time = edge_times[cycle % 1024] + real'(target - PERFORM_SYNC - cycle) * clk_period;
+      wanted = edge_time + clk_period / 2.0;
+      stretch = wanted - ($realtime + 2.0 * ring_period);
+      if (stretch < 0.0) begin
+        complain($sformatf("read aimed at edge %0d starts too late, at edge %0d", target, cycle));
+        return;
+      end
+      if (stretch < ring_period) break;
+    end
+    ring_stretch = stretch;
+    #(1.0);
+    register_read(addr, value);
+    at = perform_edge(u_ring.first_time);
+    if (at != target) complain($sformatf("read aimed at edge %0d performed at edge %0d", target, at));
+    aimed_reads++;
   endtask
 
   task automatic register_expect(input logic [9:0] addr, input logic [31:0] wanted, input string what);
@@ -645,6 +1115,8 @@ module mbisr_tb;
     end while (resp == ERROR && tries < 4);
     if (resp != OK)
       complain($sformatf("read of 0x%03h still answered %0d %0d times after a core reset", addr, resp, tries));
+    else if (first == RETRY && (addr == REG_STATUS || addr == REG_RESULT_COUNT))
+      check_status_read(addr, value);
   endtask
 
   task automatic configure(input logic [31:0] values [20]);
@@ -719,6 +1191,7 @@ module mbisr_tb;
   logic [63:0] case_fused [2][96];
   logic [63:0] case_expect [2][96];
   logic [31:0] case_status [2][4];
+  int          case_timing [2][$];   // timing.hex: F, L, G, T, peaks, then G gaps
 
   task automatic read_case(input int slot, input string name);
     string dir;
@@ -726,6 +1199,7 @@ module mbisr_tb;
     logic [63:0] fused_lines [0:95];
     logic [63:0] expect_lines [0:95];
     logic [31:0] status_lines [0:3];
+    logic [31:0] timing_lines [0:2047];
     dir = {case_root, name, "/"};
     for (int i = 0; i < 20; i++) config_lines[i] = 32'hDEAD_BEEF;
     for (int i = 0; i < 96; i++) fused_lines[i] = '0;
@@ -735,9 +1209,14 @@ module mbisr_tb;
     $readmemh({dir, "fused.hex"}, fused_lines);
     $readmemh({dir, "expect.hex"}, expect_lines);
     $readmemh({dir, "status.hex"}, status_lines);
+    for (int i = 0; i < 2048; i++) timing_lines[i] = 32'hDEAD_BEEF;
+    $readmemh({dir, "timing.hex"}, timing_lines);
     if (config_lines[19] === 32'hDEAD_BEEF || expect_lines[95] === 64'hDEAD_BEEF_DEAD_BEEF
-        || status_lines[3] === 32'hDEAD_BEEF)
+        || status_lines[3] === 32'hDEAD_BEEF || timing_lines[7] === 32'hDEAD_BEEF || timing_lines[2] > 1000
+        || timing_lines[7 + 2 * timing_lines[2]] === 32'hDEAD_BEEF || timing_lines[8 + 2 * timing_lines[2]] !== 32'hDEAD_BEEF)
       complain($sformatf("case %s is missing or short", name));
+    case_timing[slot].delete();
+    for (int i = 0; i < 8 + 2 * int'(timing_lines[2] % 1001); i++) case_timing[slot].push_back(int'(timing_lines[i]));
     case_name[slot] = name;
     for (int i = 0; i < 20; i++) case_config[slot][i] = config_lines[i];
     for (int i = 0; i < 96; i++) case_fused[slot][i] = fused_lines[i];
@@ -843,20 +1322,75 @@ module mbisr_tb;
     if (done_ops != longint'(case_status[slot][3]))
       complain($sformatf("case %s: %0d operations per port, expected %0d",
                          case_name[slot], done_ops, case_status[slot][3]));
+    check_timing(slot);
     register_expect(REG_RESULT_COUNT, {17'h0, case_status[slot][2][6:0], 1'b0, case_status[slot][1][6:0]},
                     $sformatf("case %s RESULT_COUNT", case_name[slot]));
     register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
                                  3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
   endtask
 
+  // The run's edges against the model: the first operation after the clear,
+  // every gap between operations, the span and the load's first shift.
+  task automatic check_timing(input int slot);
+    int gaps;
+    int wrong;
+    longint first;
+    longint last;
+    gaps = case_timing[slot][2];
+
+    // a run without operations counts its load from the clear's rc_update
+    first = done_ops > 0 ? done_first_op : done_clear_update;
+    last = done_ops > 0 ? done_last_op : done_clear_update;
+    $display("case %s: first operation %0d edges after the clear, load %0d edges after the last operation, %0d gaps",
+             case_name[slot], first - done_clear_update, done_load_first - last, done_gap_after.size());
+    if (first - done_clear_update != case_timing[slot][0])
+      complain($sformatf("case %s: first operation %0d edges after the clear's rc_update, the model gives %0d",
+                         case_name[slot], first - done_clear_update, case_timing[slot][0]));
+    if (done_load_first - last != case_timing[slot][1])
+      complain($sformatf("case %s: load's first shift %0d edges after the last operation, the model gives %0d",
+                         case_name[slot], done_load_first - last, case_timing[slot][1]));
+    if (last - first != case_timing[slot][3])
+      complain($sformatf("case %s: operations span %0d edges, the model gives %0d",
+                         case_name[slot], last - first, case_timing[slot][3]));
+    if (done_gap_after.size() != gaps)
+      complain($sformatf("case %s: %0d gaps between operations, the model gives %0d",
+                         case_name[slot], done_gap_after.size(), gaps));
+    wrong = 0;
+    for (int i = 0; i < gaps && i < done_gap_after.size(); i++)
+      if (done_gap_after[i] != case_timing[slot][8 + 2 * i] || done_gap_length[i] != case_timing[slot][9 + 2 * i]) begin
+        if (wrong++ < 3)
+          complain($sformatf("case %s gap %0d: %0d edges after operation %0d, the model gives %0d after %0d",
+                             case_name[slot], i, done_gap_length[i], done_gap_after[i],
+                             case_timing[slot][9 + 2 * i], case_timing[slot][8 + 2 * i]));
+      end
+  endtask
+
+  // Reads aimed one edge before or at a status change of the case run that
+  // the last restart starts. Each entry is a register, an anchor (0 the
+  // clear's rc_update, 1 the last operation, 2 the load's first shift, which
+  // the case's timing gives) and an offset.
+  task automatic read_run_edges(input int slot, input int plan [$]);
+    logic [31:0] value;
+    longint anchors [3];
+    while (restarts_open > 0 || fuse_end < 0) @(posedge clk);
+    anchors[0] = clear_predicted + CHAIN_BITS;
+    anchors[1] = anchors[0] + UPDATE_TO_OP + case_timing[slot][3];
+    anchors[2] = anchors[1] + case_timing[slot][1];
+    next_counts = {17'h0, case_status[slot][2][6:0], 1'b0, case_status[slot][1][6:0]};
+    next_counts_known = 1'b1;
+    for (int i = 0; i + 2 < plan.size(); i += 3)
+      read_at_edge(plan[i] == 0 ? REG_STATUS : REG_RESULT_COUNT, anchors[plan[i + 1]] + plan[i + 2], value);
+  endtask
+
   // The common sequence: core reset with the case's fused image, the boot run
   // starts, the case's configuration is written and a restart runs it.
-  task automatic run_case(input string name, input int slot = 0);
+  task automatic run_case(input string name, input int slot = 0, input int plan [$] = '{});
     load_case(name, slot);
     core_reset();
     wait_boot_start();
     configure(case_config[slot]);
     restart();
+    if (plan.size() > 0) read_run_edges(slot, plan);
     wait_run_done(longint'(case_status[slot][3]));
     check_case(slot, 2);
   endtask
@@ -870,7 +1404,8 @@ module mbisr_tb;
   endtask
 
   task automatic test_repair();
-    run_case("repair");
+    run_case("repair", 0, '{1, 2, -11});
+    if (aimed_reads != 1) complain("the read aimed before RESULT_COUNT changes was not made");
     run_case("tables");
   endtask
 
@@ -1206,6 +1741,20 @@ module mbisr_tb;
     u_fuse.bad_beat = -1;
   endtask
 
+  // Each read is held to the timing rules at the edge at which the core
+  // performs it (check_status_read).
+  task automatic read_status_until(input int phase, input bit counts);
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    do begin
+      if (counts && reads % 2 == 1) register_read(REG_RESULT_COUNT, value);
+      register_read(REG_STATUS, value);
+      reads++;
+    end while (int'(value[2:0]) != phase && reads < 200);
+    if (reads >= 200) complain($sformatf("STATUS never showed phase %0d", phase));
+  endtask
+
   task automatic test_restart();
     logic [31:0] value;
     bit          held;
@@ -1230,12 +1779,22 @@ module mbisr_tb;
     restart();
     $display("restart answered %0d cycles into the March, after %0d operations",
              restart_cycle - clear_cycle, run_ops);
+    read_run_edges(0, '{0, 1, 1, 0, 2, 1537});
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 3);
 
     // a completed run, then a restart that must clear the chains first,
-    // because the repairs that the receivers hold would hide every fault
+    // because the repairs that the receivers hold would hide every fault;
+    // STATUS and RESULT_COUNT are read back to back through the start and
+    // the end of the run
     restart();
+    read_status_until(PHASE_MARCH, 0);
+    waited = 0;
+    while (!stream_done || !march_open) begin
+      @(posedge clk);
+      if (++waited > 4 * longint'(case_status[0][3])) break;
+    end
+    read_status_until(PHASE_DONE, 1);
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 4);
 
@@ -1250,6 +1809,7 @@ module mbisr_tb;
       end
     end
     restart();
+    read_run_edges(0, '{0, 0, 1, 0, 1, 0, 0, 2, 1536});
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 6);
 
@@ -1265,6 +1825,7 @@ module mbisr_tb;
     end
     restart();
     if (rc_done === 1'b1) complain("load ended before the restart was answered; the restart did not land in it");
+    read_run_edges(0, '{0, 0, 0, 0, 2, -10, 0, 2, 1537});
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 8);
 
@@ -1274,6 +1835,7 @@ module mbisr_tb;
     wait_cycles(longint'(case_status[0][3]) / 2);
     if (!(march_open && run_ops > 0)) complain("run left its March before the restart in the middle of it");
     restart();
+    read_run_edges(0, '{0, 2, -9});
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 10);
 
@@ -1298,8 +1860,13 @@ module mbisr_tb;
     u_fuse.gap_percent = 25;
     u_fuse.long_gap_percent = 2;
     u_fuse.long_gap_max = 200;
+    read_status_until(PHASE_MARCH, 0);
+    read_run_edges(0, '{1, 2, -10});
     wait_run_done(longint'(case_status[0][3]));
     check_case(0, 2);
+    if (aimed_reads != 10) complain($sformatf("%0d of 10 aimed reads made", aimed_reads));
+    if (phases_read[5:0] != 6'b111111)
+      complain($sformatf("STATUS reads saw phases %b, not each of 0 to 5", phases_read));
   endtask
 
   task automatic test_resets();
@@ -1440,6 +2007,7 @@ module mbisr_tb;
       edges_to_fuse_req(synchronized);
       test_mode = 1'b1;
       edges_to_fuse_req(direct);
+      wait_cycles(3);
       test_mode = 1'b0;
       $display("fuse_req %0d edges after the core reset's release, %0d in test_mode", synchronized, direct);
       if (synchronized - direct != 2)
@@ -1592,6 +2160,10 @@ module mbisr_tb;
     wait (test_done);
 
     wait_cycles(20);
+    if (restarts_open != 0 || unexplained.size() != 0)
+      complain($sformatf("%0d restarts and %0d chain bursts left without their edges", restarts_open, unexplained.size()));
+    $display("boot timing: %0d fuse phases, %0d chain clears at their edges, %0d restarts pinned, %0d STATUS reads (phases %b) and %0d RESULT_COUNT reads checked",
+             fuse_ends_seen, clears_checked, restarts_pinned, status_checked, phases_read, counts_checked);
     if (error_count() != 0) stop_failed();
     $display("test %s passed at %0.1f us", test, $realtime / 1000.0);
     $display("BENCH PASS");

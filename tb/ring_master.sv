@@ -50,6 +50,9 @@ module ring_master (
   int     edges_since_reset = 100;
   longint unsigned edges = 0;
   longint unsigned sent_edge = 0;   // edge at which the last tagged frame was taken
+  realtime sent_time = 0.0;
+  realtime first_time = 0.0;        // time at which the node took the last access's first answered frame
+  int      first_drops = 0;         // frames of the last access dropped before that one
   logic [31:0] noise = 32'h2545_F491;
 
   initial begin
@@ -133,7 +136,10 @@ module ring_master (
     sampled_tag = driven_tag;
     sampled_in_reset = ring_rst_n !== 1'b1;
     sampled_near_reset = edges_since_reset < 3;
-    if (driven_tag != 0) sent_edge = edges;
+    if (driven_tag != 0) begin
+      sent_edge = edges;
+      sent_time = $realtime;
+    end
     if (ring_rst_n !== 1'b1)
       edges_since_reset = 0;
     else if (edges_since_reset < 100)
@@ -195,7 +201,11 @@ module ring_master (
         continue;
       end
       polls++;
-      if (polls == 1) first_resp = reply[49:48];
+      if (polls == 1) begin
+        first_resp = reply[49:48];
+        first_time = sent_time;
+        first_drops = drops;
+      end
       if (reply[49:48] != RETRY) begin
         resp = reply[49:48];
         value = reply[31:0];

@@ -11,7 +11,7 @@ index 04b35a1..7f31752 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/fuse_model.sv b/tb/fuse_model.sv
-index aa81e07..31a2823 100644
+index 23b8af7..cce1a85 100644
 --- a/tb/fuse_model.sv
 +++ b/tb/fuse_model.sv
 @@ -45,6 +45,9 @@ module fuse_model (
@@ -40,7 +40,7 @@ index aa81e07..31a2823 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index 38401c4..792af74 100644
+index 5f1e06b..05ee827 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -55,8 +55,8 @@ index 38401c4..792af74 100644
  
    localparam logic [1:0] OK    = 2'd1;
    localparam logic [1:0] RETRY = 2'd2;
-@@ -61,6 +62,16 @@ module mbisr_tb;
-     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+@@ -72,6 +73,16 @@ module mbisr_tb;
+     end
    end
  
 +  realtime clk_edge_time = 0.0;
@@ -72,21 +72,59 @@ index 38401c4..792af74 100644
    // DESIGN
    logic        tp0_we, tp1_we, tp2_we, tp3_we;
    logic        tp0_re, tp1_re, tp2_re, tp3_re;
-@@ -483,15 +494,21 @@ module mbisr_tb;
-     run_ops++;
+@@ -451,6 +462,7 @@ module mbisr_tb;
+   int      clears_checked = 0;
+   int      status_checked = 0;
+   int      counts_checked = 0;
++  int      peaks_checked = 0;
+   bit [7:0] phases_read = '0;
+ 
+   // chain bursts and operations
+@@ -686,6 +698,21 @@ module mbisr_tb;
+   endfunction
+ 
+   // Exact check of a STATUS or RESULT_COUNT read against the timeline.
++  // From the start of a run to the end of its chain clear no record exists,
++  // so each peak fill register reads 0.
++  task automatic check_peak_read(input logic [9:0] addr, input logic [31:0] value);
++    longint at;
++    if (u_ring.first_drops != 0) return;
++    at = perform_edge(u_ring.first_time);
++    foreach (run_starts[i])
++      if (at >= run_starts[i] + START_TO_CLEARED && at <= run_starts[i] + START_TO_SHIFT + CHAIN_BITS) begin
++        peaks_checked++;
++        if (value != 32'h0)
++          complain($sformatf("PEAK_FILL%0d reads %0d at edge %0d, in the start or chain clear of a run", addr - REG_PEAK_FILL0,
++                             value, at));
++      end
++  endtask
++
+   task automatic check_status_read(input logic [9:0] addr, input logic [31:0] value);
+     longint at;
+     logic [31:0] wanted;
+@@ -832,21 +859,28 @@ module mbisr_tb;
+     end
    endtask
  
 +  // A pulse of rst_n between two edges is seen by no edge, so its fall is
-+  // kept for the next one, where the core is still held in reset.
++  // kept for the next one, where the core is still held in reset. That edge
++  // already samples rst_n high, so it counts as the first of the release.
 +  bit core_pulse = 1'b0;
 +  always @(negedge rst_n) core_pulse = 1'b1;
 +
    always @(posedge clk) begin
      bit strobe;
      cycle++;
+     edge_times[cycle % 1024] = $realtime;
+     done_history[cycle % 1024] = rc_done === 1'b1;
+     fail_history[cycle % 1024] = rc_fail === 1'b1;
 -    if (rst_n !== 1'b1) begin
 +    if (rst_n !== 1'b1 || core_pulse) begin
-       release_edges = 0;
+       timeline_reset();
+-      release_edges = 0;
++      release_edges = rst_n === 1'b1 ? 1 : 0;
+       last_fuse_req = 1'b0;
+       last_shift = 1'b0;
 -      if (reset_edges >= 1) begin
 +      if (reset_edges >= 1 || (core_checking && rst_n === 1'b1)) begin
          check_reset_outputs();
@@ -96,7 +134,16 @@ index 38401c4..792af74 100644
        reset_edges++;
        march_open = 1'b0;
        run_active = 1'b0;
-@@ -712,6 +729,249 @@ module mbisr_tb;
+@@ -1064,6 +1098,8 @@ module mbisr_tb;
+                          addr, first));
+     else if (resp == OK && (addr == REG_STATUS || addr == REG_RESULT_COUNT))
+       check_status_read(addr, value);
++    else if (resp == OK && addr >= REG_PEAK_FILL0 && addr <= REG_PEAK_FILL0 + 10'd3)
++      check_peak_read(addr, value);
+   endtask
+ 
+   // A read that the core performs at the given edge: its first frame is
+@@ -1184,6 +1220,249 @@ module mbisr_tb;
      join
    endtask
  
@@ -346,36 +393,37 @@ index 38401c4..792af74 100644
    // CASES
    string       case_root = "tests/cases/";
    string       case_name [2];
-@@ -719,6 +979,7 @@ module mbisr_tb;
-   logic [63:0] case_fused [2][96];
+@@ -1192,6 +1471,7 @@ module mbisr_tb;
    logic [63:0] case_expect [2][96];
    logic [31:0] case_status [2][4];
+   int          case_timing [2][$];   // timing.hex: F, L, G, T, peaks, then G gaps
 +  logic [31:0] case_peak [2][8];   // lowest and highest PEAK_FILL of each port
  
    task automatic read_case(input int slot, input string name);
      string dir;
-@@ -726,23 +987,27 @@ module mbisr_tb;
-     logic [63:0] fused_lines [0:95];
+@@ -1200,6 +1480,7 @@ module mbisr_tb;
      logic [63:0] expect_lines [0:95];
      logic [31:0] status_lines [0:3];
+     logic [31:0] timing_lines [0:2047];
 +    logic [31:0] peak_lines [0:7];
      dir = {case_root, name, "/"};
      for (int i = 0; i < 20; i++) config_lines[i] = 32'hDEAD_BEEF;
      for (int i = 0; i < 96; i++) fused_lines[i] = '0;
-     for (int i = 0; i < 96; i++) expect_lines[i] = 64'hDEAD_BEEF_DEAD_BEEF;
-     for (int i = 0; i < 4; i++) status_lines[i] = 32'hDEAD_BEEF;
-+    for (int i = 0; i < 8; i++) peak_lines[i] = 32'hDEAD_BEEF;
-     $readmemh({dir, "config.hex"}, config_lines);
+@@ -1209,10 +1490,12 @@ module mbisr_tb;
      $readmemh({dir, "fused.hex"}, fused_lines);
      $readmemh({dir, "expect.hex"}, expect_lines);
      $readmemh({dir, "status.hex"}, status_lines);
++    for (int i = 0; i < 8; i++) peak_lines[i] = 32'hDEAD_BEEF;
 +    $readmemh({dir, "peak_fill.hex"}, peak_lines);
+     for (int i = 0; i < 2048; i++) timing_lines[i] = 32'hDEAD_BEEF;
+     $readmemh({dir, "timing.hex"}, timing_lines);
      if (config_lines[19] === 32'hDEAD_BEEF || expect_lines[95] === 64'hDEAD_BEEF_DEAD_BEEF
--        || status_lines[3] === 32'hDEAD_BEEF)
-+        || status_lines[3] === 32'hDEAD_BEEF || peak_lines[7] === 32'hDEAD_BEEF)
+-        || status_lines[3] === 32'hDEAD_BEEF || timing_lines[7] === 32'hDEAD_BEEF || timing_lines[2] > 1000
++        || status_lines[3] === 32'hDEAD_BEEF || peak_lines[7] === 32'hDEAD_BEEF || timing_lines[7] === 32'hDEAD_BEEF || timing_lines[2] > 1000
+         || timing_lines[7 + 2 * timing_lines[2]] === 32'hDEAD_BEEF || timing_lines[8 + 2 * timing_lines[2]] !== 32'hDEAD_BEEF)
        complain($sformatf("case %s is missing or short", name));
-     case_name[slot] = name;
-     for (int i = 0; i < 20; i++) case_config[slot][i] = config_lines[i];
+     case_timing[slot].delete();
+@@ -1222,6 +1505,7 @@ module mbisr_tb;
      for (int i = 0; i < 96; i++) case_fused[slot][i] = fused_lines[i];
      for (int i = 0; i < 96; i++) case_expect[slot][i] = expect_lines[i];
      for (int i = 0; i < 4; i++) case_status[slot][i] = status_lines[i];
@@ -383,7 +431,7 @@ index 38401c4..792af74 100644
    endtask
  
    task automatic load_faults(input string name);
-@@ -847,6 +1112,137 @@ module mbisr_tb;
+@@ -1327,6 +1611,140 @@ module mbisr_tb;
                      $sformatf("case %s RESULT_COUNT", case_name[slot]));
      register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
                                   3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
@@ -424,6 +472,9 @@ index 38401c4..792af74 100644
 +      if (peak_values[p] < int'(case_peak[slot][2 * p]) || peak_values[p] > int'(case_peak[slot][2 * p + 1]))
 +        complain($sformatf("case %s: PEAK_FILL%0d reads %0d, the model allows %0d to %0d", case_name[slot], p,
 +                           peak_values[p], case_peak[slot][2 * p], case_peak[slot][2 * p + 1]));
++      if (peak_values[p] != case_timing[slot][4 + p])
++        complain($sformatf("case %s: PEAK_FILL%0d reads %0d, the model gives exactly %0d", case_name[slot], p,
++                           peak_values[p], case_timing[slot][4 + p]));
 +      if (peak_values[p] > highest) highest = peak_values[p];
 +    end
 +    if (done_stalls > 0 && highest < NEAR_FULL)
@@ -520,8 +571,8 @@ index 38401c4..792af74 100644
 +    u_fuse.long_gap_max = 200;
    endtask
  
-   // The common sequence: core reset with the case's fused image, the boot run
-@@ -900,7 +1296,11 @@ module mbisr_tb;
+   // The run's edges against the model: the first operation after the clear,
+@@ -1435,7 +1853,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -533,7 +584,7 @@ index 38401c4..792af74 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -964,6 +1364,25 @@ module mbisr_tb;
+@@ -1499,6 +1921,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -559,7 +610,7 @@ index 38401c4..792af74 100644
    endtask
  
    task automatic test_ring();
-@@ -996,7 +1415,14 @@ module mbisr_tb;
+@@ -1531,7 +1972,14 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
@@ -575,7 +626,7 @@ index 38401c4..792af74 100644
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1142,6 +1568,8 @@ module mbisr_tb;
+@@ -1677,6 +2125,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -584,7 +635,7 @@ index 38401c4..792af74 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1351,6 +1779,22 @@ module mbisr_tb;
+@@ -1918,6 +2368,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -607,7 +658,7 @@ index 38401c4..792af74 100644
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1376,6 +1820,46 @@ module mbisr_tb;
+@@ -1943,6 +2409,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -654,7 +705,7 @@ index 38401c4..792af74 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1425,6 +1909,9 @@ module mbisr_tb;
+@@ -1992,6 +2498,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
@@ -664,7 +715,7 @@ index 38401c4..792af74 100644
      // the engine still repairs exactly
      wait_boot_start();
      configure(case_config[0]);
-@@ -1465,6 +1952,33 @@ module mbisr_tb;
+@@ -2033,6 +2542,33 @@ module mbisr_tb;
      end
    endtask
  
@@ -698,7 +749,7 @@ index 38401c4..792af74 100644
    task automatic test_case(input string name);
      run_case(name);
    endtask
-@@ -1472,8 +1986,8 @@ module mbisr_tb;
+@@ -2040,8 +2576,8 @@ module mbisr_tb;
    // TEST PROCESSES
    // Each test runs in a process of its own after the first resets, which
    // keeps every process of the compiled bench small.
@@ -709,7 +760,7 @@ index 38401c4..792af74 100644
    bit reset_done = 1'b0;
    bit known_test = 1'b0;
    bit test_done = 1'b0;
-@@ -1550,6 +2064,14 @@ module mbisr_tb;
+@@ -2118,6 +2654,14 @@ module mbisr_tb;
      end
    end
  
@@ -724,8 +775,19 @@ index 38401c4..792af74 100644
    initial begin
      string name;
      wait (reset_done);
+@@ -2162,8 +2706,8 @@ module mbisr_tb;
+     wait_cycles(20);
+     if (restarts_open != 0 || unexplained.size() != 0)
+       complain($sformatf("%0d restarts and %0d chain bursts left without their edges", restarts_open, unexplained.size()));
+-    $display("boot timing: %0d fuse phases, %0d chain clears at their edges, %0d restarts pinned, %0d STATUS reads (phases %b) and %0d RESULT_COUNT reads checked",
+-             fuse_ends_seen, clears_checked, restarts_pinned, status_checked, phases_read, counts_checked);
++    $display("boot timing: %0d fuse phases, %0d chain clears at their edges, %0d restarts pinned, %0d STATUS reads (phases %b), %0d RESULT_COUNT and %0d PEAK_FILL reads checked",
++             fuse_ends_seen, clears_checked, restarts_pinned, status_checked, phases_read, counts_checked, peaks_checked);
+     if (error_count() != 0) stop_failed();
+     $display("test %s passed at %0.1f us", test, $realtime / 1000.0);
+     $display("BENCH PASS");
 diff --git a/tb/ring_master.sv b/tb/ring_master.sv
-index b171f66..8e62a2e 100644
+index dc36280..83c1446 100644
 --- a/tb/ring_master.sv
 +++ b/tb/ring_master.sv
 @@ -43,11 +43,12 @@ module ring_master (
@@ -743,8 +805,8 @@ index b171f66..8e62a2e 100644
 +  int     last_drops = 0;            // frames of the last access dropped at a ring reset
    longint unsigned edges = 0;
    longint unsigned sent_edge = 0;   // edge at which the last tagged frame was taken
-   logic [31:0] noise = 32'h2545_F491;
-@@ -68,6 +69,9 @@ module ring_master (
+   realtime sent_time = 0.0;
+@@ -71,6 +72,9 @@ module ring_master (
      return noise;
    endfunction
  
@@ -754,7 +816,7 @@ index b171f66..8e62a2e 100644
    function automatic frame_t request(input logic write, input logic [9:0] addr, input logic [31:0] data);
      return {1'b1, write, REQUEST, NODE, addr, data};
    endfunction
-@@ -101,13 +105,13 @@ module ring_master (
+@@ -104,13 +108,13 @@ module ring_master (
      edges++;
  
      if (checking) begin
@@ -772,33 +834,37 @@ index b171f66..8e62a2e 100644
          dropped++;
        end else if (is_request(sampled)) begin
          frames_checked++;
-@@ -128,16 +132,19 @@ module ring_master (
+@@ -131,19 +135,22 @@ module ring_master (
        answer_tag = sampled_tag;
      end
  
 -    // the node takes the driven frame at this edge
--    sampled = driven;
--    sampled_tag = driven_tag;
--    sampled_in_reset = ring_rst_n !== 1'b1;
--    sampled_near_reset = edges_since_reset < 3;
--    if (driven_tag != 0) sent_edge = edges;
 +    // the node takes the driven frame at this edge; frames taken from the
 +    // assertion up to the second edge after the release are dropped
-     if (ring_rst_n !== 1'b1)
-       edges_since_reset = 0;
++    if (ring_rst_n !== 1'b1)
++      edges_since_reset = 0;
 +    else if (reset_pulse)
 +      edges_since_reset = 1;
-     else if (edges_since_reset < 100)
-       edges_since_reset++;
++    else if (edges_since_reset < 100)
++      edges_since_reset++;
 +    reset_pulse = 1'b0;
-+    sampled = driven;
-+    sampled_tag = driven_tag;
+     sampled = driven;
+     sampled_tag = driven_tag;
+-    sampled_in_reset = ring_rst_n !== 1'b1;
+-    sampled_near_reset = edges_since_reset < 3;
 +    sampled_dropped = edges_since_reset <= 2;
-+    if (driven_tag != 0) sent_edge = edges;
+     if (driven_tag != 0) begin
+       sent_edge = edges;
+       sent_time = $realtime;
+     end
+-    if (ring_rst_n !== 1'b1)
+-      edges_since_reset = 0;
+-    else if (edges_since_reset < 100)
+-      edges_since_reset++;
  
      if (next_pending) begin
        driven = next_frame;
-@@ -180,12 +187,14 @@ module ring_master (
+@@ -186,12 +193,14 @@ module ring_master (
      frame_t reply;
      int     drops;
      drops = 0;
