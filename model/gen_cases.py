@@ -633,6 +633,152 @@ for _index in range(4):
     case(lambda index=_index: random_case(index))
 
 
+# LAST-SLOT CASES
+# Each pattern sits in the last slot tested, after clean slots, so that its analyzer's result is the
+# last merged word and its cycle decides the start of the load. The bench checks that start exactly.
+LAST_SLOT = 15
+LAST_ELEMENTS = elements(model.element_word(False, "w0"), model.element_word(False, "r0"))
+
+
+def last_slot_case(name, description, pattern, ports=range(NUM_PORTS), slots=range(12, 16), addr_limit=127,
+                   table=None, slot=LAST_SLOT):
+    config = Config(rd_latency=4, backgrounds=0x1, slot_mask=slot_mask(slots), addr_limit=addr_limit,
+                    elements=list(table or LAST_ELEMENTS))
+    fused = [0] * NUM_INST
+    faults = []
+    for port in ports:
+        instance = model.slot_instance(port, slot)
+        cells, fused_words = pattern(port, instance)
+        faults += cells
+        for target, word in fused_words.items():
+            fused[target] = word
+    return Case(name, description, config, fused, faults)
+
+
+def second_bit_overflow(port, instance):
+    faults = [cell(instance, row, 5 * row + port, 1) for row in range(11)]
+    faults += [cell(instance, 11, 56 + port, 1, column=2), cell(instance, 11, 62 + port, 1, column=2)]
+    return faults, {}
+
+
+def column_table_full(port, instance):
+    faults = []
+    for row in range(6):
+        bit = 3 + 6 * row + port
+        faults += [cell(instance, row, bit, 1, column=1), cell(instance, row, bit + 3, 1, column=1)]
+    faults += [cell(instance, 6, 3 + port, 1, column=2), cell(instance, 6, 60 + port, 1, column=2)]
+    return faults, {}
+
+
+def row_commit_full(port, instance):
+    faults = [cell(instance, row, 5 + 7 * (row // 2) + port, 1, column=1) for row in range(12)]
+    faults += [cell(instance, 10, 50 + port, 1, column=1), cell(instance, 11, 50 + port, 1, column=1)]
+    faults += [cell(instance, 14, 50 + port, 1, column=7), cell(instance, 14, 60 + port, 1, column=7)]
+    faults.append(row_fault(instance, 15, 1))
+    return faults, {}
+
+
+def settle_budget(port, instance):
+    faults = []
+    for row in (1, 2, 3):
+        faults += [cell(instance, row, 4 * row + port, 1), cell(instance, row, 4 * row + 30 + port, 1)]
+    faults += [cell(instance, row, 60 + port, 1, column=1) for row in (4, 5)]
+    faults += [cell(instance, 6, 2 + port, 1), cell(instance, 7, 10 + port, 1),
+               cell(instance, 8, 60 + port, 1, column=1)]
+    return faults, {}
+
+
+def row_room(port, instance):
+    faults = [cell(instance, row, 5 + 7 * (row // 2) + port, 1) for row in range(10)]
+    faults += [cell(instance, 10, 50 + port, 1), cell(instance, 11, 60 + port, 1), cell(instance, 12, 50 + port, 1)]
+    return faults, {}
+
+
+def column_third_fail(port, instance):
+    faults = []
+    for row in range(4):
+        faults += [cell(instance, row, 2 + 8 * row + port, 1), cell(instance, row, 6 + 8 * row + port, 1)]
+    faults += [cell(instance, row, 60 + port, 1, column=1) for row in (4, 5)]
+    faults += [cell(instance, 6, 2 + port, 1), cell(instance, 7, 10 + port, 1),
+               cell(instance, 8, 60 + port, 1, column=1)]
+    return faults, {}
+
+
+def high_row_settled(port, instance):
+    faults = [cell(instance, 513, 10 + port, 1), cell(instance, 513, 11 + port, 1)]
+    faults += [cell(instance, row, 20 + port, 1) for row in (514, 515, 516)]
+    return faults, {}
+
+
+def two_column_commit(port, instance):
+    first, second = 10 + port, 20 + port
+    faults = [cell(instance, 1, first, 1), cell(instance, 2, first, 1), cell(instance, 3, second, 1),
+              cell(instance, 4, second, 1), cell(instance, 5, first, 1, column=3),
+              cell(instance, 5, second, 1, column=3)]
+    return faults, {}
+
+
+def pair_search_order(port, instance):
+    bits = [5 + 10 * index + port for index in range(6)]
+    faults = [cell(instance, 0, bits[0], 1), cell(instance, 1, bits[1], 1), cell(instance, 2, bits[2], 1),
+              cell(instance, 2, bits[3], 1), cell(instance, 3, bits[0], 1), cell(instance, 4, bits[4], 1),
+              cell(instance, 4, bits[5], 1)]
+    return faults, {}
+
+
+@case
+def last_overflow_second():
+    return last_slot_case("last_overflow_second", "column table overflow on a record's second bit, last slot",
+                          second_bit_overflow)
+
+
+@case
+def last_column_full():
+    return last_slot_case("last_column_full", "twelve columns in use, then a record that needs a thirteenth, last slot",
+                          column_table_full)
+
+
+@case
+def last_row_commit_full():
+    return last_slot_case("last_row_commit_full", "full row table when a column commit needs a row entry, "
+                          "then a row of fails, last slot", row_commit_full)
+
+
+@case
+def last_settle_budget():
+    return last_slot_case("last_settle_budget", "settling commits a row with no spare row left, last slot",
+                          settle_budget)
+
+
+@case
+def last_row_room():
+    return last_slot_case("last_row_room", "row table overflow on a row whose column is held, last slot", row_room)
+
+
+@case
+def last_column_third():
+    return last_slot_case("last_column_third", "third fail of a held column after eight columns, last slot",
+                          column_third_fail)
+
+
+@case
+def settle_high_row():
+    return last_slot_case("settle_high_row", "a row above 511 committed by settling", high_row_settled,
+                          slots=[11], addr_limit=4135, slot=11)
+
+
+@case
+def two_column_commit_case():
+    return last_slot_case("two_column_commit", "one record commits two columns, the second into spare slot 1",
+                          two_column_commit)
+
+
+@case
+def pair_search():
+    return last_slot_case("pair_search", "a cover that only a pair of rows gives", pair_search_order,
+                          slots=[15])
+
+
 # CHECKS OF EACH CASE
 def keep_repairable(built, allowed):
     """Drop the faults of any instance, outside those allowed, that the model finds unrepairable."""

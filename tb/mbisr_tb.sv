@@ -1411,8 +1411,14 @@ module mbisr_tb;
 
   // Tables filled at the design's depth: overflow of either table, and
   // instances after each overflow that need the tables that the seed emptied.
+  // Then patterns in the last slot tested, so that the cycle of their
+  // analyzer's result decides the start of the load.
   task automatic test_table_full();
+    string names [9];
+    names = '{"last_overflow_second", "last_column_full", "last_row_commit_full", "last_settle_budget",
+              "last_row_room", "last_column_third", "settle_high_row", "two_column_commit", "pair_search"};
     run_case("table_full");
+    foreach (names[i]) run_case(names[i]);
   endtask
 
   // Every read fails on one bit, at the longest and the shortest read latency.

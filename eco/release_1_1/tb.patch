@@ -40,7 +40,7 @@ index 23b8af7..cce1a85 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index 5f1e06b..05ee827 100644
+index cab79c5..e602672 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -572,7 +572,7 @@ index 5f1e06b..05ee827 100644
    endtask
  
    // The run's edges against the model: the first operation after the clear,
-@@ -1435,7 +1853,11 @@ module mbisr_tb;
+@@ -1441,7 +1859,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -584,7 +584,7 @@ index 5f1e06b..05ee827 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -1499,6 +1921,25 @@ module mbisr_tb;
+@@ -1505,6 +1927,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -610,7 +610,7 @@ index 5f1e06b..05ee827 100644
    endtask
  
    task automatic test_ring();
-@@ -1531,7 +1972,14 @@ module mbisr_tb;
+@@ -1537,7 +1978,14 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
@@ -626,7 +626,7 @@ index 5f1e06b..05ee827 100644
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1677,6 +2125,8 @@ module mbisr_tb;
+@@ -1683,6 +2131,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -635,7 +635,7 @@ index 5f1e06b..05ee827 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1918,6 +2368,22 @@ module mbisr_tb;
+@@ -1924,6 +2374,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -658,7 +658,7 @@ index 5f1e06b..05ee827 100644
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1943,6 +2409,46 @@ module mbisr_tb;
+@@ -1949,6 +2415,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -705,7 +705,7 @@ index 5f1e06b..05ee827 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1992,6 +2498,9 @@ module mbisr_tb;
+@@ -1998,6 +2504,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
@@ -715,7 +715,7 @@ index 5f1e06b..05ee827 100644
      // the engine still repairs exactly
      wait_boot_start();
      configure(case_config[0]);
-@@ -2033,6 +2542,33 @@ module mbisr_tb;
+@@ -2039,6 +2548,33 @@ module mbisr_tb;
      end
    endtask
  
@@ -749,7 +749,7 @@ index 5f1e06b..05ee827 100644
    task automatic test_case(input string name);
      run_case(name);
    endtask
-@@ -2040,8 +2576,8 @@ module mbisr_tb;
+@@ -2046,8 +2582,8 @@ module mbisr_tb;
    // TEST PROCESSES
    // Each test runs in a process of its own after the first resets, which
    // keeps every process of the compiled bench small.
@@ -760,7 +760,7 @@ index 5f1e06b..05ee827 100644
    bit reset_done = 1'b0;
    bit known_test = 1'b0;
    bit test_done = 1'b0;
-@@ -2118,6 +2654,14 @@ module mbisr_tb;
+@@ -2124,6 +2660,14 @@ module mbisr_tb;
      end
    end
  
@@ -775,7 +775,7 @@ index 5f1e06b..05ee827 100644
    initial begin
      string name;
      wait (reset_done);
-@@ -2162,8 +2706,8 @@ module mbisr_tb;
+@@ -2168,8 +2712,8 @@ module mbisr_tb;
      wait_cycles(20);
      if (restarts_open != 0 || unexplained.size() != 0)
        complain($sformatf("%0d restarts and %0d chain bursts left without their edges", restarts_open, unexplained.size()));
