@@ -104,9 +104,8 @@ signoff-early:
 SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # Layout stages are keyed on their thread count, so the sign-off's jobs are set apart from it.
-# The mutants check replaces a mutant only when its proof finishes in the command's time, which
-# for mutant 19 it does in some runs and not in others, at any number of jobs; that item stands in
-# signoff/pending, and check-mutant19 proves the mutant instead (runs/mutants_1_1_1.rst).
+# The command's proof of mutant 19 finishes in some runs and not in others, so the bench meets the
+# mutants bar with that mutant counted as a survivor, and check-mutant19 proves it (runs/mutants_1_3.rst).
 SIGNOFF_JOBS ?= 4
 FINAL_NETLIST = $(BUILD)/6_final.v
 

@@ -890,39 +890,24 @@ integration:
 
 Open items:
 
-- The sign-off's ``mutants`` check is open under a ``tool:`` row in
-  ``signoff/pending`` (``mbisr*:mutants:all``), for all five levels. Its
-  draw over all modules meets the bar of 26 of 30 only when the command's
-  proof replaces mutant 19 (equivalent); the other survivors, 2, 9, 18 and
-  33, can be caught by no sequence at the ports (``runs/mutants_1_0_1.rst``,
-  and ``runs/mutants_1_1_1.rst`` for survivor 9 under release 1.1's short
-  resets). That proof runs under a fixed limit of 20 s of CPU whatever
-  ``patience`` the configuration sets, where the command's help says that
-  ``patience`` multiplies every tool's time-out, and on this design it takes
-  about that long, so it ends undecided in some runs at any number of jobs:
-  in CI's ``coverage-mutants`` step on a clean clone of ``6ef3f3b`` and of
-  ``dbabe14``, and in runs listed in ``runs/release_1_1.rst`` and
-  ``runs/mutants_1_1_1.rst``. Such a run gives 25 of 30, its verdict is OPEN
-  and not PASS, and ``make signoff`` and ``--release`` fail on it; where the
-  proof finishes, the check passes with a note on the row. In its place,
-  ``make check-mutant19`` (and ``release11-check-mutant19`` on the changed
-  RTL, which the compact derivative carries too) proves the mutant equal to
-  the RTL with the project's equivalence
-  checker, and its fault test sees a changed ID read fail that proof; both
-  run with the own checks of every sign-off and in CI. While the row
-  stands, a fall of the draw to 25 of 30 for another reason would also show
-  as open, so the check's figure and survivors must be read. The
-  sign-off's draw holds no mutant of release 1.1's new logic. Three other
-  draws of revision A1 (``--seed`` 1 to 3, ``runs/mutants_1_1_1.rst``) gave
-  22, 26 and 26 of 30 over all modules: seed 1's misses the bar, with all
-  its survivors in the analyzers' table logic, not worked through, and
-  seed 2's drew two mutants of the new logic, both caught. Twelve
-  hand-made mutants of it were run once in a scratch copy (not kept in the
-  project) against the release 1.1 bench as it was before
-  ``test=short_resets`` and the 0.6 ns pulses were added, and were not run
-  again since: eight were caught, and four survived, two that move the
-  flag's rise by 1 or 4 ``clk`` cycles inside the specified window and two
-  that change only the count's idle value.
+- The sign-off's ``mutants`` check no longer rests on the command's proof
+  of mutant 19. Since release 1.3 the bench checks the boot's cycles and
+  runs nine cases with their pattern in the last slot, and on the command's
+  draw it catches 26 of 30 at A and 27 of 30 at A1 with mutant 19 counted as
+  a survivor, and 20 of 20 in control logic, in three runs per RTL at 3 to
+  12 jobs (``runs/mutants_1_3.rst``). The ``tool:`` row on ``mutants`` was
+  removed. The command's proof of mutant 19 is still limited to 20 s of CPU
+  whatever ``patience`` the configuration sets, so it still ends undecided in
+  some runs, and ``make check-mutant19`` (``release11-check-mutant19`` on
+  the changed RTL) still proves that mutant equal to the RTL. The survivors
+  2 and 9 can be caught by no sequence at the ports, and 18 shows at A1
+  only, through ``PEAK_FILL2``. Of the draws with ``--seed`` 1 to 3, run on
+  the bench of release 1.2, seed 1's missed the bar with 22 of 30; their
+  survivors were worked through in ``runs/mutants_1_3.rst``, but the draws
+  were not run again on the new bench, and six of the fourteen cases
+  proposed there were not added. ``make release11-hand-mutants`` runs the
+  twelve hand-made mutants of release 1.1's logic, of which the two that
+  change only the release count's idle value survive.
 - At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
   unrepairable, so the overflow rule shows only in the replay of the
   analyzers at depth 6 (``make check-analyzer-depth6``, Design review
@@ -935,7 +920,17 @@ Open items:
   all four sign-offs at 12 jobs, in B1's at 4 jobs and in B1's first
   ``--release`` run, on the proof of mutant 19 (above); every other check and
   every own check passed.
-- The testbench accepts small timing tolerances in a few places.
+- The clean rebuild of release 1.3 (``make signoff`` and ``--release`` at
+  all five levels) has not been run. The layouts, RTL and release 1.1
+  patches of release 1.3 are those of release 1.2, but no run has yet given
+  SIGNOFF PASS at every level at once.
+- Since release 1.3 the testbench checks every boot event to the cycle, and
+  the fuse controller model no longer allows three edges for the end of the
+  fuse phase. Three things stay unpinned: no ring read has fallen in the
+  16-edge drain of a restart, so its status value is pinned at the ports
+  only; where a stall may hold the last end-of-slot operation (the reserve
+  cases) a status read accepts phase 2 or 3; and the phase-3 rule of a run
+  with no operations was read from the RTL and is never read over the ring.
 - Power and drop, and the timing of paths that touch an SRAM, are estimates,
   because the SRAM views are typical only.
 - The hand-off models' clock-to-output arcs carry no derate (their setup and
@@ -945,9 +940,7 @@ Open items:
 - The block is flat, so flat timing across a hierarchy does not apply to it.
 - The compact derivative's west edge differs from revision B's (section
   Compact derivative), so the chip's wiring to it changes. Its clock slew at
-  tt is 141.8 ps against the sign-off's 150 ps limit. Its early sign-off
-  notes that the release 1.1 design file names revision A's functional
-  constraints, while the derivative's configuration lists its own.
+  tt is 141.8 ps against the sign-off's 150 ps limit.
 - In run ``release_1_2`` the ``mutants`` check left A1 OPEN, on the proof of
   mutant 19 (above); every other check and every own check passed at all
   five levels.

@@ -263,6 +263,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - not routed
      - not built
      - mutants_1_1_1.rst
+   * - mutants_1_3
+     - bec86e7
+     - ``mutants`` on the bench of release 1.3, three runs each for A and A1
+       at 3 to 12 jobs: all PASS, 26 of 30 (A) and 27 of 30 (A1) with
+       mutant 19 counted as a survivor, 20 of 20 in control logic; the
+       ``tool:`` row removed
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not built
+     - mutants_1_3.rst
    * - signoff_1_1_1
      - a9f5361
      - all four revisions to GDS from a clean checkout; ``make signoff``:
