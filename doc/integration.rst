@@ -906,8 +906,9 @@ Open items:
   survivors were worked through in ``runs/mutants_1_3.rst``, but the draws
   were not run again on the new bench, and six of the fourteen cases
   proposed there were not added. ``make release11-hand-mutants`` runs the
-  twelve hand-made mutants of release 1.1's logic, of which the two that
-  change only the release count's idle value survive.
+  twelve hand-made mutants of release 1.1's logic. On the bench of release
+  1.2 it caught 10 of 12, and the two that change only the release count's
+  idle value survived; it was not run to the end on the new bench.
 - At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
   unrepairable, so the overflow rule shows only in the replay of the
   analyzers at depth 6 (``make check-analyzer-depth6``, Design review

@@ -468,6 +468,9 @@ gives only the flag's rise). This was read, not proved.
 Not done
 --------
 
+- ``make release11-hand-mutants`` was started on the bench of release 1.3
+  and stopped unfinished, so the twelve hand-made mutants stand at 10 of 12
+  on the bench of release 1.2.
 - Seeds 1 to 3 were not drawn on the bench of release 1.3; the forecast
   above rests on scratch runs, and six of its cases were not added.
 - Survivors 16, 25 and 30 and control 105 (seed 1) and controls 91 and 106
