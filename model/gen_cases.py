@@ -779,6 +779,68 @@ def pair_search():
                           slots=[15])
 
 
+def freed_row_entries(port, instance):
+    # table_full's slot-20 pattern: the row table is full when row 12 makes column 60 must-repair,
+    # and rows 13 and 14 take the entries that the commit freed
+    faults = [cell(instance, 0, 60 + port, 1), cell(instance, 1, 60 + port, 1, column=1)]
+    faults += [cell(instance, row, 4 * row + port, 1, column=row % 4) for row in range(2, 12)]
+    faults += [cell(instance, 12, 60 + port, 1, column=2), cell(instance, 13, 49 + port, 1),
+               cell(instance, 14, 53 + port, 1, column=3)]
+    return faults, {}
+
+
+def column_entry_again(port, instance):
+    # twelve columns in use, the seventh entry holding bit 66 or 67, then that bit fails again
+    faults = []
+    for row in range(3):
+        faults += [cell(instance, row, 1 + 4 * row + port, 1), cell(instance, row, 3 + 4 * row + port, 1)]
+    faults.append(cell(instance, 3, 66 + port % 2, 1))
+    faults += [cell(instance, 4 + index, 20 + 4 * index + port, 1) for index in range(5)]
+    faults.append(cell(instance, 9, 66 + port % 2, 1))
+    return faults, {}
+
+
+def row_entry_two_columns(port, instance):
+    # ten rows over five columns, then an eleventh row whose fails lie in the sixth and seventh
+    bits = [2 + 6 * index + port for index in range(7)]
+    faults = [cell(instance, row, bits[row % 5], 1, column=0 if row < 5 else 1) for row in range(10)]
+    faults += [cell(instance, 10, bits[5], 1), cell(instance, 10, bits[6], 1)]
+    return faults, {}
+
+
+def row_entry_fused_column(port, instance):
+    # one column spare fused, ten rows over eight columns, then an eleventh row in a ninth column
+    bits = [2 + 6 * index + port for index in range(9)]
+    faults = [cell(instance, row, bits[row % 8] if row < 8 else bits[row - 8], 1, column=0 if row < 8 else 1)
+              for row in range(10)]
+    faults.append(cell(instance, 10, bits[8], 1))
+    return faults, {instance: fused_word(columns=(71,))}
+
+
+@case
+def last_freed_rows():
+    return last_slot_case("last_freed_rows", "table_full's slot-20 pattern alone in the last slot, March C-",
+                          freed_row_entries, slots=[LAST_SLOT], table=model.MARCH_C_MINUS)
+
+
+@case
+def last_column_again():
+    return last_slot_case("last_column_again", "a column entry's bit fails again after twelve columns, "
+                          "last slot, port 1 only", column_entry_again, ports=[1])
+
+
+@case
+def last_row_two_columns():
+    return last_slot_case("last_row_two_columns", "a row's fails in the sixth and seventh column after ten rows, "
+                          "last slot, port 3 only", row_entry_two_columns, ports=[3])
+
+
+@case
+def last_row_fused_column():
+    return last_slot_case("last_row_fused_column", "a row in a ninth column with one column spare fused, "
+                          "last slot, port 0 only", row_entry_fused_column, ports=[0])
+
+
 # CHECKS OF EACH CASE
 def keep_repairable(built, allowed):
     """Drop the faults of any instance, outside those allowed, that the model finds unrepairable."""

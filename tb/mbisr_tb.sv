@@ -1414,9 +1414,10 @@ module mbisr_tb;
   // Then patterns in the last slot tested, so that the cycle of their
   // analyzer's result decides the start of the load.
   task automatic test_table_full();
-    string names [9];
+    string names [13];
     names = '{"last_overflow_second", "last_column_full", "last_row_commit_full", "last_settle_budget",
-              "last_row_room", "last_column_third", "settle_high_row", "two_column_commit", "pair_search"};
+              "last_row_room", "last_column_third", "settle_high_row", "two_column_commit", "pair_search",
+              "last_freed_rows", "last_column_again", "last_row_two_columns", "last_row_fused_column"};
     run_case("table_full");
     foreach (names[i]) run_case(names[i]);
   endtask

@@ -40,7 +40,7 @@ index 23b8af7..cce1a85 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index cab79c5..e602672 100644
+index 88ab449..7a6b21f 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -572,7 +572,7 @@ index cab79c5..e602672 100644
    endtask
  
    // The run's edges against the model: the first operation after the clear,
-@@ -1441,7 +1859,11 @@ module mbisr_tb;
+@@ -1442,7 +1860,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -584,7 +584,7 @@ index cab79c5..e602672 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -1505,6 +1927,25 @@ module mbisr_tb;
+@@ -1506,6 +1928,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -610,7 +610,7 @@ index cab79c5..e602672 100644
    endtask
  
    task automatic test_ring();
-@@ -1537,7 +1978,14 @@ module mbisr_tb;
+@@ -1538,7 +1979,14 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
@@ -626,7 +626,7 @@ index cab79c5..e602672 100644
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1683,6 +2131,8 @@ module mbisr_tb;
+@@ -1684,6 +2132,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -635,7 +635,7 @@ index cab79c5..e602672 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1924,6 +2374,22 @@ module mbisr_tb;
+@@ -1925,6 +2375,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -658,7 +658,7 @@ index cab79c5..e602672 100644
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1949,6 +2415,46 @@ module mbisr_tb;
+@@ -1950,6 +2416,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -705,7 +705,7 @@ index cab79c5..e602672 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1998,6 +2504,9 @@ module mbisr_tb;
+@@ -1999,6 +2505,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
@@ -715,7 +715,7 @@ index cab79c5..e602672 100644
      // the engine still repairs exactly
      wait_boot_start();
      configure(case_config[0]);
-@@ -2039,6 +2548,33 @@ module mbisr_tb;
+@@ -2040,6 +2549,33 @@ module mbisr_tb;
      end
    endtask
  
@@ -749,7 +749,7 @@ index cab79c5..e602672 100644
    task automatic test_case(input string name);
      run_case(name);
    endtask
-@@ -2046,8 +2582,8 @@ module mbisr_tb;
+@@ -2047,8 +2583,8 @@ module mbisr_tb;
    // TEST PROCESSES
    // Each test runs in a process of its own after the first resets, which
    // keeps every process of the compiled bench small.
@@ -760,7 +760,7 @@ index cab79c5..e602672 100644
    bit reset_done = 1'b0;
    bit known_test = 1'b0;
    bit test_done = 1'b0;
-@@ -2124,6 +2660,14 @@ module mbisr_tb;
+@@ -2125,6 +2661,14 @@ module mbisr_tb;
      end
    end
  
@@ -775,7 +775,7 @@ index cab79c5..e602672 100644
    initial begin
      string name;
      wait (reset_done);
-@@ -2168,8 +2712,8 @@ module mbisr_tb;
+@@ -2169,8 +2713,8 @@ module mbisr_tb;
      wait_cycles(20);
      if (restarts_open != 0 || unexplained.size() != 0)
        complain($sformatf("%0d restarts and %0d chain bursts left without their edges", restarts_open, unexplained.size()));
