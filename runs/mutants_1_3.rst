@@ -342,9 +342,16 @@ last slot tested. They take their patterns from the answers above: mutant 107
 (``last_row_commit_full``, A1 only through ``PEAK_FILL2``), seed 1's control
 102 (``last_settle_budget``), seed 2's 26 (``last_row_room``), seed 3's 22
 (``last_column_third``), seed 1's 15 (``settle_high_row``) and 29
-(``two_column_commit``) and seed 2's 18 (``pair_search``). The cases for
-seed 1's 0, 13 and 27 and control 106 (table_full patterns in the last slot)
-and for seed 2's 17 and 28 and seed 3's 19 (one port only) were not added.
+(``two_column_commit``) and seed 2's 18 (``pair_search``). Commit
+``25cd50a`` added four more after them: table_full's slot-20 pattern alone
+in the last slot under March C- (``last_freed_rows``, for seed 1's 13 and
+27 and control 106) and three patterns on one port only
+(``last_column_again`` on port 1 for seed 2's 17, ``last_row_two_columns``
+on port 3 for seed 2's 28, ``last_row_fused_column`` on port 0 for seed 3's
+19). Their inputs are those of the scratch cases above, compared file by
+file. Of the proposed cases only the one for seed 1's 0 (table_full's
+slot-18 pattern) was left out, because ``last_row_room`` catches that mutant
+too and the existing table_full case catches it at A1.
 
 The command's own draw, three runs per RTL at different job counts, two runs
 side by side (A with A1) on the machine of 15 threads, with the working
@@ -417,9 +424,83 @@ derivative those of A1. The ``tool:`` row on ``mutants`` was removed from
 carries ``prlimit --cpu=20`` at ``patience`` 2 (``mutants/proofs/proof19.log.cmd``
 of every run above), and ``make check-mutant19`` still proves that mutant.
 
-The seeds 1 to 3 were not drawn again on this bench. The forecast above
-for them rests on the scratch runs and assumes all fourteen proposed cases,
-of which six were not added.
+Seed draws on the bench of release 1.3
+--------------------------------------
+
+The draws with ``--seed`` 1 to 3 ran twice on the working tree: first with
+the nine cases of ``bec86e7`` (commit ``2123444``, at 12 jobs), then with the
+four cases of ``25cd50a`` as well (at 6 jobs), one run at a time, while
+other runs used the rest of the machine::
+
+   signoff run signoff/CONFIG.toml --only design,mutants --seed N -j JOBS --out build/seed13[b]-CONFIG-sN
+
+Each seed drew the same mutants as on the bench of release 1.2, at A and at
+A1, with A1's control numbers one higher in seed 2 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - bench
+     - all, A and A1
+     - control
+     - survivors, all
+     - survivors, control
+     - mutants check (s), A and A1
+   * - 1
+     - ``2123444``
+     - A 25 of 30 (FAIL), A1 26 of 30
+     - 18 of 20
+     - A 13, 16, 25, 27, 30; A1 16, 25, 27, 30
+     - 105, 106
+     - 181, 193
+   * - 1
+     - ``25cd50a``
+     - 27 of 30
+     - 19 of 20
+     - 16, 25, 30
+     - 105
+     - 237, 267
+   * - 2
+     - ``2123444``
+     - 28 of 30
+     - 17 of 20
+     - 17, 28 (29 at A1)
+     - 91, 98, 106
+     - 156, 180
+   * - 2
+     - ``25cd50a``
+     - 30 of 30
+     - 17 of 20
+     - none
+     - 91, 98, 106 (92, 99, 107 at A1)
+     - 213, 211
+   * - 3
+     - ``2123444``
+     - 27 of 30
+     - 20 of 20
+     - 4, 15, 19
+     - none
+     - 154, 158
+   * - 3
+     - ``25cd50a``
+     - 28 of 30
+     - 20 of 20
+     - 4, 15
+     - none
+     - 146, 158
+
+On the bench as released every seed passes both bars at A and A1, and the
+survivors are those of the forecast above, mutant for mutant. Seed 1's 13
+at A and 27, and control 106, fell to ``last_freed_rows``; seed 2's 17 and
+28 and seed 3's 19 to the one-port cases. The survivors left are answered in
+the table of survivors: seed 1's 16, 25, 30 and control 105 and seed 2's
+controls 91 and 106 are open, with no sequence found that shows them and no
+proof that none exists; seed 2's control 98 and seed 3's 4 and 15 are (c),
+with their reasons from the specification. The default draw was run again on
+``25cd50a`` (``--only design,coverage,mutants -j 7``, runs ``mut13b-*``): A
+26 of 30 with 2, 9, 18 and 19 left (proof of 19 undecided), A1 28 of 30 with
+2 and 9 left (19 proved), 20 of 20 in control logic at both.
 
 Hand-made mutants of the release 1.1 logic
 ------------------------------------------
@@ -457,6 +538,21 @@ bench of release 1.2, 10 of 12 were caught::
    survived  count_one_more          the release count stops one cycle after the flag rises
    10 of 12 caught
 
+On the bench as released (commit ``25cd50a``), ``python3
+scripts/hand_mutants.py`` with the arguments of the make target at 3 jobs
+again caught 10 of 12, the same ten, and the same two count mutants
+survived. The peak mutants that change the value are now caught by every
+case run, since each checks the exact peak fill; ``id_of_release_1_0`` by
+``test=ring`` and the two flag mutants by ``test=short_resets`` as before::
+
+   caught    peak_takes_lower        by ten runs
+   caught    peak_one_short          by ten runs
+   caught    peak_decode_low_bit     by ten runs
+   caught    peak_fill3_unmapped     by eleven runs
+   survived  count_free_running      the release count keeps counting after the flag has risen
+   survived  count_one_more          the release count stops one cycle after the flag rises, at 1 instead of 0
+   10 of 12 caught
+
 The earlier run in a scratch copy gave 8 of 12 against the bench before
 ``test=short_resets``. The two flag mutants that survived it are now caught:
 the access in the first ``ring_clk`` cycle after a core reset of 27 ns gets
@@ -468,13 +564,10 @@ gives only the flag's rise). This was read, not proved.
 Not done
 --------
 
-- ``make release11-hand-mutants`` was started on the bench of release 1.3
-  and stopped unfinished, so the twelve hand-made mutants stand at 10 of 12
-  on the bench of release 1.2.
-- Seeds 1 to 3 were not drawn on the bench of release 1.3; the forecast
-  above rests on scratch runs, and six of its cases were not added.
-- Survivors 16, 25 and 30 and control 105 (seed 1) and controls 91 and 106
-  (seed 2) have no catching stimulus, and 18 has none for revision A.
-- The count mutants and seed 3's survivor 15 were not proved equivalent.
+- Survivors 16, 25 and 30 and control 105 of seed 1, controls 91 and 106 of
+  seed 2, and 18 of the default draw at revision A have no catching
+  stimulus and no proof that none exists; they stay open.
+- The count mutants, seed 2's control 98 and seed 3's 4 and 15 were not
+  proved equivalent; their answers rest on reading.
 - No seed was run for revisions B and B1, whose bench and RTL are those of
   A and A1.
