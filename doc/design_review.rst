@@ -435,3 +435,46 @@ layout runs then measured them.
        the limits of 3.5 ns, 0.6 ns and 0.5 ns.
      - ``make compact-clock-report`` (3.041 ns, 0.328 ns and 0.107 ns at
        ss in run record ``compact_layout``)
+
+Release 1.2 findings
+--------------------
+
+Three findings on the record of release 1.2 were taken up in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RR1
+     - The README's A1 and B1 columns gave no figure for hold at ss, the
+       test-port output slack or coverage.
+     - low
+     - The figures come from the release 1.3 sign-offs: hold at ss +0.382
+       and +0.379 ns, outputs +5.021 and +3.767 ns, lines and branches
+       100%.
+     - run record ``release_1_3``, section Figures
+   * - RR2
+     - The clock report and the power feed-point check had been seen to
+       fail by hand only, with no fault target as the other own checks
+       have.
+     - low
+     - Each has a fault target at all five levels
+       (``clock-report-fault`` and ``power-sources-fault``, with the
+       ``eco-``, ``a1-``, ``b1-`` and ``compact-`` prefixes), which plants
+       faults and requires each to fail for its stated reason.
+     - ``tests/cases/clock_faults.py``, ``tests/cases/strap_faults.py``;
+       10 of 10 planted faults caught
+   * - RR3
+     - The compact derivative signed off with the release 1.1 design file,
+       which names revision A's functional constraints, and its early
+       sign-off noted it.
+     - low
+     - ``scripts/level_design.py`` writes a design file for revision B, B1
+       and the compact derivative that names the level's own constraints,
+       and the sign-off configurations read those.
+     - ``design`` check of every sign-off in run ``release_1_3``

@@ -892,23 +892,24 @@ Open items:
 
 - The sign-off's ``mutants`` check no longer rests on the command's proof
   of mutant 19. Since release 1.3 the bench checks the boot's cycles and
-  runs nine cases with their pattern in the last slot, and on the command's
-  draw it catches 26 of 30 at A and 27 of 30 at A1 with mutant 19 counted as
-  a survivor, and 20 of 20 in control logic, in three runs per RTL at 3 to
-  12 jobs (``runs/mutants_1_3.rst``). The ``tool:`` row on ``mutants`` was
-  removed. The command's proof of mutant 19 is still limited to 20 s of CPU
-  whatever ``patience`` the configuration sets, so it still ends undecided in
-  some runs, and ``make check-mutant19`` (``release11-check-mutant19`` on
-  the changed RTL) still proves that mutant equal to the RTL. The survivors
-  2 and 9 can be caught by no sequence at the ports, and 18 shows at A1
-  only, through ``PEAK_FILL2``. Of the draws with ``--seed`` 1 to 3, run on
-  the bench of release 1.2, seed 1's missed the bar with 22 of 30; their
-  survivors were worked through in ``runs/mutants_1_3.rst``, but the draws
-  were not run again on the new bench, and six of the fourteen cases
-  proposed there were not added. ``make release11-hand-mutants`` runs the
-  twelve hand-made mutants of release 1.1's logic. On the bench of release
-  1.2 it caught 10 of 12, and the two that change only the release count's
-  idle value survived; it was not run to the end on the new bench.
+  runs thirteen cases with their pattern in the last slot, and on the
+  command's draw it catches 26 of 30 at A and 27 of 30 at A1 with mutant 19
+  counted as a survivor, and 20 of 20 in control logic, in three runs per
+  RTL at 3 to 12 jobs (``runs/mutants_1_3.rst``). The ``tool:`` row on
+  ``mutants`` was removed. In run ``release_1_3`` the proof was cut off at
+  A1, which passed with 27 of 30. The command's proof of mutant 19 is still
+  limited to 20 s of CPU whatever ``patience`` the configuration sets, so it
+  still ends undecided in some runs, and ``make check-mutant19``
+  (``release11-check-mutant19`` on the changed RTL) still proves that mutant
+  equal to the RTL. The survivors 2 and 9 can be caught by no sequence at
+  the ports, and 18 shows at A1 only, through ``PEAK_FILL2``. The draws with
+  ``--seed`` 1 to 3 give 27, 30 and 28 of 30 at A and A1 on the bench of
+  release 1.3 (22, 26 and 26 on that of release 1.2); seed 1's 16, 25 and
+  30 and control 105 and seed 2's controls 91 and 106 have no catching
+  stimulus found and no proof that none exists. ``make
+  release11-hand-mutants`` catches 10 of the twelve hand-made mutants of
+  release 1.1's logic; the two that change only the release count's idle
+  value survive, on reading.
 - At ``CAND_DEPTH`` 12 a full candidate table always leaves the instance
   unrepairable, so the overflow rule shows only in the replay of the
   analyzers at depth 6 (``make check-analyzer-depth6``, Design review
@@ -921,10 +922,11 @@ Open items:
   all four sign-offs at 12 jobs, in B1's at 4 jobs and in B1's first
   ``--release`` run, on the proof of mutant 19 (above); every other check and
   every own check passed.
-- The clean rebuild of release 1.3 (``make signoff`` and ``--release`` at
-  all five levels) has not been run. The layouts, RTL and release 1.1
-  patches of release 1.3 are those of release 1.2, but no run has yet given
-  SIGNOFF PASS at every level at once.
+- The bench's runs (the sign-off's ``rtl_simulation_s``) took 19.5 to
+  28.1 s in run ``release_1_3``, under the 30 s the project allows, but the
+  release 1.1 bench took 35.9 s on an idle machine at one job before the
+  last four cases, so the 30 s is not met on every run; the command's bar is
+  40 s.
 - Since release 1.3 the testbench checks every boot event to the cycle, and
   the fuse controller model no longer allows three edges for the end of the
   fuse phase. Three things stay unpinned: no ring read has fallen in the
@@ -944,4 +946,5 @@ Open items:
   tt is 141.8 ps against the sign-off's 150 ps limit.
 - In run ``release_1_2`` the ``mutants`` check left A1 OPEN, on the proof of
   mutant 19 (above); every other check and every own check passed at all
-  five levels.
+  five levels. Run ``release_1_3`` closed it: SIGNOFF PASS at all five
+  levels in one ``make signoff`` and with ``--release`` at each.

@@ -268,7 +268,9 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - ``mutants`` on the bench of release 1.3, three runs each for A and A1
        at 3 to 12 jobs: all PASS, 26 of 30 (A) and 27 of 30 (A1) with
        mutant 19 counted as a survivor, 20 of 20 in control logic; the
-       ``tool:`` row removed
+       ``tool:`` row removed. On ``25cd50a`` (runs ``mut13b-*`` and
+       ``seed13b-*``): default draw 26 of 30 (A) and 28 of 30 (A1), seeds
+       1 to 3 27, 30 and 28 of 30 at both; hand-made mutants 10 of 12
      - not timed
      - not timed
      - not timed
@@ -337,6 +339,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 2,996,003 (compact)
      - release_1_2.rst
+   * - release_1_3
+     - 25cd50a
+     - all five levels to GDS from a clean checkout; ``make signoff``: A,
+       B, A1, B1 and compact PASS (A1 with the proof of 19 cut off, 27 of
+       30); every own check passed; ``--release`` at all five levels:
+       PASS; ``runs/signoff.csv`` unchanged
+     - 0 (compact +0.250)
+     - 0
+     - +0.063 (A1, B1)
+     - 0
+     - 0
+     - die 3,994,671 and 2,996,003 (compact)
+     - release_1_3.rst
 
 RTL freeze
 ----------
