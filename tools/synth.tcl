@@ -24,7 +24,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints may source files from the folders that SYNTH_SDC_DIRS names, such as a revision's port budgets.
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+    foreach dir $::env(SYNTH_SDC_DIRS) {
+        lappend sdc_dirs -read_dir [file normalize $dir]
+    }
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # Always-enabled clock gates would be swept without this.
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
