@@ -48,6 +48,8 @@ include tools/tools.mk
 -include eco/release_1_1/release11.mk
 -include flow/compact.mk
 -include flow/compact_checks.mk
+-include flow/fast.mk
+-include flow/fast_checks.mk
 -include flow/mutants.mk
 
 .PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-a signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials

@@ -1,5 +1,9 @@
 # CORE CLOCK
-set core_period [expr {$mbisr_mode eq "shift" ? 50.0 : 12.5}]
+# The 100 MHz grade sets func_period before this file is read.
+if {![info exists func_period]} {
+    set func_period 12.5
+}
+set core_period [expr {$mbisr_mode eq "shift" ? 50.0 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.38 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

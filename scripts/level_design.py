@@ -8,6 +8,8 @@ def main():
     parser = argparse.ArgumentParser(description="a copy of a design file that names a level's own functional constraints")
     parser.add_argument("--design", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target, for a speed grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     with open(args.design) as handle:
@@ -16,6 +18,13 @@ def main():
         if not os.path.isfile(path):
             raise SystemExit(f"{path}: no such constraints file")
     design["flow"]["sdc"] = args.sdc
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for setting in args.period:
+        port, _, value = setting.partition("=")
+        if port not in clocks:
+            raise SystemExit(f"{port}: no such clock in {args.design}")
+        clocks[port]["period_ns"] = float(value)
+        clocks[port]["target_ns"] = float(value)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
