@@ -36,7 +36,7 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 # band to the channel, and its 60 um overflowed beside buffer 0's west pins (run fast_route_first).
 set east_column [snap_down [expr {$core_x1 - $macro_channel - $buffer_width}] $site_width $core_x0]
 set west_column [snap_down [expr {$east_column - $macro_channel - $buffer_width}] $site_width $core_x0]
-set bank_column [snap_down [expr {$west_column - $macro_channel - $bank_width}] $site_width $core_x0]
+set bank_column [snap_up [expr {$core_x0 + $west_strip}] $site_width $core_x0]
 if {$west_column - ($bank_column + $bank_width) < $macro_channel} {
     error [format "the column between the banks and the buffers is %.1f um" [expr {$west_column - $bank_column - $bank_width}]]
 }

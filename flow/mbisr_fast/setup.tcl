@@ -53,7 +53,7 @@ set die_height 1827.84
 set macro_channel 60.0                        ;# least space on every macro side, core edge included
 set west_strip 120.0                          ;# least logic strip west of the banks
 set south_band [setting SOUTH_BAND 300.0]     ;# port registers, engines and sequencer under the lower row
-set row_channel [setting ROW_CHANNEL 250.0]   ;# between the two rows of fail buffers
+set row_channel [setting ROW_CHANNEL 330.0]   ;# between the two rows of fail buffers, analyzers 0 and 1
 set macro_halo 5.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8                      ;# top edge above a gcell line
@@ -90,6 +90,11 @@ set place_density [setting PLACE_DENSITY 0.28]
 set band_fill 0.5
 set fuse_link_registers {^u_merge\.(fuse_req|fuse_ready|fuse_done|fuse_failed|beat_count|idle_count|low_half)}
 set max_fanout 40
+set reset_leaf_master sky130_fd_sc_hd__buf_8
+set reset_node_master sky130_fd_sc_hd__buf_16
+set reset_leaf_count 30                       ;# asynchronous pins a leaf buffer drives
+set reset_leaf_span 200.0                     ;# um
+set reset_node_count 4
 set scan_chains 8
 set ring_chain 7
 
