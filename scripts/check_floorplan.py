@@ -39,6 +39,14 @@ COMPACT_UPPER_ORIENT = "MX"
 COMPACT_ORIENTATIONS = {"u_fbuf0": "N", "u_fbuf1": "N", "u_fbuf2": "FS", "u_fbuf3": "FS", "u_bank0": "N", "u_bank1": "N"}
 ORIENTATION_NAMES = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 
+# 100 MHZ SPEED GRADE
+# Revision A's die and core, with revision B's pins on both edges. The upper fail buffers may be
+# mirrored about the x axis only, so that every macro keeps its pin sides.
+FAST_DIE_UM = (0.0, 0.0, 2185.46, 1827.84)
+FAST_CORE_UM = (10.12, 10.88, 2175.34, 1816.96)
+FAST_UPPER_ORIENTS = ("R0", "MX")
+UPPER_BUFFERS = ("u_fbuf2", "u_fbuf3")
+
 
 class Checks:
     def __init__(self):
@@ -132,7 +140,8 @@ def read_def(path, pins_only=False):
     for words in def_statements(section(text, "PINS")):
         if words[0] != "-":
             continue
-        entry = {"net": None, "direction": None, "use": "SIGNAL", "layer": None, "box": None, "place": None}
+        entry = {"net": None, "direction": None, "use": "SIGNAL", "layer": None, "box": None, "place": None,
+                 "orient": None, "shapes": []}
         for index, word in enumerate(words):
             if word == "USE":
                 entry["use"] = words[index + 1]
@@ -140,11 +149,15 @@ def read_def(path, pins_only=False):
                 entry["net"] = words[index + 1]
             elif word == "DIRECTION":
                 entry["direction"] = words[index + 1]
-            elif word == "LAYER" and entry["layer"] is None:
-                entry["layer"] = words[index + 1]
-                entry["box"] = [int(words[index + k]) / units for k in (3, 4, 7, 8)]
+            elif word == "LAYER":
+                shape = [int(words[index + k]) / units for k in (3, 4, 7, 8)]
+                entry["shapes"].append((words[index + 1], shape))
+                if entry["layer"] is None:
+                    entry["layer"] = words[index + 1]
+                    entry["box"] = shape
             elif word in ("PLACED", "FIXED") and words[index - 1] == "+":
                 entry["place"] = (int(words[index + 2]) / units, int(words[index + 3]) / units)
+                entry["orient"] = words[index + 5]
         pins[words[1]] = entry
     layout["pins"] = pins
     if pins_only:
@@ -180,14 +193,21 @@ def read_def(path, pins_only=False):
     return layout
 
 
-def read_settings(path):
+# A setting that the flow lets the environment override takes the environment's value when one is
+# given, as the flow's setting procedure does.
+def read_settings(path, environment=None):
     settings = {}
     with open(path) as handle:
         for line in handle:
             line = line.split(";#")[0].strip()
-            match = re.match(r"set (\w+) \[setting \w+ (\S+)\]$", line)
+            match = re.match(r"set (\w+) \[setting (\w+) (\S+)\]$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                override = (environment or {}).get(match.group(2))
+                settings[match.group(1)] = override if override else match.group(3)
+                continue
+            match = re.match(r"set (\w+) \{([^{}]*)\}$", line)
+            if match:
+                settings[match.group(1)] = " ".join(match.group(2).split())
                 continue
             match = re.match(r"set (\w+) (\S+)$", line)
             if match:
@@ -325,11 +345,31 @@ def is_scan_flop(master):
 
 
 # CHECKS
-def check_settings(checks, settings, limits, compact=False):
+def number(text):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        return None
+
+
+def check_settings(checks, settings, limits, compact=False, fast=False):
     def value(name):
         return settings.get(name)
 
-    if compact:
+    if fast:
+        core = [number(word) for word in (value("core_box") or "").split()]
+        checks.expect(len(core) == 4 and None not in core
+                      and all(abs(a - b) < 1e-6 for a, b in zip(core, FAST_CORE_UM)),
+                      f"setting core_box is {value('core_box')}, not {' '.join(f'{v:g}' for v in FAST_CORE_UM)}")
+        for name, wanted in (("die_width", FAST_DIE_UM[2]), ("die_height", FAST_DIE_UM[3])):
+            checks.expect(number(value(name)) is not None and abs(number(value(name)) - wanted) < 1e-6,
+                          f"setting {name} is {value(name)}, not {wanted:g}")
+        upper = value("upper_orient") or "R0"
+        checks.expect(upper in FAST_UPPER_ORIENTS,
+                      f"setting upper_orient is {upper}, not one of {', '.join(FAST_UPPER_ORIENTS)}")
+        for name in ("south_band", "row_channel", "gcell_pitch", "macro_top_offset"):
+            checks.expect(number(value(name)) is not None, f"setting {name} is {value(name)}, not a number")
+    elif compact:
         checks.expect(value("die_width") == f"{COMPACT_DIE_WIDTH_UM:g}",
                       f"setting die_width is {value('die_width')}, not {COMPACT_DIE_WIDTH_UM:g}")
         checks.expect(value("max_die_area") is not None and float(value("max_die_area")) <= COMPACT_MAX_DIE_AREA_UM2,
@@ -347,8 +387,8 @@ def check_settings(checks, settings, limits, compact=False):
     checks.expect(value("south_layer") == SOUTH_LAYER, f"setting south_layer is {value('south_layer')}")
     checks.expect(value("south_pitch") == f"{SOUTH_PITCH_UM:g}", f"setting south_pitch is {value('south_pitch')}")
     checks.expect(value("south_slots") == str(SOUTH_SLOTS), f"setting south_slots is {value('south_slots')}")
-    # The compact's flow calls the spare slots free, since its fuse group fills the east end already.
-    spare = "south_free_slots" if compact else "south_spare_slots"
+    # Revision B's row calls the spare slots free, since its fuse group fills the east end already.
+    spare = "south_free_slots" if compact or fast else "south_spare_slots"
     checks.expect(value(spare) == str(SOUTH_SPARE_SLOTS), f"setting {spare} is {value(spare)}")
     checks.expect(value("scan_chains") == str(SCAN_CHAINS), f"setting scan_chains is {value('scan_chains')}")
     checks.expect(value("ring_chain") == str(RING_CHAIN), f"setting ring_chain is {value('ring_chain')}")
@@ -374,13 +414,27 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_outline(checks, layout, masters, netlist_path, compact=False):
+def check_outline(checks, layout, masters, netlist_path, compact=False, fast=False, limits=None):
     core = layout["core"]
     if not checks.expect(core is not None, "the layout has no rows"):
         return
     width = core[2] - core[0]
     height = core[3] - core[1]
     die = layout["die"]
+    if fast:
+        checks.expect(all(abs(a - b) < 0.0005 for a, b in zip(die, FAST_DIE_UM)),
+                      f"die is {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um at {die[0]:g} {die[1]:g}, "
+                      f"not {FAST_DIE_UM[2]:.2f} x {FAST_DIE_UM[3]:.2f} um at 0 0")
+        checks.expect(all(abs(a - b) < 0.0005 for a, b in zip(core, FAST_CORE_UM)),
+                      f"core is {' '.join(f'{v:.2f}' for v in core)} um, "
+                      f"not {' '.join(f'{v:.2f}' for v in FAST_CORE_UM)} um")
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        goals = [goal for goal in (limits or {}).get("goal", []) if goal.get("figure") == "die_area_um2"]
+        if checks.expect(len(goals) == 1 and "min" in goals[0] and "max" in goals[0],
+                         "the limits hold no die_area_um2 goal with a min and a max"):
+            low, high = goals[0]["min"], goals[0]["max"]
+            checks.expect(low <= die_area <= high,
+                          f"die area is {die_area:.0f} um2, outside {low:.0f} to {high:.0f} um2")
     if compact:
         die_width = die[2] - die[0]
         die_area = die_width * (die[3] - die[1])
@@ -413,10 +467,15 @@ def check_outline(checks, layout, masters, netlist_path, compact=False):
             placed += master["size"][0] * master["size"][1]
     print(f"core {width:.2f} x {height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
           f"starting utilization {starting:.2f}%, placed {100.0 * placed / (width * height):.2f}%"
-          + (f", die area {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2" if compact else ""))
+          + (f", die area {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2" if compact or fast else ""))
 
 
-def check_macros(checks, layout, masters, orientations=None):
+def unit_box(boxes, unit):
+    found = [name for name in boxes if re.search(rf"(^|[./]){unit}([./]|$)", name)]
+    return (found[0], boxes[found[0]][2]) if len(found) == 1 else (None, None)
+
+
+def check_macros(checks, layout, masters, orientations=None, row_channel=ROW_CHANNEL_UM):
     boxes = macro_boxes(layout, masters)
     core = layout["core"]
     checks.expect(len(boxes) == 6, f"{len(boxes)} macros, not 6")
@@ -459,12 +518,8 @@ def check_macros(checks, layout, masters, orientations=None):
                 intruders.append(name)
     checks.expect(not intruders, f"{len(intruders)} cells inside a macro halo, such as {intruders[:3]}")
 
-    def unit(pattern):
-        found = [name for name in names if re.search(pattern, name)]
-        return boxes[found[0]][2] if len(found) == 1 else None
-
-    buffers = [unit(rf"(^|[./])u_fbuf{index}([./]|$)") for index in range(4)]
-    banks = [unit(rf"(^|[./])u_bank{index}([./]|$)") for index in range(2)]
+    buffers = [unit_box(boxes, f"u_fbuf{index}")[1] for index in range(4)]
+    banks = [unit_box(boxes, f"u_bank{index}")[1] for index in range(2)]
     if not checks.expect(None not in buffers + banks, "fail buffers or banks not found by name"):
         return
     checks.expect(buffers[0][1] == buffers[1][1] and buffers[2][1] == buffers[3][1]
@@ -472,8 +527,9 @@ def check_macros(checks, layout, masters, orientations=None):
                   and buffers[1][0] > buffers[0][0] and buffers[2][1] > buffers[0][1],
                   "fail buffers do not form the 2x2 block with u_fbuf0 and u_fbuf1 in the lower row")
     channel = buffers[2][1] - buffers[0][3]
-    checks.expect(ROW_CHANNEL_UM[0] <= channel <= ROW_CHANNEL_UM[1],
-                  f"channel between the buffer rows is {channel:.1f} um")
+    if row_channel is not None:
+        checks.expect(row_channel[0] <= channel <= row_channel[1],
+                      f"channel between the buffer rows is {channel:.1f} um")
     checks.expect(banks[0][2] <= buffers[0][0] and banks[1][2] <= buffers[2][0] and banks[1][1] > banks[0][3],
                   "image banks are not stacked west of the fail buffers")
     # every narrow channel carries a soft blockage
@@ -580,6 +636,105 @@ def first_difference(placed, wanted):
     return ""
 
 
+# SPEED GRADE MACRO ROWS AND PINS
+def upper_orientations(settings):
+    names = {orient: name for name, orient in ORIENTATION_NAMES.items()}
+    upper = names.get(settings.get("upper_orient") or "R0", settings.get("upper_orient"))
+    return {unit: upper for unit in UPPER_BUFFERS}
+
+
+# The row nearest the target, searched as the flow's macro_y does, whose top edge keeps its offset
+# above a gcell line.
+def macro_row(target, height, origin, pitch, offset, tolerance=TOP_EDGE_TOLERANCE_UM, search_rows=40):
+    row = SITE_UM[1]
+    first = origin + math.ceil((target - origin) / row - 1e-9) * row
+    best = None
+    best_cost = 1e9
+    for step in range(2 * search_rows + 1):
+        rows = step // 2 if step % 2 == 0 else -(step + 1) // 2
+        y = first + rows * row
+        top = y + height
+        cost = abs(top - math.floor(top / pitch) * pitch - offset)
+        if cost <= tolerance:
+            return y
+        if cost < best_cost - 1e-6:
+            best = y
+            best_cost = cost
+    return best
+
+
+# The macro rows that the settings' south band and row channel give.
+def check_macro_rows(checks, layout, masters, settings):
+    boxes = macro_boxes(layout, masters)
+    units = {unit: unit_box(boxes, unit) for unit in ("u_fbuf0", "u_fbuf1", "u_fbuf2", "u_fbuf3", "u_bank0", "u_bank1")}
+    values = [number(settings.get(name)) for name in ("south_band", "row_channel", "gcell_pitch", "macro_top_offset")]
+    if not checks.expect(None not in [name for name, _ in units.values()] + values,
+                         "macro rows cannot be derived: a macro or a row setting is missing"):
+        return
+    band, channel, pitch, offset = values
+    core = layout["core"]
+    buffer_height = masters[boxes[units["u_fbuf0"][0]][0]]["size"][1]
+    bank_height = masters[boxes[units["u_bank0"][0]][0]]["size"][1]
+    lower = macro_row(core[1] + band, buffer_height, core[1], pitch, offset)
+    upper = macro_row(lower + buffer_height + channel, buffer_height, core[1], pitch, offset)
+    wanted = {"u_fbuf0": lower, "u_fbuf1": lower, "u_fbuf2": upper, "u_fbuf3": upper,
+              "u_bank0": macro_row(lower, bank_height, core[1], pitch, offset),
+              "u_bank1": macro_row(upper, bank_height, core[1], pitch, offset)}
+    for unit, y in wanted.items():
+        name, box = units[unit]
+        checks.expect(abs(box[1] - y) < 0.0005,
+                      f"{name} stands at {box[1]:.2f} um, not at {y:.2f} um where the settings put its row "
+                      f"(south band {band:g} um, row channel {channel:g} um)")
+    print(f"rows: south band {band:g} um and row channel {channel:g} um give the buffer rows "
+          f"at {lower:.2f} and {upper:.2f} um")
+
+
+def pin_edge(pin, die):
+    if pin["place"][1] + pin["box"][1] <= die[1] + 1e-6:
+        return "south"
+    if pin["place"][0] + pin["box"][0] <= die[0] + 1e-6:
+        return "west"
+    return "other"
+
+
+def describe_pin(pin):
+    shapes = " ".join(f"{layer} ({box[0]:g} {box[1]:g}) ({box[2]:g} {box[3]:g})" for layer, box in pin["shapes"])
+    return f"{shapes} at {pin['place'][0]:.3f} {pin['place'][1]:.3f} {pin['orient']}"
+
+
+# Every signal pin of both edges where revision B's final layout has it, with its name, layers,
+# shapes and orientation, and no pin in one layout that the other lacks.
+def check_pin_reference(checks, layout, reference):
+    def signal_pins(pins):
+        return {name: pin for name, pin in pins.items()
+                if pin["box"] is not None and pin["use"] not in ("POWER", "GROUND")}
+
+    pins = signal_pins(layout["pins"])
+    wanted = signal_pins(reference["pins"])
+    missing = sorted(set(wanted) - set(pins))
+    extra = sorted(set(pins) - set(wanted))
+    checks.expect(not missing, f"{len(missing)} pins of revision B are missing, such as {', '.join(missing[:3])}")
+    checks.expect(not extra, f"{len(extra)} pins are not in revision B, such as {', '.join(extra[:3])}")
+    counts = {}
+    moved = {}
+    for name in sorted(set(pins) & set(wanted)):
+        pin = pins[name]
+        want = wanted[name]
+        edge = pin_edge(want, reference["die"])
+        counts[edge] = counts.get(edge, 0) + 1
+        same = (pin["shapes"] == want["shapes"] and pin["orient"] == want["orient"]
+                and all(abs(a - b) < 0.0005 for a, b in zip(pin["place"], want["place"])))
+        if not same:
+            moved.setdefault(edge, []).append(f"{name} ({describe_pin(pin)}, not {describe_pin(want)})")
+    checks.expect("other" not in counts,
+                  f"{counts.get('other')} pins of revision B are on neither the south nor the west edge")
+    for edge in sorted(counts):
+        checks.expect(edge not in moved, f"{len(moved.get(edge, []))} {edge} pins off revision B's place, "
+                      f"such as {'; '.join(moved.get(edge, [])[:2])}")
+    print("reference: " + ", ".join(f"{counts[edge] - len(moved.get(edge, []))} of {counts[edge]} {edge} pins"
+                                    for edge in sorted(counts)) + " where revision B has them")
+
+
 def check_routing(checks, layout):
     stray = {net: layers - set(SIGNAL_LAYERS) - {"li1"} for net, layers in layout["routed_layers"].items()}
     stray = {net: layers for net, layers in stray.items() if layers}
@@ -655,6 +810,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist the outline was sized from")
     parser.add_argument("--compact", action="store_true", help="hold the layout to the compact derivative's targets")
     parser.add_argument("--south-reference", help="revision B's final layout, whose south row the compact keeps")
+    parser.add_argument("--fast", action="store_true", help="hold the layout to the 100 MHz speed grade's targets")
+    parser.add_argument("--pin-reference", help="revision B's final layout, whose pins the speed grade keeps")
     parser.add_argument("--settings", default="flow/mbisr/setup.tcl")
     parser.add_argument("--limits", default="signoff/mbisr.limits.toml")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; the kit's by default")
@@ -664,6 +821,9 @@ def main():
         [os.path.expandvars("$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")]
         + sorted(glob.glob(os.path.expandvars("$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef"))))
     checks = Checks()
+    if options.fast and (options.compact or not options.pin_reference):
+        print("FAIL: the speed grade is checked alone, against a --pin-reference layout")
+        return 1
     if options.compact and not options.south_reference:
         print("FAIL: the compact derivative is checked against a --south-reference layout")
         return 1
@@ -672,16 +832,24 @@ def main():
         if not os.path.isfile(path):
             print(f"FAIL: {path} is missing")
             return 1
+    if options.fast and not os.path.isfile(options.pin_reference):
+        print(f"FAIL: {options.pin_reference} is missing")
+        return 1
     masters = read_lef(lefs)
     layout = read_def(options.def_file)
-    settings = read_settings(options.settings)
+    settings = read_settings(options.settings, os.environ if options.fast else None)
     with open(options.limits, "rb") as handle:
         limits = tomllib.load(handle)
 
-    check_settings(checks, settings, limits, options.compact)
-    check_outline(checks, layout, masters, options.netlist, options.compact)
-    check_macros(checks, layout, masters, COMPACT_ORIENTATIONS if options.compact else None)
-    if options.compact:
+    check_settings(checks, settings, limits, options.compact, options.fast)
+    check_outline(checks, layout, masters, options.netlist, options.compact, options.fast, limits)
+    orientations = upper_orientations(settings) if options.fast else COMPACT_ORIENTATIONS if options.compact else None
+    check_macros(checks, layout, masters, orientations, None if options.fast else ROW_CHANNEL_UM)
+    if options.fast:
+        check_macro_rows(checks, layout, masters, settings)
+        check_pins(checks, layout, fuse_east(south_order()))
+        check_pin_reference(checks, layout, read_def(options.pin_reference, pins_only=True))
+    elif options.compact:
         check_pins(checks, layout, fuse_east(south_order()))
         check_south_reference(checks, layout, read_def(options.south_reference, pins_only=True))
     else:
