@@ -117,11 +117,12 @@ power-sources: final
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/6_final.def --out $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from the final DEF's straps; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
-# The five levels are signed off in turn, and each one's checks all run whatever the others give.
+# The six levels are signed off in turn, and each one's checks all run whatever the others give.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-a || status=1; $(MAKE) --no-print-directory eco-signoff || status=1; \
 		$(MAKE) --no-print-directory a1-signoff || status=1; $(MAKE) --no-print-directory b1-signoff || status=1; \
-		$(MAKE) --no-print-directory compact-signoff || status=1; exit $$status
+		$(MAKE) --no-print-directory compact-signoff || status=1; $(MAKE) --no-print-directory fast-signoff || status=1; \
+		exit $$status
 
 signoff-a: gds power-sources
 	mkdir -p $(SIGNOFF_OUT)

@@ -57,6 +57,20 @@ mbisr_compact,setup_slack_ns,0.249918
 mbisr_compact,synth_cells,27193
 mbisr_compact,timed_endpoints,32753
 mbisr_compact,wire_length_um,2.6493e+06
+mbisr_fast,bench_port_ops_per_cycle,3.9985
+mbisr_fast,cell_area_um2,421737
+mbisr_fast,core_area_um2,3.91056e+06
+mbisr_fast,die_area_um2,3.99467e+06
+mbisr_fast,excepted_endpoints,4960
+mbisr_fast,exceptions,9
+mbisr_fast,hold_slack_ns,0.097496
+mbisr_fast,max_delays_ns,10
+mbisr_fast,period_ns,10
+mbisr_fast,power_mw,105.369
+mbisr_fast,setup_slack_ns,0.190488
+mbisr_fast,synth_cells,27945
+mbisr_fast,timed_endpoints,32753
+mbisr_fast,wire_length_um,2.9937e+06
 mbisr_revb,bench_port_ops_per_cycle,3.9985
 mbisr_revb,cell_area_um2,399259
 mbisr_revb,cells_touched,709

@@ -31,9 +31,9 @@ lassign [master_size [lindex $buffers 0]] buffer_width buffer_height
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 
 # Columns from the east core edge: buffers 1 and 3, buffers 0 and 2, the banks, then the west strip.
-# The width left over goes to the column between the banks and buffers 0 and 2, as in the compact
-# derivative: it carries the side pins of both macros and the west half's wires from the south
-# band to the channel, and its 60 um overflowed beside buffer 0's west pins (run fast_route_first).
+# The width left over is shared between the column beside buffers 0 and 2 and the west strip. With
+# a 60 um column the first routes overflowed beside buffer 0's west pins (run fast_route_first),
+# and with a 120 um strip beside bank 1, where the ring group's pins meet the ring slave.
 set east_column [snap_down [expr {$core_x1 - $macro_channel - $buffer_width}] $site_width $core_x0]
 set west_column [snap_down [expr {$east_column - $macro_channel - $buffer_width}] $site_width $core_x0]
 set bank_column [snap_up [expr {$core_x0 + $west_strip}] $site_width $core_x0]

@@ -64,28 +64,22 @@ foreach pair $band {
 # Each reset net reaches about 1,800 asynchronous pins across the die in one period. Left to
 # design repair it became a chain of up to 20 buffers, 7.9 ns long, and the pin's bound in shift
 # mode failed by 0.155 ns (run fast_place_first). It is built instead as a tree of strong buffers
-# over groups of nearby pins, the way the clock tree's register levels are, from the places of the
-# first placement and ahead of the timing-driven one, whose own repair would buffer the nets first.
-set reset_cells {}
-set reset_nets {}
-foreach net [$block getNets] {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-            lappend sinks $iterm
-        }
-    }
-    if {[llength $sinks] <= $max_fanout} {
-        continue
-    }
-    set items {}
+# over groups of nearby pins, the way the clock tree's register levels are.
+proc reset_pins {net} {
+    set pins {}
     foreach item [net_sinks $net] {
-        if {[lindex $item 0] in $sinks} {
-            lappend items $item
+        if {[[[lindex $item 0] getMTerm] getName] in {RESET_B SET_B}} {
+            lappend pins $item
         }
     }
-    set prefix reset_tree_[llength [instances_matching {^reset_tree_.*_top_0$}]]
-    set level [drive_groups [bisect_groups $items $reset_leaf_count [to_dbu $reset_leaf_span]] $reset_leaf_master ${prefix}_leaf]
+    return $pins
+}
+
+# A tree on the pins, fed from the net; returns its cells. The cells and the nets of the leaves are
+# kept from the repairs, and so are the upper nets unless open is set.
+proc build_reset_tree {net pins prefix open} {
+    global reset_leaf_count reset_leaf_span reset_leaf_master reset_node_count reset_node_master
+    set level [drive_groups [bisect_groups $pins $reset_leaf_count [to_dbu $reset_leaf_span]] $reset_leaf_master ${prefix}_leaf]
     set depth 1
     while {[llength $level] > $reset_node_count} {
         set level [drive_groups [bisect_groups $level $reset_node_count [to_dbu 1e5]] $reset_node_master ${prefix}_node$depth]
@@ -93,22 +87,65 @@ foreach net [$block getNets] {
     }
     set level [drive_groups [list $level] $reset_node_master ${prefix}_top]
     connect_items $level $net
+    set cells {}
+    set kept_nets {}
     foreach inst [instances_matching "^${prefix}_"] {
-        [[output_term $inst] getNet] setSigType SIGNAL
-        lappend reset_cells [$inst getName]
-        lappend reset_nets [[[output_term $inst] getNet] getName]
+        set tree_net [[output_term $inst] getNet]
+        $tree_net setSigType SIGNAL
+        lappend cells [$inst getName]
+        if {!$open || [string match *_leaf_* [$inst getName]]} {
+            lappend kept_nets [$tree_net getName]
+        }
     }
-    puts "reset tree $prefix: [llength $sinks] pins of [$net getName], [expr {$depth + 1}] levels"
+    global_connect
+    set_dont_touch $cells
+    set_dont_touch [get_nets $kept_nets]
+    puts "reset tree $prefix: [llength $pins] pins of [$net getName], [expr {$depth + 1}] levels"
+    return $cells
 }
 
-# The timing-driven placement drops inner buffers and the repairs rebuild nets, so the trees are
-# kept from both.
-global_connect
-set_dont_touch $reset_cells
-set_dont_touch [get_nets $reset_nets]
+# A first tree from the places of the first placement, because the timing-driven placement would
+# buffer the nets itself, and drops inner buffers that are not kept.
+set reset_roots {}
+foreach net [$block getNets] {
+    set pins [reset_pins $net]
+    if {[llength $pins] > $max_fanout} {
+        set prefix reset_tree_[llength $reset_roots]
+        lappend reset_roots [list [$net getName] $prefix [build_reset_tree $net $pins $prefix 0]]
+    }
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place
+
+# The placement moves the registers away from the groups that the first tree was built on: 11 of
+# its 145 leaf nets spanned over 400 um, one 1,213 um, and the upper nets up to 1.8 mm without a
+# repeater, so their far buffers saw 1.05 ns of slew (design review, FR3). The tree is built again
+# on the placed pins, and design repair may buffer its upper nets.
+foreach root $reset_roots {
+    lassign $root net_name prefix cells
+    set net [$block findNet $net_name]
+    set pins {}
+    foreach cell $cells {
+        set inst [$block findInst $cell]
+        if {[string match *_leaf_* $cell]} {
+            lappend pins {*}[reset_pins [[output_term $inst] getNet]]
+        }
+    }
+    unset_dont_touch $cells
+    unset_dont_touch [get_nets [lmap cell $cells {[[output_term [$block findInst $cell]] getNet] getName}]]
+    foreach item $pins {
+        [lindex $item 0] disconnect
+    }
+    foreach cell $cells {
+        set inst [$block findInst $cell]
+        set tree_net [[output_term $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $tree_net
+    }
+    build_reset_tree $net $pins ${prefix}p 1
+}
+detailed_placement
 
 # DESIGN REPAIR
 set_max_fanout $max_fanout [current_design]

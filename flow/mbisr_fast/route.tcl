@@ -18,6 +18,14 @@ foreach lef [lsort [glob $sram_views/sky130_sram_*.lef]] {
 # CLOCK LAYERS
 pnr_net_layers $clock_layers [clock_tree_inner_nets]
 
+# The reset trees' upper nets span up to 2 mm, so they take the clock's layers too.
+set reset_inner_nets {}
+foreach inst [instances_matching {^reset_tree_[0-9]+p?_(node[0-9]+|top)_[0-9]+$}] {
+    lappend reset_inner_nets [[[output_term $inst] getNet] getName]
+}
+pnr_net_layers $clock_layers $reset_inner_nets
+puts "reset tree nets on $clock_layers: [llength $reset_inner_nets]"
+
 # GLOBAL ROUTE
 set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
 foreach {layer adjustment} $route_adjustments {

@@ -51,9 +51,9 @@ set die_height 1827.84
 
 # MACRO SETTINGS
 set macro_channel 60.0                        ;# least space on every macro side, core edge included
-set west_strip 120.0                          ;# least logic strip west of the banks
+set west_strip [setting WEST_STRIP 129.0]     ;# logic strip west of the banks, ring slave at the ring pins
 set south_band [setting SOUTH_BAND 300.0]     ;# port registers, engines and sequencer under the lower row
-set row_channel [setting ROW_CHANNEL 330.0]   ;# between the two rows of fail buffers, analyzers 0 and 1
+set row_channel [setting ROW_CHANNEL 360.0]   ;# between the two rows of fail buffers, analyzers 0 and 1
 set macro_halo 5.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8                      ;# top edge above a gcell line
