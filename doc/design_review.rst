@@ -478,3 +478,79 @@ Three findings on the record of release 1.2 were taken up in release 1.3.
        and the compact derivative that names the level's own constraints,
        and the sign-off configurations read those.
      - ``design`` check of every sign-off in run ``release_1_3``
+
+100 MHz speed grade
+-------------------
+
+The plan of the speed grade (floorplan notes, section 100 MHz speed grade)
+was reviewed by a reviewer who had no part in it, against the requirements,
+the architecture notes and the first routed layout and sign-off. The grade
+carries the release 1.1 RTL unchanged, so there was no RTL change to
+review. Five findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - FR1
+     - The release 1.1 reset outcomes hold for a ``ring_clk`` period of at
+       most four ``clk`` periods. At 10 ns a 25 MHz ring clock is exactly
+       four, and the bench's ring clock of 40.13 ns is 4.013: after a 27 ns
+       core reset an access is answered OK instead of error, because the
+       core's flag stays low for 170 to 180 ns, under four ring periods.
+     - high
+     - None in this release. The grade must carry the release 1.1 function
+       cycle for cycle, and a flag held 17 cycles, which passes the run,
+       rises one cycle later than the specified 18. The run passes at a
+       10.04 ns clock. The miss stands in ``signoff/pending``; the grade
+       needs its own range in the specification, or a ring clock of at
+       most 40.0 ns, before it can pass.
+     - run record fast_bench; ``test=ring`` of the bench in every sign-off
+       of the grade
+   * - FR2
+     - The bench's ``test=short_resets`` cannot run at the grade's period:
+       a core pulse's start lies 6.08 ns in the past at the scaled ring
+       period, so Verilator stops and Poppy hangs, at every period from
+       10.0 to 11.5 ns.
+     - high
+     - None in this release, since the bench is locked. The miss stands
+       in ``signoff/pending`` with the coverage and mutant checks that it
+       stops; the same RTL is covered and mutated at A1, B1 and the compact
+       derivative.
+     - run record fast_bench
+   * - FR3
+     - The reset trees were built on the first placement's groups and then
+       kept while the timing-driven placement moved their pins: 11 of 145
+       leaf nets spanned over 400 um and the upper nets up to 1.8 mm with
+       no repeater, so two buffers saw 1.052 ns of slew against 1.0 ns.
+     - high
+     - The placement stage builds the trees again on the placed pins and
+       lets design repair buffer their upper nets, which also route on
+       met3 and met4.
+     - ``electrical`` of the grade's sign-off
+   * - FR4
+     - The fuse link's high beat still runs from the pins at the east end
+       to the bank write registers in the west (``image_wr_low``,
+       ``image_wr_high``, ``image_wr_addr``), about 1.9 mm, so the plan's
+       statement that the long way is register to register holds only for
+       the handshake.
+     - medium
+     - The plan is corrected. The path keeps +0.32 ns or more in the
+       routed layouts, and moving those registers east would put the 2 mm
+       between them and the banks instead.
+     - ``fuse_inputs`` class of ``scripts/unit_paths.tcl`` on the routed
+       layout (run record fast_layout)
+   * - FR5
+     - The layout stages are keyed on their thread count, so the grade's
+       own checks run at 4 threads rebuilt the whole layout in place while
+       a sign-off read it.
+     - low
+     - Own checks and sign-offs run at the layout's 8 threads, as
+       ``make signoff`` runs them; the first sign-off's layout figures are
+       not used.
+     - run record fast_bench

@@ -339,3 +339,136 @@ to the merger and the clock trunk, and every north-south net crosses it in
 one of the columns beside the buffers. We judged each placement by the
 overflow on each layer, the congestion map and the picture, and routed in
 detail only from a global route with no overflow.
+
+100 MHz speed grade
+-------------------
+
+The speed grade (``mbisr_fast``) runs the release 1.1 function on a 10.0 ns
+core clock in revision A's slot. It is a new layout from synthesis at
+10.0 ns, with its scripts in ``flow/mbisr_fast``. The die and core are
+revision A's and every pin stands where revision B's final layout has it,
+so the chip can take either grade. The runs behind the choices below are in
+the run records ``fast_paths`` and ``fast_layout``.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+At ss, after 0.38 ns of setup uncertainty, the interfaces have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - available
+     - first placement, behind the tree
+   * - test read data, pin to register (6.8 ns outside)
+     - 2.82 ns
+     - +1.05 ns
+   * - test commands, register to pin (6.25 ns outside)
+     - 3.37 ns
+     - +1.60 ns
+   * - fuse link, either way (4.4 ns outside)
+     - 5.22 ns
+     - +0.07 ns in, +3.21 ns out
+   * - repair chains out (5.6 ns outside)
+     - 4.02 ns
+     - +1.67 ns
+   * - crossings and the reset pins, bound without clock latency
+     - 10.0 ns
+     - +1.65 ns, and -0.16 ns for ``rst_n`` in ``shift``
+   * - analyzer match and update
+     - one period
+     - +0.27 ns
+
+Synthesis at 10.0 ns mapped the analyzer's match, hit select, count and
+must-repair test into about 6.5 ns of logic, against the 10.5 ns of logic,
+buffers and wire that the layouts at 12.5 ns showed, so the loop closes by
+placement and sizing and the grade carries the release 1.1 RTL unchanged.
+The fuse link and the reset were the two paths that the first layout did
+not close, and the floorplan below is built round them.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The core is 2,165.22 x 1,806.08 um inside a die of 2,185.46 x 1,827.84 um.
+The synthesized cells (281,883 um2) and the SRAMs fill 46.1% of it. The
+columns are those of revision A: a west strip of 129.3 um, the banks, a column
+of 69.5 um, buffers 0 and 2, a column of 60 um, buffers 1 and 3 and a 60 um
+column to the east core edge. Revision A gave the 19 um left over to the
+west strip and the compact derivative to the column beside the buffers; here
+it is shared, because the first routes overflowed in that column with a
+60 um column and in the west strip beside bank 1, where the ring group's
+pins meet the ring slave, with a 120 um strip. All six macros are R0, as in
+revision A, because there is room for analyzers 2 and 3 north of the upper
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - height (um)
+     - holds
+   * - south band
+     - 304.6
+     - port register band, port engines, sequencer, ring slave, fuse link
+       registers at the east end
+   * - lower row
+     - 416.5
+     - buffers 0 and 1, bank 0
+   * - channel between the rows
+     - 342.3
+     - analyzers 0 and 1 beside their buffers' read ports, the merger's
+       result side, the clock roots at the die centre
+   * - upper row
+     - 416.5
+     - buffers 2 and 3, bank 1
+   * - north strip
+     - 326.0
+     - analyzers 2 and 3 beside their buffers' read ports
+
+The channel is 360 um asked (342.3 on the macro grid) instead of revision
+A's 250. At 250 the global route left one track of overflow at the corner
+of bank 0 in the channel, where analyzer 0's table logic and the merger's
+wires meet, and analyzer 1's region above buffer 1 stayed the tightest spot
+of every later route at 330. The north strip still holds analyzers 2 and 3
+with room to spare.
+
+Fuse link
+~~~~~~~~~
+
+The fuse group is at the east end of the south edge, 2 mm from the merger,
+and its inputs have 5.22 ns. The 48 registers of the link's handshake, beat
+count, idle count and low half (``u_merge.fuse_req``, ``fuse_ready``,
+``fuse_done``, ``fuse_failed``, ``beat_count``, ``idle_count`` and
+``low_half``) therefore join the port register band beside the fuse pins,
+and their logic follows them there. The handshake's long way to the merger
+is then a register-to-register path with the whole period. The high beat
+still runs from the pins to the bank write registers in the west, about
+1.9 mm, with at least 0.3 ns to spare in the routed layouts; moving those
+registers east would put the same distance between them and the banks.
+
+Reset trees
+~~~~~~~~~~~
+
+Each reset net reaches about 1,800 asynchronous pins (the ring's 58) across
+the die and must do so within 10.0 ns from ``rst_n`` in ``shift``, where
+``test_mode`` takes the pin straight to the registers, and within one
+period from the synchronizer in ``func``. The placement stage builds each
+net as a tree: leaves of ``buf_8`` driving at most 30 pins within 200 um,
+then levels of ``buf_16`` four to a node, five levels for the core reset.
+A first tree is built before the timing-driven placement and kept from it,
+since that placement would otherwise drop its buffers and chain the net. It
+is built again on the placed pins afterwards; its cells and leaf nets are
+kept from the repairs, and design repair buffers the upper nets, which route
+on met3 and met4. In the final layout the bound of ``rst_n`` in ``shift``
+keeps +0.29 ns; the repeaters on the upper nets take about 2 ns of it,
+because the upper levels are grouped by count and not by distance.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The clock tree is the compact derivative's, with its trunk from the middle
+of the west edge along the channel to the die centre and the same cells and
+balancing; the limits of 3.5 ns and 0.6 ns are revision A's. The grid is
+revision A's on the same die, so the drop analysis takes revision A's feed
+points.

@@ -714,6 +714,91 @@ and reads each back (``HANDOFF revision compact PASS``), and
 ``make handoff-check-fault-compact`` plants 8 faults in copies of them, each
 of which a read-back rejected.
 
+100 MHz speed grade
+-------------------
+
+Release 1.4 adds the speed grade (``mbisr_fast``) for the microcontroller's
+100 MHz grade. It is the release 1.1 RTL, unchanged, laid out anew from
+synthesis at a 10.0 ns core period, so its register map, resets, boot
+sequence and ``ID`` are those of A1, B1 and the compact derivative. Its die,
+core and supply straps are revision A's and every pin of both edges stands
+where revision B has it, so the chip can take revision B or the grade in the
+same slot; the floorplan and scan check holds each of the 841 signal pins
+to revision B's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+     - revision B
+   * - core clock, crossings and reset pins
+     - 10.0 ns, bounds of 10.0 ns
+     - 12.5 ns, bounds of 12.5 ns
+   * - ring clock, scan shift
+     - 40 ns, 50 ns
+     - the same
+   * - die, core, straps
+     - revision A's
+     - the same
+   * - pins
+     - revision B's, both edges
+     - the same
+   * - test-port budgets
+     - read data 6.8 ns in, commands 6.25 ns out
+     - the same
+   * - fuse link, repair chains, ring budgets
+     - 4.4 ns, 5.6 ns and 16 ns outside the block, as before
+     - the same
+   * - SRAMs
+     - all R0, the channel between the rows 342 um
+     - all R0, 250 um
+   * - worst-case boot
+     - 10,325,345 cycles, 103.25 ms
+     - 10,325,345 cycles, 129.07 ms
+
+Inside the block the budgets leave 2.82 ns from a read-data pin to its
+register, 3.37 ns from a command register to its pin, 5.22 ns each way on
+the fuse link and 4.02 ns on the repair chains at ss. The worst-case boot
+has the same cycles as at 80 MHz (section Worst-case boot time), since the
+grade's function is the same cycle for cycle. The constraints are
+``constraints/mbisr_fast_func.sdc`` and ``constraints/mbisr_fast_shift.sdc``.
+``make handoff-fast`` builds its views into ``build/mbisr_fast/handoff``
+with the same read-backs as the other levels.
+
+Figures of the grade's sign-off, run ``signoff_fast`` (run records
+fast_paths and fast_layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - speed grade
+   * - setup ``func``, ss (ns)
+     - +0.433
+   * - recovery ``shift``, ss (ns)
+     - +0.190 (``rst_n`` through the test-mode bypass and the reset tree)
+   * - hold, ff and ss (ns)
+     - +0.097, +0.409
+   * - command outputs against 6.25 ns, ss (ns)
+     - +1.54 (``scripts/unit_paths.tcl`` on the final layout)
+   * - insertion delay and skew, ss (ns)
+     - 3.019, 0.432
+   * - port registers about their mean, ss (ps)
+     - 148
+   * - power and static drop
+     - 105.4 mW, 0.35% (an estimate)
+
+The grade is not signed off. Two runs of the locked release 1.1 bench fail
+at 10 ns (run record fast_bench), and with them the command's coverage and
+mutant checks: the ring test, because the release 1.1 reset outcomes hold
+for a ring clock of at most four core periods and the bench's ring clock is
+4.013 of them, and the short-reset test, whose pulse timing goes negative
+below a 12 ns core period. A chip that runs the grade must keep the ring
+clock at 40.0 ns or faster, or the channel's behaviour after a short core
+reset is not the specified one: in the failing run an access after a 27 ns
+core reset was answered OK instead of error.
+
 Clock report and feed point faults
 ----------------------------------
 
@@ -948,3 +1033,10 @@ Open items:
   mutant 19 (above); every other check and every own check passed at all
   five levels. Run ``release_1_3`` closed it: SIGNOFF PASS at all five
   levels in one ``make signoff`` and with ``--release`` at each.
+- The speed grade gives SIGNOFF OPEN (run ``signoff_fast``): every layout,
+  timing, electrical, drop, DRC and LVS check passes, and the bench's ring
+  and short-reset runs fail at 10 ns, which stops its coverage and mutant
+  checks (section 100 MHz speed grade, run record fast_bench). Its reset
+  bound in ``shift`` keeps 0.19 ns, the least margin of any of its paths.
+  Its hand-off views had not been built from a clean checkout when these
+  notes were written.

@@ -352,6 +352,41 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671 and 2,996,003 (compact)
      - release_1_3.rst
+   * - fast_place_first
+     - 930c968
+     - speed grade, release 1.1 RTL at 10.0 ns in revision A's floorplan:
+       clock tree; global route stopped on its setup floor (fuse link)
+     - -0.073 behind the tree
+     - -0.111
+     - +0.100
+     - not reached
+     - not reached
+     - cells 281,883 (synthesis)
+     - fast_paths.rst
+   * - fast_layout 2 to 14
+     - aafc719 and later
+     - speed grade: fuse registers east, columns, channel 300 to 360 um,
+       reset trees; runs 5, 8 and 11 routed, the rest stopped on overflow
+       or dropped
+     - +0.292 to +0.371 (routed runs)
+     - 0
+     - +0.090 to +0.095
+     - 0 to 17
+     - 0 (routed runs)
+     -
+     - fast_layout.rst
+   * - fast_layout 15, ``signoff_fast``
+     - 313d719
+     - speed grade to GDS; SIGNOFF OPEN on bench, coverage, mutants and
+       gatesim (two bench runs fail at 10 ns), all else PASS; every own
+       check passed
+     - 0 (func +0.433, shift +0.190)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - die 3,994,671
+     - fast_layout.rst, fast_bench.rst
 
 RTL freeze
 ----------

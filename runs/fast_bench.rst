@@ -1,0 +1,88 @@
+fast_bench: the release 1.1 bench at a 10.0 ns core clock
+==========================================================
+
+The first whole sign-off of the speed grade (run ``signoff_fast_first``, the
+layout of run 8 in fast_layout, commit ``aafc719`` with the grade's design
+file) ran the locked release 1.1 bench on the release 1.1 RTL at the grade's
+period. The command passes the design file's period to the bench
+(``+period_ns=10``), which scales its core-clock timing by it, and keeps
+``ring_clk`` at 40.13 ns, 0.3% off 40 ns so that the clocks slide past each
+other. During that run the project's own checks, started by mistake at
+4 threads, rebuilt the layout stages under it, so its layout figures are not
+used anywhere; the bench runs below read only the RTL and the bench. Two of
+the sixteen runs failed::
+
+   FAIL  bench        14 of 16 items passed, 705 s
+     fail run/test=ring: BENCH FAIL, after: ERROR 173907.065 ns bench (ring): access after a
+          core reset of 27.0 ns at sweep point 2 answered 1 with 0x00000004, not error
+     fail run/test=short_resets: %Error: .../verilated_timing.cpp:76: %Error: Encountered process
+          that should've been resumed at an earlier simulation time. Missed a time slot?
+
+Because these runs fail with no mutant on, ``coverage`` and ``mutants`` end
+in an error, and ``gatesim`` fails the same two runs on both netlists. Every
+other run, the workload (3.9985 port operations per cycle) and every boot
+event among them, passed at 10.0 ns.
+
+Runs
+----
+
+We ran the command's compiled bench by hand at other core periods
+(``+period_ns``, seed 1), and Poppy on the same RTL and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period (ns)
+     - ``ring_clk`` in core periods
+     - ``test=ring``
+     - ``test=short_resets``
+   * - 10.0
+     - 4.013
+     - FAIL (the access above); Poppy: the same
+     - Verilator stops (missed time slot); Poppy: watchdog after 250,000
+       cycles
+   * - 10.04
+     - 3.997
+     - PASS
+     - Verilator stops
+   * - 10.5, 11.0, 11.5
+     - 3.82, 3.65, 3.49
+     - PASS
+     - Verilator stops
+   * - 12.0, 12.5
+     - 3.34, 3.21
+     - PASS
+     - PASS
+
+With the ring slave's flag held low for 17 core cycles instead of 16 after a
+core reset (a scratch copy, not kept), ``ring``, ``resets`` and ``config``
+passed in Poppy at 10.0 ns.
+
+Causes
+------
+
+- **ring.** The release 1.1 reset outcomes hold for a ``ring_clk`` period of
+  at most four ``clk`` periods (interface specification, section Clocks and
+  resets). The core holds its flag low for 16 cycles after a core reset so
+  that the ring side sees it low before the core can take a new request, and
+  16 cycles of 10.0 ns are 160.0 ns against four ``ring_clk`` periods of
+  160.5 ns. At 100 MHz a 25 MHz ring clock sits exactly on the limit, and the
+  bench's ring clock, 0.3% slow, lies beyond it. The run passes as soon as
+  the ratio is under four. Holding the flag a cycle longer widens the range
+  to 4.25 periods, but the flag then rises one cycle later than the
+  specification's 18 core cycles after release, a cycle seen at the ring
+  port, which the grade may not move. We keep the release 1.1 RTL.
+- **short_resets.** The bench starts each core pulse at the first ``clk``
+  edge after ``now + ring_period - 30 ns``, plus 3 ns, and waits
+  ``start - now``. At the ring period that the run scales to (20.06 ns at
+  10.0 ns) that edge can lie more than 3 ns in the past, and in a copy of the
+  bench that reports such a wait we saw -6.08 ns at 3,214 ns. Verilator then
+  stops and Poppy waits forever. The run fails the same way at every period
+  from 10.0 to 11.5 ns, whatever the RTL, so the defect is the bench's.
+
+The bench is locked for this release, so neither run can pass at 10.0 ns.
+Both stand in ``signoff/pending`` with the command's coverage and mutant
+checks, which they stop; the grade's RTL is the release 1.1 RTL, whose
+coverage (100% of lines and branches) and mutants (28 of 30 on the
+command's draw) the sign-offs of A1, B1 and the compact derivative measure
+(run release_1_3).
