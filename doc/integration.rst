@@ -764,7 +764,8 @@ has the same cycles as at 80 MHz (section Worst-case boot time), since the
 grade's function is the same cycle for cycle. The constraints are
 ``constraints/mbisr_fast_func.sdc`` and ``constraints/mbisr_fast_shift.sdc``.
 ``make handoff-fast`` builds its views into ``build/mbisr_fast/handoff``
-with the same read-backs as the other levels.
+with the same read-backs as the other levels (``HANDOFF revision fast PASS``
+in run ``release_1_4``).
 
 Figures of the grade's sign-off, run ``signoff_fast`` (run records
 fast_paths and fast_layout):
@@ -1038,5 +1039,5 @@ Open items:
   and short-reset runs fail at 10 ns, which stops its coverage and mutant
   checks (section 100 MHz speed grade, run record fast_bench). Its reset
   bound in ``shift`` keeps 0.19 ns, the least margin of any of its paths.
-  Its hand-off views had not been built from a clean checkout when these
-  notes were written.
+  From a clean checkout (run ``release_1_4``) its hand-off views were
+  built and read back, as were those of the other five levels.

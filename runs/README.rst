@@ -387,6 +387,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - fast_layout.rst, fast_bench.rst
+   * - release_1_4
+     - 81627b5
+     - all six levels to GDS from a clean checkout; ``make signoff``: A,
+       B, A1, B1 and compact PASS, fast OPEN (bench); every own check
+       passed; hand-off views of all six read back; ``runs/signoff.csv``
+       unchanged
+     - 0 (fast +0.190)
+     - 0
+     - +0.063 (A1, B1)
+     - 0
+     - 0
+     - die 3,994,671 and 2,996,003 (compact)
+     - release_1_4.rst
 
 RTL freeze
 ----------
