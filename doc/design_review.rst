@@ -505,17 +505,20 @@ review. Five findings came back.
        core's flag stays low for 170 to 180 ns, under four ring periods.
      - high
      - None in this release. The grade must carry the release 1.1 function
-       cycle for cycle, and a flag held 17 cycles, which passes the run,
-       rises one cycle later than the specified 18. The run passes at a
-       10.04 ns clock. The miss stands in ``signoff/pending``; the grade
-       needs its own range in the specification, or a ring clock of at
-       most 40.0 ns, before it can pass.
-     - run record fast_bench; ``test=ring`` of the bench in every sign-off
-       of the grade
+       cycle for cycle. Two trial changes pass the run at 10.0 ns, a flag
+       held 17 cycles and an at-once abort of a dropped access, and both
+       answer error for retry at the ring port at 12.5 ns, where the
+       release 1.1 answers are specified. The run passes at a 10.04 ns
+       clock. The miss stands in ``signoff/pending``; the grade needs its
+       own range in the specification, or a ring clock of at most 40.0 ns,
+       before it can pass.
+     - run record fast_bench (section Trials); ``make fast-bench-trials``;
+       ``test=ring`` of the bench in every sign-off of the grade
    * - FR2
      - The bench's ``test=short_resets`` cannot run at the grade's period:
        a core pulse's start lies 6.08 ns in the past at the scaled ring
-       period, so Verilator stops and Poppy hangs, at every period from
+       period, so Verilator stops and the project's simulator runs into the
+       bench's watchdog, at every period from
        10.0 to 11.5 ns.
      - high
      - None in this release, since the bench is locked. The miss stands

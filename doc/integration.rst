@@ -798,7 +798,10 @@ for a ring clock of at most four core periods and the bench's ring clock is
 below a 12 ns core period. A chip that runs the grade must keep the ring
 clock at 40.0 ns or faster, or the channel's behaviour after a short core
 reset is not the specified one: in the failing run an access after a 27 ns
-core reset was answered OK instead of error.
+core reset was answered OK instead of error. Two changes of the ring slave
+that pass the ring run at 10 ns were tried and not taken, since each changes
+an answer at the ring port at 12.5 ns (``make fast-bench-trials``, run record
+fast_bench, section Trials).
 
 Clock report and feed point faults
 ----------------------------------

@@ -8,7 +8,8 @@ FAST_POWER_SOURCES = $(POWER_SOURCES)
 
 .PHONY: fast-equiv fast-equiv-final fast-signoff-early fast-check-floorplan fast-check-floorplan-fault fast-check-scan \
 	fast-check-scan-fault fast-check-xprop fast-check-xprop-fault fast-clock-report fast-clock-report-fault \
-	fast-power-sources fast-power-sources-fault fast-checks fast-signoff fast-test handoff-fast handoff-check-fault-fast
+	fast-power-sources fast-power-sources-fault fast-checks fast-signoff fast-test handoff-fast handoff-check-fault-fast \
+	fast-bench-trials fast-bench-trials-fault
 
 # EQUIVALENCE
 # The placed and the final netlist against the grade's RTL.
@@ -103,6 +104,38 @@ fast-power-sources: fast-final
 
 fast-power-sources-fault: fast-power-sources
 	$(call power_sources_fault,$@,$(FAST_BUILD)/6_final.def,$(FAST_POWER_SOURCES),$(FAST_CHECKS_DIR)/power_sources_fault)
+
+# BENCH TRIALS
+# The locked bench's ring, reset and configuration runs on the grade's RTL and on two trial changes
+# of it, at 10.0 ns, 10.04 ns and 12.5 ns, with the ring port of each trial compared frame by frame
+# with the unchanged RTL's (run record fast_bench). The results must equal those recorded in
+# tests/fast_bench/expected.txt; the fault test gives it a copy with one result changed.
+FAST_TRIALS_DIR = build/fast_trials
+FAST_TRIALS = release_1_1=none flag17=tests/fast_bench/flag17.patch ring_abort=tests/fast_bench/ring_abort.patch
+FAST_TRIAL_TESTS = ring resets config short_resets
+FAST_TRIAL_PERIODS = 10 10.04 12.5
+FAST_TRIAL_TIMEOUT = 600
+# $(call fast_bench_trials,out folder,expected results)
+fast_bench_trials = $(PYTHON) scripts/bench_trials.py --src $(FAST_SRC) --bench-list tb/bench.f \
+	--monitor tests/fast_bench/trial_monitor.sv --sim "$(TRIAL_SIM)" --out $(1) --expect $(2) \
+	$(foreach trial,$(FAST_TRIALS),--trial $(trial)) $(foreach test,$(FAST_TRIAL_TESTS),--test $(test)) \
+	$(foreach period,$(FAST_TRIAL_PERIODS),--period $(period)) --timeout $(FAST_TRIAL_TIMEOUT) --jobs $(CHECK_THREADS)
+
+fast-bench-trials: fast-src
+	$(call fast_bench_trials,$(FAST_TRIALS_DIR),tests/fast_bench/expected.txt)
+
+fast-bench-trials-fault: fast-src
+	mkdir -p $(FAST_TRIALS_DIR)_fault
+	sed 's/^run release_1_1 test=ring period=10 FAIL$$/run release_1_1 test=ring period=10 PASS/' \
+		tests/fast_bench/expected.txt > $(FAST_TRIALS_DIR)_fault/expected.txt
+	! cmp -s tests/fast_bench/expected.txt $(FAST_TRIALS_DIR)_fault/expected.txt || \
+		{ echo "fast-bench-trials-fault: the planted result was not found in the expected results"; exit 1; }
+	if $(call fast_bench_trials,$(FAST_TRIALS_DIR)_fault/run,$(FAST_TRIALS_DIR)_fault/expected.txt) \
+		> $(FAST_TRIALS_DIR)_fault/trials.log 2>&1; then \
+		echo "fast-bench-trials-fault: a changed expected result was not caught"; exit 1; fi
+	grep -q "expected, not seen: run release_1_1 test=ring period=10 PASS" $(FAST_TRIALS_DIR)_fault/trials.log || \
+		{ echo "fast-bench-trials-fault: the run failed for another reason"; tail -5 $(FAST_TRIALS_DIR)_fault/trials.log; exit 1; }
+	echo "fast-bench-trials-fault: caught: $$(grep -m1 'expected, not seen' $(FAST_TRIALS_DIR)_fault/trials.log)"
 
 # WHOLE SIGN-OFF
 # The sign-off command, then the project's own checks on the same layout. Revision B's final
