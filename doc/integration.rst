@@ -1043,4 +1043,8 @@ Open items:
   checks (section 100 MHz speed grade, run record fast_bench). Its reset
   bound in ``shift`` keeps 0.19 ns, the least margin of any of its paths.
   From a clean checkout (run ``release_1_4``) its hand-off views were
-  built and read back, as were those of the other five levels.
+  built and read back, as were those of the other five levels. There the
+  five released levels passed ``make signoff`` and ``--release``, and the
+  grade gave OPEN and, with ``--release``, FAIL on the same bench items.
+  Two ring-slave changes that pass its ring run were tried and not taken
+  (run record fast_bench, section Trials).

@@ -392,7 +392,8 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - all six levels to GDS from a clean checkout; ``make signoff``: A,
        B, A1, B1 and compact PASS, fast OPEN (bench); every own check
        passed; hand-off views of all six read back; ``runs/signoff.csv``
-       unchanged
+       unchanged; ``--release``: A, B, A1, B1 and compact PASS, fast FAIL
+       (bench, coverage, mutants, gatesim)
      - 0 (fast +0.190)
      - 0
      - +0.063 (A1, B1)

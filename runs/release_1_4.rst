@@ -81,11 +81,65 @@ The hand-off targets were then run in the same clone: ``make handoff``,
 the speed grade (87, 82, 18 and 41 s; the compact's first attempt was
 stopped in its first stage and run again).
 
-Not run
--------
+Release runs
+------------
 
-The ``--release`` runs of the six levels were not run in this release's
-clone; the five released levels passed them at release 1.3 with the same
-layouts, and the speed grade cannot pass them while its rows stand in
-``signoff/pending``. Commit ``a2b7727`` and this record change documents
-only.
+After the hand-off targets, the command was run with ``--release`` at each
+of the six levels in the same clone, one after the other, at 6 jobs::
+
+   signoff run signoff/NAME.toml --release -j 6 --out build/release/NAME
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - run time (s)
+   * - A (``mbisr``)
+     - SIGNOFF PASS: 30 passed
+     - 1,085
+   * - B (``mbisr_revb``)
+     - SIGNOFF PASS: 31 passed
+     - 1,117
+   * - A1 (``mbisr_a1``)
+     - SIGNOFF PASS: 31 passed
+     - 1,146
+   * - B1 (``mbisr_b1``)
+     - SIGNOFF PASS: 31 passed
+     - 1,206
+   * - compact (``mbisr_compact``)
+     - SIGNOFF PASS: 30 passed
+     - 931
+   * - fast (``mbisr_fast``)
+     - SIGNOFF FAIL: 26 passed; failed: bench, coverage, mutants, gatesim
+     - 1,069
+
+The six runs took 6,554 s together. In each the ``record`` check compared
+the run's figures with ``runs/signoff.csv`` and passed (16 or 17 items), so
+the layouts and figures are those of the ``make signoff`` above. The five
+released levels pass the release bars as at release 1.3; ``mutants`` passed
+at all five (2 of 2 items), and the bench passed all its runs (15 at A
+and B, 16 at the others).
+
+The speed grade fails under ``--release`` where ``make signoff`` gave OPEN,
+because the release bars read no pending rows. Its failures are exactly the
+rows of ``signoff/pending``: the bench's ``test=ring`` (the access after a
+27 ns core reset answered OK at 173,907.065 ns) and ``test=short_resets``
+(Verilator's missed time slot), the same two runs on the synthesized and
+final netlists in ``gatesim``, and ``coverage`` and ``mutants``, which end
+in an error because ``test=ring`` fails with no mutant on. Every other check
+of the grade passed, the layout, timing, electrical, drop, DRC and LVS
+checks among them. So release 1.4 ships five signed-off levels and the
+speed grade as a layout that meets every physical and timing limit but not
+the locked bench (run record fast_bench).
+
+Later commits
+-------------
+
+Commits after ``81627b5`` change documents, the speed grade's pending rows'
+wording, and add ``make fast-bench-trials`` (run record fast_bench, section
+Trials), which reads the grade's source copy and changes no layout, RTL,
+constraint or sign-off configuration.
+CI on a clean clone of ``c8b569e`` (``.ci/run --no-install``, empty
+``HOME``), with the trials and their fault test as two more steps: 44 of 44
+steps passed in 494 s.
