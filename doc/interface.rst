@@ -150,11 +150,28 @@ the rising edge of ``clk``, and every ring port on the rising edge of
 Clocks and resets
 -----------------
 
-In the functional mode ``clk`` runs at 80 MHz and ``ring_clk`` at 25 MHz.
-The reset outcomes of release 1.1 given below hold for a ``ring_clk`` period
-above two and at most four ``clk`` periods, which at 80 MHz is a
-``ring_clk`` from 20 MHz up to below 40 MHz. Outside that range they can
-fail.
+In the functional mode ``clk`` runs at 80 MHz (100 MHz at the speed grade)
+and ``ring_clk`` at 25 MHz. The reset outcomes of release 1.1 given below hold
+for a ``ring_clk`` period above two ``clk`` periods and up to 50 ns. Outside
+that range they can fail. The upper end follows from the core's flag-hold
+window W, which is 16 ``clk`` cycles at 80 MHz and 20 at the speed grade
+(specification, section Register ring slave).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk``
+     - W
+     - ``ring_clk`` range
+   * - A, B, A1, B1, compact
+     - 80 MHz
+     - 16
+     - 20 MHz up to below 40 MHz
+   * - speed grade
+     - 100 MHz
+     - 20
+     - 20 MHz up to below 50 MHz
 
 Both resets are asserted asynchronously and released at the second edge of
 their own clock after the pin rises. At power-up both must be asserted
@@ -373,9 +390,10 @@ Where requests meet
        in 1.0 for about three ``clk`` plus three ``ring_clk`` periods. In 1.1
        an access taken with no access in progress, from the fourth
        ``ring_clk`` edge after ``rst_n`` falls, gets error if it is taken
-       less than 17 ``clk`` periods after ``rst_n`` rises, and never gets
-       error if it is taken more than 18 ``clk`` plus three ``ring_clk``
-       periods after it (345 ns in ``func``). While the channel is still
+       less than W + 1 ``clk`` periods after ``rst_n`` rises, and never gets
+       error if it is taken more than W + 2 ``clk`` plus three ``ring_clk``
+       periods after it. That is 17 and 18 periods (345 ns in ``func``) at
+       80 MHz, and 21 and 22 periods (340 ns) at the speed grade. While the channel is still
        dropping an access cut by the reset, a frame of another access gets
        retry, whatever the flag. This can last up to the fifth ``ring_clk``
        edge after ``rst_n`` falls (200 ns; the fourth, 160 ns, in RTL

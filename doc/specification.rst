@@ -1066,20 +1066,48 @@ The releases differ in when the flag rises:
   can fall and rise again between two samples of the ring side, which then
   keeps its request raised while the core waits for that request to fall.
   The channel stays busy until a ring reset.
-- Release 1.1 sets it at the 16th ``clk`` edge after the core's reset
-  synchronizer releases (18 edges after ``rst_n`` rises), by a 4-bit count
+- Release 1.1 sets it at the W-th ``clk`` edge after the core's reset
+  synchronizer releases (W + 2 edges after ``rst_n`` rises), by a count
   (``release_count``) in the core domain. The flag is then low for at least
-  17 ``clk`` periods (212.5 ns) after any assertion of ``rst_n``, however
-  short, so the ring side samples it low.
+  W + 1 ``clk`` periods after any assertion of ``rst_n``, however short, so
+  the ring side samples it low.
 
-In release 1.1 the following holds while a ``ring_clk`` period is at most
-four ``clk`` periods (in ``func`` it is 3.2). The ring side samples the flag low
-by its third edge after ``rst_n`` falls and drops its request at the fourth,
-160 ns after the fall at most. The core arms on a sample of the request taken
-at least 17 ``clk`` periods after the fall. So every request that the ring
-side raised before it saw the flag low is dropped before the core can take
-it, and an access answered with error leaves no effect behind. Every request
-raised later is one that the core performs.
+The flag-hold window W is the ring slave's parameter ``FLAG_HOLD``. It is set
+so that the reset outcomes hold up to the same ``ring_clk`` period of 50 ns
+(20 MHz) at each core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk`` period
+     - W
+     - ``release_count``
+     - flag low after a reset, at least
+     - ``ring_clk`` period range
+   * - A, B, A1, B1, compact
+     - 12.5 ns
+     - 16
+     - 4 bits
+     - 17 periods, 212.5 ns
+     - above 25 ns, up to 50 ns
+   * - speed grade (release 1.5)
+     - 10.0 ns
+     - 20
+     - 5 bits
+     - 21 periods, 210 ns
+     - above 20 ns, up to 50 ns
+
+The following holds while a ``ring_clk`` period is at most W / 4 ``clk``
+periods (in ``func`` it is 3.2 at 80 MHz and 4.0 at 100 MHz). The ring side
+samples the flag low by its third edge after ``rst_n`` falls and drops its
+request at the fourth, at most four ``ring_clk`` periods (W ``clk`` periods)
+after the fall. The core arms on a sample of the request taken at least
+W + 1 ``clk`` periods after the fall. So every request that the ring side
+raised before it saw the flag low is dropped before the core can take it, and
+an access answered with error leaves no effect behind. Every request raised
+later is one that the core performs. The lower end of the range comes from
+the ring reset (section Channel and resets).
 
 The result of the dropped access is held one edge after the request falls,
 and the channel is busy until then. A frame of another access taken up to the
@@ -1089,13 +1117,15 @@ the synchronizer always takes the fall at the first edge after it, so each of
 these steps comes one edge earlier: the request falls at the third edge and
 retry can come up to the fourth (160 ns).
 
-The flag rises at the 18th ``clk`` edge after ``rst_n`` rises, between 17
-and 18 ``clk`` periods after the release, and the ring side takes it through
-its two flops at the second or third ``ring_clk`` edge after that. A new
-access taken with no access in progress, from the fourth ``ring_clk`` edge
-after ``rst_n`` falls, gets error if it is taken less than 17 ``clk`` periods
-after the release. It never gets error if it is taken more than 18 ``clk``
-plus three ``ring_clk`` periods (345 ns in ``func``) after the release.
+The flag rises at the (W + 2)-th ``clk`` edge after ``rst_n`` rises, between
+W + 1 and W + 2 ``clk`` periods after the release, and the ring side takes it
+through its two flops at the second or third ``ring_clk`` edge after that. A
+new access taken with no access in progress, from the fourth ``ring_clk``
+edge after ``rst_n`` falls, gets error if it is taken less than W + 1 ``clk``
+periods after the release. It never gets error if it is taken more than
+W + 2 ``clk`` plus three ``ring_clk`` periods after the release. With a 40 ns
+``ring_clk`` that is 17 periods and 345 ns at 80 MHz, and 21 periods and
+340 ns at 100 MHz. No other cycle at any port depends on W.
 
 Channel and resets
 ~~~~~~~~~~~~~~~~~~

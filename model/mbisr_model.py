@@ -232,6 +232,32 @@ def access_refused(address, write, release=DEFAULT_RELEASE):
     return write and register.access == "R"
 
 
+# RING CHANNEL RESETS
+# The core's flag-hold window after a core reset, by core clock period: 16 cycles at the 80 MHz
+# levels and 20 at the 100 MHz speed grade (release 1.5), so that the reset outcomes hold up to the
+# same ring clock period at both.
+FLAG_HOLD = {12.5: 16, 10.0: 20}
+RING_PERIOD_MAX_NS = 50.0
+
+
+def flag_hold(clk_period):
+    if clk_period not in FLAG_HOLD:
+        raise ValueError(f"no level runs clk at {clk_period} ns")
+    return FLAG_HOLD[clk_period]
+
+
+def ring_period_range(clk_period):
+    """The ring_clk periods (lower end excluded) over which the reset outcomes hold."""
+    return 2.0 * clk_period, flag_hold(clk_period) / 4.0 * clk_period
+
+
+def reset_error_window(clk_period, ring_period):
+    """After rst_n rises, a new access gets error if taken less than the first figure (clk
+    periods) later, and never gets error if taken more than the second (ns) later."""
+    window = flag_hold(clk_period)
+    return window + 1, (window + 2) * clk_period + 3.0 * ring_period
+
+
 # FAULTS
 FAULT_CELL = 0
 FAULT_COLUMN = 1

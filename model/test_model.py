@@ -3,6 +3,7 @@ import contextlib
 import io
 import itertools
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -670,6 +671,27 @@ def test_compare_catches_a_wrong_timing_word():
         (folder / "timing.hex").write_text("\n".join(lines) + "\n")
         with contextlib.redirect_stdout(io.StringIO()):
             assert model.main([str(folder), "--compare"]) == 1
+
+
+
+def test_ring_range_is_the_same_at_both_clocks():
+    assert model.ring_period_range(12.5) == (25.0, 50.0)
+    assert model.ring_period_range(10.0) == (20.0, 50.0)
+    assert model.ring_period_range(10.0)[1] == model.RING_PERIOD_MAX_NS
+
+
+def test_reset_error_window_moves_with_the_flag_hold():
+    assert model.reset_error_window(12.5, 40.0) == (17, 345.0)
+    assert model.reset_error_window(10.0, 40.0) == (21, 340.0)
+
+
+def test_flag_hold_matches_the_rtl():
+    released = (model.REPO / "eco" / "release_1_1" / "rtl.patch").read_text()
+    counts = [int(value) + 1 for value in re.findall(r"^\+.*release_count == 4'd(\d+);", released, re.M)]
+    assert counts == [model.flag_hold(12.5)], counts
+    patch = (model.REPO / "eco" / "release_1_5" / "flag_hold.patch").read_text()
+    values = [int(value) for value in re.findall(r"^\+\s*localparam int\s+RING_FLAG_HOLD = (\d+);", patch, re.M)]
+    assert values == [model.flag_hold(10.0)], values
 
 
 def main():
