@@ -12,9 +12,6 @@ PNR = PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -threads $(THREADS) -exit
 # SIMULATION
 SIM = poppy sim
 
-# The locked bench with a second top beside it, one thread a run, seed 1 (flow/fast_checks.mk, bench trials).
-TRIAL_SIM = $(SIM) --threads 1 --build-threads 2 --seed 1 --top mbisr_tb --top trial_monitor
-
 # Four-state runs with the kit's functional cell models and no timing, for the project's own checks.
 # $(call check_sim,top,cell libraries,sources,plusargs)
 check_sim = $(SIM) --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
