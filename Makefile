@@ -49,6 +49,7 @@ include tools/tools.mk
 -include flow/compact.mk
 -include flow/compact_checks.mk
 -include flow/fast.mk
+-include eco/release_1_5/release15.mk
 -include flow/fast_checks.mk
 -include flow/mutants.mk
 
@@ -113,7 +114,8 @@ FINAL_NETLIST = $(BUILD)/6_final.v
 
 # The drop analysis feeds the grid where the chip grid meets it, at both ends of every met5 strap.
 POWER_SOURCES = signoff/$(TOP)_power.toml
-power-sources: final
+power-sources:
+	$(call layout_built,$@,$(BUILD)/6_final.def,final)
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/6_final.def --out $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from the final DEF's straps; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
@@ -124,7 +126,8 @@ signoff:
 		$(MAKE) --no-print-directory compact-signoff || status=1; $(MAKE) --no-print-directory fast-signoff || status=1; \
 		exit $$status
 
-signoff-a: gds power-sources
+signoff-a: gds
+	$(MAKE) --no-print-directory power-sources
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \

@@ -53,12 +53,14 @@ eco: eco-gds
 
 # EQUIVALENCE
 # The final netlist of revision B against the frozen RTL.
-eco-equiv: eco-final
+eco-equiv:
+	$(call layout_built,$@,$(ECO_DIR)/6_final.v,eco-final)
 	$(EQUIV) --netlist $(ECO_DIR)/6_final.v --stages $(SYNTH_DIR)/stages --work $(ECO_DIR)/equiv $(RTL_FILES)
 
 # POWER SOURCES
 # The ECO keeps the grid, so the drop analysis takes the same feed points as revision A.
-eco-power-sources: eco-final
+eco-power-sources:
+	$(call layout_built,$@,$(ECO_DIR)/6_final.def,eco-final)
 	$(PYTHON) scripts/power_sources.py --def $(ECO_DIR)/6_final.def --out $(ECO_DIR)/power_sources.toml
 	cmp $(ECO_DIR)/power_sources.toml $(POWER_SOURCES) || { echo "eco-power-sources: the grid differs from revision A's"; exit 1; }
 
@@ -66,7 +68,8 @@ eco-power-sources-fault: eco-power-sources
 	$(call power_sources_fault,$@,$(ECO_DIR)/6_final.def,$(POWER_SOURCES),$(ECO_CHECKS_DIR)/power_sources_fault)
 
 # CLOCK FIGURES
-eco-clock-report: eco-final
+eco-clock-report:
+	$(call layout_built,$@,$(ECO_DIR)/6_final.def,eco-final)
 	mkdir -p $(ECO_DIR)/clock
 	CLOCK_DEF=$(ECO_DIR)/6_final.def CLOCK_OUT=$(ECO_DIR)/clock CLOCK_SDC=$(ECO_FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
@@ -86,6 +89,7 @@ $(ECO_CHECK_FLOORPLAN_SCRIPT): scripts/check_floorplan.py eco/check_floorplan_re
 	patch --quiet -o - scripts/check_floorplan.py eco/check_floorplan_revb.patch > $@
 
 eco-check-floorplan: $(ECO_CHECK_FLOORPLAN_SCRIPT)
+	$(call layout_built,$@,$(ECO_DIR)/6_final.def $(BUILD)/6_final.def,eco-final)
 	$(ECO_CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def
 
 # A copy of revision B's layout with the fuse group in reverse order must fail the pin-order check.
@@ -102,10 +106,10 @@ eco-check-floorplan-fault: $(ECO_CHECK_FLOORPLAN_SCRIPT)
 	@echo "eco-check-floorplan-fault: caught: $$(grep -m1 'FAIL: south pins' $(ECO_FAULT_DIR)/fuse_reversed.log)"
 
 # SCAN SHIFT AND RESET CHECK ON THE FINAL NETLIST
-eco-check-scan: eco-final
+eco-check-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-eco-check-xprop: eco-final
+eco-check-xprop:
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # DESIGN FILE
@@ -116,7 +120,8 @@ $(ECO_DESIGN): design.json scripts/level_design.py
 	$(PYTHON) scripts/level_design.py --design design.json --sdc $(ECO_FUNC_SDC) --out $@
 
 # WHOLE SIGN-OFF OF REVISION B
-eco-signoff: eco-gds eco-power-sources $(ECO_DESIGN)
+eco-signoff: eco-gds $(ECO_DESIGN)
+	$(MAKE) --no-print-directory eco-power-sources
 	mkdir -p $(ECO_SIGNOFF_OUT)
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_$(TOP)_revb.log 2>&1 || status=1; \

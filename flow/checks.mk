@@ -1,5 +1,10 @@
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
+
+# A check reads a layout as it was built and never builds it: with another thread count it would
+# build a second layout in place while a sign-off run reads the first.
+# $(call layout_built,target,files,make target that builds them)
+layout_built = @for file in $(2); do test -f $$file || { echo "$(1): $$file is missing, and a check does not build the layout; run make $(3) first"; exit 1; }; done
 CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_SRAMS = $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 

@@ -21,7 +21,8 @@ compact-equiv: $(SRAM_LIBS) release11-src
 # sign-off reads a copy that names its own.
 COMPACT_DESIGN = build/designs/$(COMPACT).json
 $(COMPACT_DESIGN): $(RELEASE11_SRC)/.patched scripts/level_design.py
-	$(PYTHON) scripts/level_design.py --design $(RELEASE11_SRC)/design.json --sdc $(COMPACT_FUNC_SDC) --out $@
+	$(PYTHON) scripts/level_design.py --design $(RELEASE11_SRC)/design.json --sdc $(COMPACT_FUNC_SDC) \
+		--bench-define FLAG_HOLD_CYCLES=16 --bench-define RING_PERIOD_LOW_NS=25.0 --bench-define RING_PERIOD_HIGH_NS=50.0 --out $@
 
 # EARLY SIGN-OFF
 compact-signoff-early: $(COMPACT_DESIGN)
@@ -37,6 +38,7 @@ COMPACT_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --compact --south
 	--netlist $(COMPACT_SYNTH) --limits signoff/$(COMPACT).limits.toml
 
 compact-check-floorplan:
+	$(call layout_built,$@,$(COMPACT_FLOORPLAN_DEF),compact-final)
 	$(COMPACT_CHECK_FLOORPLAN) --def $(COMPACT_FLOORPLAN_DEF) --settings $(COMPACT_FLOW)/setup.tcl
 
 # Each copy of the layout, or of the compact's settings, carries one planted fault, and the check
@@ -61,10 +63,10 @@ compact-check-floorplan-fault:
 
 # SCAN SHIFT AND RESET CHECK
 # Scan on the final netlist, and the reset check on the compact's synthesis and the release 1.1 RTL.
-compact-check-scan: compact-final
+compact-check-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(COMPACT_BUILD)/6_final.v CHECKS_DIR=$(COMPACT_CHECKS_DIR)
 
-compact-check-scan-fault: compact-final
+compact-check-scan-fault:
 	$(MAKE) --no-print-directory check-scan-fault SCAN_NETLIST=$(COMPACT_BUILD)/6_final.v CHECKS_DIR=$(COMPACT_CHECKS_DIR)
 
 compact-check-xprop: release11-src
@@ -76,7 +78,8 @@ compact-check-xprop-fault: release11-src
 		XPROP_FAULT_FILE=$(RELEASE11_SRC)/$(XPROP_FAULT_FILE)
 
 # CLOCK FIGURES
-compact-clock-report: compact-final
+compact-clock-report:
+	$(call layout_built,$@,$(COMPACT_BUILD)/6_final.def,compact-final)
 	mkdir -p $(COMPACT_CHECKS_DIR)/clock
 	CLOCK_DEF=$(COMPACT_BUILD)/6_final.def CLOCK_OUT=$(COMPACT_CHECKS_DIR)/clock CLOCK_SDC=$(COMPACT_FUNC_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
@@ -87,7 +90,8 @@ compact-clock-report-fault: compact-clock-report
 
 # POWER SOURCES
 # The compact has a grid of its own, so the drop analysis takes its own feed points.
-compact-power-sources: compact-final
+compact-power-sources:
+	$(call layout_built,$@,$(COMPACT_BUILD)/6_final.def,compact-final)
 	mkdir -p $(COMPACT_CHECKS_DIR)
 	$(PYTHON) scripts/power_sources.py --def $(COMPACT_BUILD)/6_final.def --out $(COMPACT_CHECKS_DIR)/power_sources.toml
 	cmp $(COMPACT_CHECKS_DIR)/power_sources.toml $(COMPACT_POWER_SOURCES) || { echo "compact-power-sources:" \
@@ -99,7 +103,8 @@ compact-power-sources-fault: compact-power-sources
 # WHOLE SIGN-OFF
 # The sign-off command, then the project's own checks on the same layout. Revision B's final
 # layout is built too, as the reference of the south row.
-compact-signoff: compact-gds compact-power-sources eco-final $(COMPACT_DESIGN)
+compact-signoff: compact-gds eco-final $(COMPACT_DESIGN)
+	$(MAKE) --no-print-directory compact-power-sources
 	mkdir -p $(COMPACT_SIGNOFF_OUT)
 	status=0; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) > build/signoff_$(COMPACT).log 2>&1 || status=1; \
@@ -108,7 +113,7 @@ compact-signoff: compact-gds compact-power-sources eco-final $(COMPACT_DESIGN)
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
-compact-checks: compact-final
+compact-checks:
 	status=0; \
 	$(MAKE) --no-print-directory compact-check-scan || status=1; \
 	$(MAKE) --no-print-directory compact-check-xprop || status=1; \

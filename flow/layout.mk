@@ -55,6 +55,7 @@ check-modes:
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(LAYOUT_NETLIST)
 
 check-floorplan:
+	$(call layout_built,$@,$(LAYOUT_DIR)/2_place.def,place)
 	$(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/2_place.def
 
 # Each copy of the placed layout carries one planted fault, and the check must reject it.
@@ -123,7 +124,8 @@ CLOCK_MAX_LATENCY ?= 3.5
 CLOCK_MAX_SKEW ?= 0.6
 CLOCK_SPEF_DIR ?=
 CLOCK_DIR = $(LAYOUT_DIR)/clock
-clock-report: final
+clock-report:
+	$(call layout_built,$@,$(LAYOUT_DIR)/6_final.def,final)
 	mkdir -p $(CLOCK_DIR)
 	CLOCK_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_OUT=$(CLOCK_DIR) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \

@@ -234,9 +234,10 @@ def access_refused(address, write, release=DEFAULT_RELEASE):
 
 # RING CHANNEL RESETS
 # The core's flag-hold window after a core reset, by core clock period: 16 cycles at the 80 MHz
-# levels and 20 at the 100 MHz speed grade (release 1.5), so that the reset outcomes hold up to the
-# same ring clock period at both.
-FLAG_HOLD = {12.5: 16, 10.0: 20}
+# levels and 21 at the 100 MHz speed grade (release 1.5), the smallest that keeps the flag low for
+# at least the 80 MHz levels' 212.5 ns.
+FLAG_HOLD = {12.5: 16, 10.0: 21}
+FLAG_LOW_NS = 212.5
 RING_PERIOD_MAX_NS = 50.0
 
 
@@ -248,7 +249,15 @@ def flag_hold(clk_period):
 
 def ring_period_range(clk_period):
     """The ring_clk periods (lower end excluded) over which the reset outcomes hold."""
-    return 2.0 * clk_period, flag_hold(clk_period) / 4.0 * clk_period
+    return 2.0 * clk_period, RING_PERIOD_MAX_NS
+
+
+def window_for(clk_period):
+    """The smallest window whose flag-low time, window + 1 periods, reaches FLAG_LOW_NS."""
+    window = 1
+    while (window + 1) * clk_period < FLAG_LOW_NS:
+        window += 1
+    return window
 
 
 def reset_error_window(clk_period, ring_period):

@@ -677,12 +677,18 @@ def test_compare_catches_a_wrong_timing_word():
 def test_ring_range_is_the_same_at_both_clocks():
     assert model.ring_period_range(12.5) == (25.0, 50.0)
     assert model.ring_period_range(10.0) == (20.0, 50.0)
-    assert model.ring_period_range(10.0)[1] == model.RING_PERIOD_MAX_NS
+    for clk_period in model.FLAG_HOLD:
+        assert 4.0 * model.RING_PERIOD_MAX_NS <= model.flag_hold(clk_period) * clk_period
+
+
+def test_window_keeps_the_flag_low_as_long_as_at_80_mhz():
+    assert model.window_for(12.5) == model.flag_hold(12.5)
+    assert model.window_for(10.0) == model.flag_hold(10.0)
 
 
 def test_reset_error_window_moves_with_the_flag_hold():
     assert model.reset_error_window(12.5, 40.0) == (17, 345.0)
-    assert model.reset_error_window(10.0, 40.0) == (21, 340.0)
+    assert model.reset_error_window(10.0, 40.0) == (22, 350.0)
 
 
 def test_flag_hold_matches_the_rtl():

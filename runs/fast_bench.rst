@@ -58,6 +58,12 @@ bench:
 Trials
 ------
 
+The trials ran as ``make fast-bench-trials`` up to commit ``74e3775``. They
+were retired in release 1.5 with their patches, monitor and expected
+results, since the release 1.5 bench no longer fails at 10.0 ns and the
+grade's window is now 21 cycles (run records eco_release_1_5 and
+bench_1_5). That commit still runs them.
+
 Three attempts were made at ``test=ring`` at 10.0 ns: the release 1.1 RTL
 itself, and two changes of its ring slave, each written as a patch in
 ``tests/fast_bench`` and applied to a copy of the grade's source, never to

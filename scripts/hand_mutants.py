@@ -87,6 +87,8 @@ def build(folder, design, rtl, bench, cells):
                "-Wno-ZERODLY", "--no-assert", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
                "-j", "1"]
+    for name, value in sorted(design["bench"].get("defines", {}).items()):
+        command.append(f"-D{name}={value}")
     for cell in cells:
         command += ["-v", cell]
     command += rtl + bench

@@ -10,6 +10,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target, for a speed grade")
+    parser.add_argument("--bench-define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the bench; any given replace the copied design file's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     with open(args.design) as handle:
@@ -25,6 +27,14 @@ def main():
             raise SystemExit(f"{port}: no such clock in {args.design}")
         clocks[port]["period_ns"] = float(value)
         clocks[port]["target_ns"] = float(value)
+    if args.bench_define:
+        defines = {}
+        for setting in args.bench_define:
+            name, equals, value = setting.partition("=")
+            if not name or not equals or not value:
+                raise SystemExit(f"{setting}: give a bench define as NAME=VALUE")
+            defines[name] = value
+        design["bench"]["defines"] = defines
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -5,9 +5,25 @@ design = "build/designs/mbisr_fast.json"
 patience = 2
 
 [files]
-synth = "build/mbisr_fast/synth/mbisr.v"
-def = "build/mbisr_fast/6_final.def"
-gds = "build/mbisr_fast/6_final.gds"
+synth = "build/mbisr_fast15/synth/mbisr.v"
+def = "build/mbisr_fast15/6_final.def"
+gds = "build/mbisr_fast15/6_final.gds"
+
+# ECO START
+# Release 1.5 is a functional ECO on the grade's routed layout of release 1.4. The patch adds one
+# register and five cells and removes one, so logic and placement are not kept; the ports, pins,
+# outline and clock tree are, but for the flag-hold count, which grows by a bit.
+[frozen]
+start = "build/mbisr_fast/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring.release_count*"]
+reason = "the functional ECO of release 1.5 widens the count that holds the core flag low after a core reset from 4 to 5 bits; the new bit is a sink that joins an existing leaf buffer, whose cell and place stay"
+
+# TOUCHED CELLS
+[[goal]]
+figure = "cells_touched"
+value = "cells_added + cells_resized + cells_moved"
+max = 1500
 
 # MODES
 [[mode]]

@@ -81,7 +81,8 @@ $(1)-gds: $(1)-final
 $(1): $(1)-gds
 
 # The final netlist against the changed RTL.
-$(1)-equiv: $(1)-final
+$(1)-equiv:
+	$$(call layout_built,$$@,build/$(TOP)_$(1)/6_final.v,$(1)-final)
 	$(EQUIV) --netlist build/$(TOP)_$(1)/6_final.v --stages $(R11_SYNTH)/stages --work build/$(TOP)_$(1)/equiv $(R11_RTL_FILES)
 
 # The routed picture with the cells that the ECO added (group 0) or resized and moved (group 1)
@@ -114,14 +115,16 @@ $(eval $(call r11_revision,b1,$(ECO_BUILD)/6_final.odb,$(ECO_FUNC_SDC),$(ECO_SHI
 # $(call r11_signoff,name,floorplan check command,power sources of the start[,design file])
 define r11_signoff
 .PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-power-sources-fault $(1)-clock-report $(1)-clock-report-fault
-$(1)-power-sources: $(1)-final
+$(1)-power-sources:
+	$$(call layout_built,$$@,build/$(TOP)_$(1)/6_final.def,$(1)-final)
 	$(PYTHON) scripts/power_sources.py --def build/$(TOP)_$(1)/6_final.def --out build/$(TOP)_$(1)/power_sources.toml
 	cmp build/$(TOP)_$(1)/power_sources.toml $$(POWER_SOURCES) || { echo "$(1)-power-sources: the grid differs from the start's"; exit 1; }
 
 $(1)-power-sources-fault: $(1)-power-sources
 	$$(call power_sources_fault,$$@,build/$(TOP)_$(1)/6_final.def,$$(POWER_SOURCES),build/checks_$(1)/power_sources_fault)
 
-$(1)-clock-report: $(1)-final
+$(1)-clock-report:
+	$$(call layout_built,$$@,build/$(TOP)_$(1)/6_final.def,$(1)-final)
 	mkdir -p build/$(TOP)_$(1)/clock
 	CLOCK_DEF=build/$(TOP)_$(1)/6_final.def CLOCK_OUT=build/$(TOP)_$(1)/clock CLOCK_SDC=$(3) SRAM_VIEWS=$(SRAM_VIEWS) \
 		CLOCK_GROUP_PATTERN='$(R11_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
@@ -131,7 +134,7 @@ $(1)-clock-report: $(1)-final
 $(1)-clock-report-fault: $(1)-clock-report
 	$$(call clock_report_fault,$$@,build/$(TOP)_$(1)/6_final.def,build/$(TOP)_$(1)/clock,$(3),build/checks_$(1)/clock_fault)
 
-$(1)-checks: $(1)-final
+$(1)-checks:
 	status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/$(TOP)_$(1)/6_final.v CHECKS_DIR=build/checks_$(1) || status=1; \
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=build/$(TOP)_$(1)/6_final.v CHECKS_DIR=build/checks_$(1) \
@@ -141,7 +144,8 @@ $(1)-checks: $(1)-final
 	$(MAKE) --no-print-directory release11-check-mutant19 || status=1; \
 	exit $$$$status
 
-$(1)-signoff: $(1)-gds $(1)-power-sources $(4)
+$(1)-signoff: $(1)-gds $(4)
+	$(MAKE) --no-print-directory $(1)-power-sources
 	mkdir -p build/signoff/$(TOP)_$(1)
 	status=0; \
 	signoff run signoff/$(TOP)_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
@@ -157,7 +161,8 @@ endef
 # A1's as well. Revision B1 signs off with a copy that names revision B's.
 R11_DESIGN_b1 = build/designs/$(TOP)_b1.json
 $(R11_DESIGN_b1): $(R11_SRC)/.patched scripts/level_design.py
-	$(PYTHON) scripts/level_design.py --design $(R11_SRC)/design.json --sdc $(ECO_FUNC_SDC) --out $@
+	$(PYTHON) scripts/level_design.py --design $(R11_SRC)/design.json --sdc $(ECO_FUNC_SDC) \
+		--bench-define FLAG_HOLD_CYCLES=16 --bench-define RING_PERIOD_LOW_NS=25.0 --bench-define RING_PERIOD_HIGH_NS=50.0 --out $@
 
 $(eval $(call r11_signoff,a1,$(CHECK_FLOORPLAN),$(FUNC_SDC)))
 $(eval $(call r11_signoff,b1,$(ECO_CHECK_FLOORPLAN),$(ECO_FUNC_SDC),$(R11_DESIGN_b1)))

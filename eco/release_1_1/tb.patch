@@ -1,8 +1,12 @@
 diff --git a/design.json b/design.json
-index 04b35a1..7f31752 100644
+index 04b35a1..69cc049 100644
 --- a/design.json
 +++ b/design.json
-@@ -32,6 +32,7 @@
+@@ -29,9 +29,11 @@
+     "inc": [],
+     "data": ["tests/cases"],
+     "timescale": "1ns/1ps",
++    "defines": {"FLAG_HOLD_CYCLES": "16", "RING_PERIOD_LOW_NS": "25.0", "RING_PERIOD_HIGH_NS": "50.0"},
      "seconds": 40,
      "plusargs": ["+test=workload", "+test=repair", "+test=table_full", "+test=reserve", "+test=config", "+test=ring",
                   "+test=fuse", "+test=restart", "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
@@ -40,7 +44,7 @@ index 23b8af7..cce1a85 100644
        valid_q <= 1'b0;
      end else begin
 diff --git a/tb/mbisr_tb.sv b/tb/mbisr_tb.sv
-index 88ab449..7a6b21f 100644
+index 88ab449..129e885 100644
 --- a/tb/mbisr_tb.sv
 +++ b/tb/mbisr_tb.sv
 @@ -10,9 +10,10 @@ module mbisr_tb;
@@ -55,7 +59,21 @@ index 88ab449..7a6b21f 100644
  
    localparam logic [1:0] OK    = 2'd1;
    localparam logic [1:0] RETRY = 2'd2;
-@@ -72,6 +73,16 @@ module mbisr_tb;
+@@ -39,6 +40,13 @@ module mbisr_tb;
+   };
+ 
+   // CLOCKS AND RESETS
++  // The level's design file gives its flag-hold window and the ring_clk range
++  // of its reset outcomes. They have no default, so a design file without
++  // them fails to build.
++  localparam int  FLAG_HOLD = `FLAG_HOLD_CYCLES;          // clk cycles of low flag after a core reset
++  localparam real RING_PERIOD_LOW = `RING_PERIOD_LOW_NS;   // exclusive
++  localparam real RING_PERIOD_HIGH = `RING_PERIOD_HIGH_NS;
++
+   real clk_period = 12.5;
+   real ring_period = 40.13;   // 0.3% off 40 ns, so the clocks slide past each other
+   real reset_min = 0.0;
+@@ -72,6 +80,16 @@ module mbisr_tb;
      end
    end
  
@@ -72,7 +90,7 @@ index 88ab449..7a6b21f 100644
    // DESIGN
    logic        tp0_we, tp1_we, tp2_we, tp3_we;
    logic        tp0_re, tp1_re, tp2_re, tp3_re;
-@@ -451,6 +462,7 @@ module mbisr_tb;
+@@ -451,6 +469,7 @@ module mbisr_tb;
    int      clears_checked = 0;
    int      status_checked = 0;
    int      counts_checked = 0;
@@ -80,7 +98,7 @@ index 88ab449..7a6b21f 100644
    bit [7:0] phases_read = '0;
  
    // chain bursts and operations
-@@ -686,6 +698,21 @@ module mbisr_tb;
+@@ -686,6 +705,21 @@ module mbisr_tb;
    endfunction
  
    // Exact check of a STATUS or RESULT_COUNT read against the timeline.
@@ -102,7 +120,7 @@ index 88ab449..7a6b21f 100644
    task automatic check_status_read(input logic [9:0] addr, input logic [31:0] value);
      longint at;
      logic [31:0] wanted;
-@@ -832,21 +859,28 @@ module mbisr_tb;
+@@ -832,21 +866,28 @@ module mbisr_tb;
      end
    endtask
  
@@ -134,7 +152,7 @@ index 88ab449..7a6b21f 100644
        reset_edges++;
        march_open = 1'b0;
        run_active = 1'b0;
-@@ -1064,6 +1098,8 @@ module mbisr_tb;
+@@ -1064,6 +1105,8 @@ module mbisr_tb;
                           addr, first));
      else if (resp == OK && (addr == REG_STATUS || addr == REG_RESULT_COUNT))
        check_status_read(addr, value);
@@ -143,7 +161,7 @@ index 88ab449..7a6b21f 100644
    endtask
  
    // A read that the core performs at the given edge: its first frame is
-@@ -1184,6 +1220,249 @@ module mbisr_tb;
+@@ -1184,6 +1227,290 @@ module mbisr_tb;
      join
    endtask
  
@@ -191,13 +209,26 @@ index 88ab449..7a6b21f 100644
 +  endtask
 +
 +  // The ring side answers error until it sees the core's flag high, at most
-+  // 18 clk and three ring_clk periods after rst_n rises. Waits until a
-+  // first frame sent now is taken after that.
++  // FLAG_HOLD + 2 clk and three ring_clk periods after rst_n rises. Waits
++  // until a first frame sent now is taken after that.
 +  task automatic wait_core_up(input real released);
 +    real ready;
-+    ready = released + 18.0 * clk_period + 2.0 * ring_period + 1.0;
++    ready = released + real'(FLAG_HOLD + 2) * clk_period + 2.0 * ring_period + 1.0;
 +    if ($realtime < ready) #(ready - $realtime);
 +  endtask
++
++  // A core pulse starts 3 ns plus lag after the first clk edge past after.
++  // The sweeps put after 30 ns before the node takes the write's first frame,
++  // which lies before now once the ring_clk period is under about 33 ns, and
++  // the last clk edge seen can then be more than 3 ns back. Such a start
++  // moves on by whole clk periods to the first one not in the past, keeping
++  // its phase to clk.
++  function automatic real pulse_start(input real after, input real lag);
++    real start;
++    start = next_clk_edge(after) + 3.0 + lag;
++    while (start < $realtime) start += clk_period;
++    return start;
++  endfunction
 +
 +  // A core reset while the caller polls a write: the write ends with OK or
 +  // error, a later access never gets its result, and the write leaves
@@ -213,7 +244,7 @@ index 88ab449..7a6b21f 100644
 +    int          polls;
 +    data = 32'h0000_9000 | k;
 +    u_ring.post(u_ring.request(1'b1, REG_ELEMENT15, data));
-+    start = next_clk_edge($realtime + ring_period - 30.0 + k * clk_period) + 3.0 + (width < 5.0 ? 3.0 * (k % 3) : 0.0);
++    start = pulse_start($realtime + ring_period - 30.0 + k * clk_period, width < 5.0 ? 3.0 * (k % 3) : 0.0);
 +    offset = start - $realtime - ring_period;
 +    resp = RETRY;
 +    polls = 0;
@@ -255,7 +286,7 @@ index 88ab449..7a6b21f 100644
 +    width = CORE_PULSES[k % 4];
 +    data = (ring ? 32'h0000_D000 : 32'h0000_A000) | k;
 +    u_ring.post(u_ring.request(1'b1, REG_ELEMENT15, data));
-+    pulse_then_access(1'b1, ring, next_clk_edge($realtime + ring_period - 30.0 + k * 15.0) + 3.0 - $realtime, width,
++    pulse_then_access(1'b1, ring, pulse_start($realtime + ring_period - 30.0 + k * 15.0, 0.0) - $realtime, width,
 +                      1'b0, REG_RD_LATENCY, 32'h0, resp, value, first, released);
 +    if (resp != ERROR)
 +      complain($sformatf("access after a %s reset of %0.1f ns at sweep point %0d answered %0d with 0x%08h, not error",
@@ -319,10 +350,16 @@ index 88ab449..7a6b21f 100644
 +  endtask
 +
 +  // After a core reset, new accesses get error at once while the ring side
-+  // sees the core's flag low. The flag rises at the 18th clk edge after the
-+  // release, and the ring side sees it high by 18 clk and three ring_clk
-+  // periods after the release. A read frame goes out at every ring_clk edge
-+  // from the one by which the ring side must have seen the flag fall.
++  // sees the core's flag low. The flag rises at clk edge FLAG_HOLD + 2 after
++  // the release, and the ring side sees it high by FLAG_HOLD + 2 clk and three
++  // ring_clk periods after the release. A read frame goes out at every
++  // ring_clk edge from the one by which the ring side must have seen the flag
++  // fall. In RTL simulation the synchronizer takes the rise at the first
++  // ring_clk edge after it and the ring side sees it high from the second, so
++  // the first frame without error is exactly the one taken at the third.
++  real flag_opened = 0.0;         // third ring_clk edge after the flag's clk edge
++  real flag_opened_early = 0.0;   // the same for a release that falls on a clk edge and is taken by it
++
 +  task automatic core_flag_window(input int k);
 +    logic [1:0]  resp;
 +    logic [1:0]  first;
@@ -337,9 +374,25 @@ index 88ab449..7a6b21f 100644
 +    @(posedge clk);
 +    #(3.0 + 2.0 * (k % 3));
 +    released = $realtime + width;
-+    earliest = released + 17.0 * clk_period;
-+    latest = released + 18.0 * clk_period + 3.0 * ring_period;
++    earliest = released + real'(FLAG_HOLD + 1) * clk_period;
++    latest = released + real'(FLAG_HOLD + 2) * clk_period + 3.0 * ring_period;
 +    opened = 0.0;
++    flag_opened_early = 0.0;
++    flag_opened = 0.0;
++    fork
++      begin
++        #(width - 0.001);
++        repeat (FLAG_HOLD + 2) @(posedge clk);
++        repeat (3) @(posedge ring_clk);
++        flag_opened_early = $realtime;
++      end
++      begin
++        #(width + 0.001);
++        repeat (FLAG_HOLD + 2) @(posedge clk);
++        repeat (3) @(posedge ring_clk);
++        flag_opened = $realtime;
++      end
++    join_none
 +    fork
 +      core_reset(width);
 +      repeat (2 + k % 3) @(posedge ring_clk);
@@ -373,6 +426,12 @@ index 88ab449..7a6b21f 100644
 +    $display("core reset of %0.1f ns: first frame without error taken %0.1f ns after the release", width,
 +             opened - released);
 +    if (opened == 0.0) complain($sformatf("core reset of %0.1f ns: every frame answered error", width));
++    else if (flag_opened == 0.0 || flag_opened_early == 0.0)
++      complain($sformatf("core reset of %0.1f ns: the frames ended before the flag's edge", width));
++    else if ((opened < flag_opened - 0.01 || opened > flag_opened + 0.01)
++             && (opened < flag_opened_early - 0.01 || opened > flag_opened_early + 0.01))
++      complain($sformatf("core reset of %0.1f ns: first frame without error taken %0.1f ns after the release, not %0.1f ns (flag hold %0d cycles)",
++                         width, opened - released, flag_opened - released, FLAG_HOLD));
 +    u_ring.access(1'b0, REG_RD_LATENCY, 32'h0, resp, value, first, polls);
 +    if (resp != OK || value != 32'd4)
 +      complain($sformatf("read after the flag rose answered %0d with 0x%08h", resp, value));
@@ -393,7 +452,7 @@ index 88ab449..7a6b21f 100644
    // CASES
    string       case_root = "tests/cases/";
    string       case_name [2];
-@@ -1192,6 +1471,7 @@ module mbisr_tb;
+@@ -1192,6 +1519,7 @@ module mbisr_tb;
    logic [63:0] case_expect [2][96];
    logic [31:0] case_status [2][4];
    int          case_timing [2][$];   // timing.hex: F, L, G, T, peaks, then G gaps
@@ -401,7 +460,7 @@ index 88ab449..7a6b21f 100644
  
    task automatic read_case(input int slot, input string name);
      string dir;
-@@ -1200,6 +1480,7 @@ module mbisr_tb;
+@@ -1200,6 +1528,7 @@ module mbisr_tb;
      logic [63:0] expect_lines [0:95];
      logic [31:0] status_lines [0:3];
      logic [31:0] timing_lines [0:2047];
@@ -409,7 +468,7 @@ index 88ab449..7a6b21f 100644
      dir = {case_root, name, "/"};
      for (int i = 0; i < 20; i++) config_lines[i] = 32'hDEAD_BEEF;
      for (int i = 0; i < 96; i++) fused_lines[i] = '0;
-@@ -1209,10 +1490,12 @@ module mbisr_tb;
+@@ -1209,10 +1538,12 @@ module mbisr_tb;
      $readmemh({dir, "fused.hex"}, fused_lines);
      $readmemh({dir, "expect.hex"}, expect_lines);
      $readmemh({dir, "status.hex"}, status_lines);
@@ -423,7 +482,7 @@ index 88ab449..7a6b21f 100644
          || timing_lines[7 + 2 * timing_lines[2]] === 32'hDEAD_BEEF || timing_lines[8 + 2 * timing_lines[2]] !== 32'hDEAD_BEEF)
        complain($sformatf("case %s is missing or short", name));
      case_timing[slot].delete();
-@@ -1222,6 +1505,7 @@ module mbisr_tb;
+@@ -1222,6 +1553,7 @@ module mbisr_tb;
      for (int i = 0; i < 96; i++) case_fused[slot][i] = fused_lines[i];
      for (int i = 0; i < 96; i++) case_expect[slot][i] = expect_lines[i];
      for (int i = 0; i < 4; i++) case_status[slot][i] = status_lines[i];
@@ -431,7 +490,7 @@ index 88ab449..7a6b21f 100644
    endtask
  
    task automatic load_faults(input string name);
-@@ -1327,6 +1611,140 @@ module mbisr_tb;
+@@ -1327,6 +1659,140 @@ module mbisr_tb;
                      $sformatf("case %s RESULT_COUNT", case_name[slot]));
      register_expect(REG_STATUS, {16'h0, 8'(runs), 1'b0, 1'b0, case_status[slot][0][0], 1'b1, fuse_failed,
                                   3'(PHASE_DONE)}, $sformatf("case %s STATUS", case_name[slot]));
@@ -572,7 +631,7 @@ index 88ab449..7a6b21f 100644
    endtask
  
    // The run's edges against the model: the first operation after the clear,
-@@ -1442,7 +1860,11 @@ module mbisr_tb;
+@@ -1442,7 +1908,11 @@ module mbisr_tb;
          complain($sformatf("%s: no stall, so the run never reached the nearly-full mark", names[i]));
        else
          $display("%s: the stalls show a fail-buffer fill of at least %0d", names[i], NEAR_FULL);
@@ -584,7 +643,7 @@ index 88ab449..7a6b21f 100644
    endtask
  
    // Configuration B is written while A runs, so A must finish on its own copy.
-@@ -1506,6 +1928,25 @@ module mbisr_tb;
+@@ -1506,6 +1976,25 @@ module mbisr_tb;
      register_expect(REG_RESULT_COUNT, 32'h0, "geometry run RESULT_COUNT");
      register_expect(REG_STATUS, {16'h0, 8'd4, 5'b00010, 3'(PHASE_DONE)}, "geometry run STATUS");
      $display("geometry run: %0d operations per port in %0d cycles", done_ops, done_last_op - done_first_op + 1);
@@ -610,7 +669,7 @@ index 88ab449..7a6b21f 100644
    endtask
  
    task automatic test_ring();
-@@ -1538,7 +1979,14 @@ module mbisr_tb;
+@@ -1538,7 +2027,14 @@ module mbisr_tb;
      // read-only and unknown addresses
      register_write(REG_STATUS, 32'h0, ERROR);
      register_write(REG_RESULT_COUNT, 32'h0, ERROR);
@@ -626,7 +685,7 @@ index 88ab449..7a6b21f 100644
      register_read(10'h00F, value, ERROR);
      register_read(10'h020, value, ERROR);
      register_read(10'h3FF, value, ERROR);
-@@ -1684,6 +2132,8 @@ module mbisr_tb;
+@@ -1684,6 +2180,8 @@ module mbisr_tb;
      if (value != 32'h0) complain($sformatf("ELEMENT15 reads 0x%08h after a core reset", value));
      register_expect(REG_RD_LATENCY, 32'd4, "RD_LATENCY after a core reset");
  
@@ -635,7 +694,7 @@ index 88ab449..7a6b21f 100644
      u_ring.foreign = 1'b0;
      wait_cycles(100);
      if (u_ring.foreign_checked < 100)
-@@ -1925,6 +2375,22 @@ module mbisr_tb;
+@@ -1925,6 +2423,22 @@ module mbisr_tb;
        core_reset();
      end
  
@@ -658,7 +717,7 @@ index 88ab449..7a6b21f 100644
      // ring reset alone in mid-traffic while the March goes on
      wait_boot_start();
      wait_cycles(1700);
-@@ -1950,6 +2416,46 @@ module mbisr_tb;
+@@ -1950,6 +2464,46 @@ module mbisr_tb;
      if (clears != clears_before || !march_open || run_ops <= ops_before)
        complain("the run did not carry on through a ring reset");
  
@@ -705,7 +764,7 @@ index 88ab449..7a6b21f 100644
      // both resets together in mid-traffic
      fork
        begin
-@@ -1999,6 +2505,9 @@ module mbisr_tb;
+@@ -1999,6 +2553,9 @@ module mbisr_tb;
                             k, data, value));
      end
  
@@ -715,26 +774,24 @@ index 88ab449..7a6b21f 100644
      // the engine still repairs exactly
      wait_boot_start();
      configure(case_config[0]);
-@@ -2040,6 +2549,33 @@ module mbisr_tb;
+@@ -2040,6 +2597,31 @@ module mbisr_tb;
      end
    endtask
  
-+  // The short-reset sweeps of test=ring again at both ends of the range of
-+  // ring_clk periods for which the reset outcomes hold (above two and at most
-+  // four clk periods): 25.07 ns and 49.93 ns at 12.5 ns. The period changes
-+  // while the channel is idle, and the minimum reset length follows it.
-+  localparam real RING_PERIOD_ENDS [2] = '{25.07, 49.93};
++  // The short-reset sweeps of test=ring again 0.07 ns inside both ends of the
++  // level's ring_clk range (25.07 ns and 49.93 ns at 12.5 ns). The period
++  // changes while the channel is idle, and the minimum reset length follows
++  // it.
++  localparam real RING_PERIOD_ENDS [2] = '{RING_PERIOD_LOW + 0.07, RING_PERIOD_HIGH - 0.07};
 +
 +  task automatic test_short_resets();
-+    real scale;
-+    scale = clk_period / 12.5;
 +    u_ring.foreign = 1'b1;
 +    wait_cycles(300);
 +    foreach (RING_PERIOD_ENDS[i]) begin
-+      ring_period = RING_PERIOD_ENDS[i] * scale;
++      ring_period = RING_PERIOD_ENDS[i];
 +      reset_min = 3.0 * ring_period + 2.0 * clk_period + 0.05;
 +      repeat (4) @(posedge ring_clk);
-+      if (!(ring_period > 2.0 * clk_period && ring_period <= 4.0 * clk_period))
++      if (!(ring_period > 2.0 * clk_period && ring_period <= real'(FLAG_HOLD) / 4.0 * clk_period))
 +        complain($sformatf("ring_clk period %0.2f ns lies outside the range of the reset outcomes", ring_period));
 +      channel_short_resets();
 +      $display("short resets at a ring_clk period of %0.2f ns: %0d requests and %0d foreign frames checked so far",
@@ -749,7 +806,7 @@ index 88ab449..7a6b21f 100644
    task automatic test_case(input string name);
      run_case(name);
    endtask
-@@ -2047,8 +2583,8 @@ module mbisr_tb;
+@@ -2047,8 +2629,8 @@ module mbisr_tb;
    // TEST PROCESSES
    // Each test runs in a process of its own after the first resets, which
    // keeps every process of the compiled bench small.
@@ -760,7 +817,7 @@ index 88ab449..7a6b21f 100644
    bit reset_done = 1'b0;
    bit known_test = 1'b0;
    bit test_done = 1'b0;
-@@ -2125,6 +2661,14 @@ module mbisr_tb;
+@@ -2125,6 +2707,14 @@ module mbisr_tb;
      end
    end
  
@@ -775,7 +832,24 @@ index 88ab449..7a6b21f 100644
    initial begin
      string name;
      wait (reset_done);
-@@ -2169,8 +2713,8 @@ module mbisr_tb;
+@@ -2160,6 +2750,16 @@ module mbisr_tb;
+       end
+     join_none
+ 
++    // The reset outcomes hold for a ring_clk period above two and at most
++    // FLAG_HOLD / 4 clk periods, and the stated range must lie inside that.
++    if (RING_PERIOD_LOW < 2.0 * clk_period || RING_PERIOD_HIGH > real'(FLAG_HOLD) / 4.0 * clk_period
++        || RING_PERIOD_HIGH - RING_PERIOD_LOW < 1.0)
++      complain($sformatf("stated ring_clk range %0.2f to %0.2f ns lies outside %0.2f to %0.2f ns for a flag hold of %0d cycles",
++                         RING_PERIOD_LOW, RING_PERIOD_HIGH, 2.0 * clk_period, real'(FLAG_HOLD) / 4.0 * clk_period,
++                         FLAG_HOLD));
++    if (ring_period <= RING_PERIOD_LOW || ring_period > RING_PERIOD_HIGH)
++      complain($sformatf("ring_clk period %0.2f ns lies outside the stated range", ring_period));
++
+     foreach (TESTS[i])
+       if (test == TESTS[i]) known_test = 1'b1;
+     if (!known_test && !$value$plusargs("case=%s", name)) complain($sformatf("unknown test %s", test));
+@@ -2169,8 +2769,8 @@ module mbisr_tb;
      wait_cycles(20);
      if (restarts_open != 0 || unexplained.size() != 0)
        complain($sformatf("%0d restarts and %0d chain bursts left without their edges", restarts_open, unexplained.size()));

@@ -17,7 +17,7 @@
  
    // REGISTER RING
    localparam logic [5:0]  RING_NODE = 6'd17;
-+  localparam int          RING_FLAG_HOLD = 20;   // core cycles the ring flag stays low after a core reset
++  localparam int          RING_FLAG_HOLD = 21;   // core cycles the ring flag stays low after a core reset
    localparam logic [31:0] RING_ID   = 32'h4D42_0002;
  
    localparam logic [1:0] RESP_REQUEST = 2'd0;
