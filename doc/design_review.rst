@@ -504,16 +504,16 @@ review. Five findings came back.
        core reset an access is answered OK instead of error, because the
        core's flag stays low for 170 to 180 ns, under four ring periods.
      - high
-     - None in this release. The grade must carry the release 1.1 function
-       cycle for cycle. Two trial changes pass the run at 10.0 ns, a flag
-       held 17 cycles and an at-once abort of a dropped access, and both
-       answer error for retry at the ring port at 12.5 ns, where the
-       release 1.1 answers are specified. The run passes at a 10.04 ns
-       clock. The miss stands in ``signoff/pending``; the grade needs its
-       own range in the specification, or a ring clock of at most 40.0 ns,
-       before it can pass.
-     - run record fast_bench (section Trials); ``make fast-bench-trials``;
-       ``test=ring`` of the bench in every sign-off of the grade
+     - Release 1.4 made none: two trial changes (a flag held 17 cycles, an
+       at-once abort of a dropped access) passed at 10.0 ns but each changed
+       an answer at the ring port at 12.5 ns. Release 1.5 makes the flag-hold
+       window a parameter of the ring slave, 16 cycles at 12.5 ns and 21 at
+       the grade, so the outcomes hold up to a 50 ns ring clock at both
+       clocks. The released levels keep their RTL, and the grade's change is
+       a functional ECO on its routed layout.
+     - run record fast_bench (section Trials, release 1.4); ``test=ring``
+       and ``test=short_resets`` at both ends of the grade's range in every
+       sign-off of the grade; run records eco_release_1_5 and bench_1_5
    * - FR2
      - The bench's ``test=short_resets`` cannot run at the grade's period:
        a core pulse's start lies 6.08 ns in the past at the scaled ring
@@ -521,11 +521,11 @@ review. Five findings came back.
        bench's watchdog, at every period from
        10.0 to 11.5 ns.
      - high
-     - None in this release, since the bench is locked. The miss stands
-       in ``signoff/pending`` with the coverage and mutant checks that it
-       stops; the same RTL is covered and mutated at A1, B1 and the compact
-       derivative.
-     - run record fast_bench
+     - Release 1.4 made none, since the bench was locked. Release 1.5
+       schedules the pulses of ``test=short_resets`` at their cause, so the
+       run is valid at every core period from 10.0 to 12.5 ns, with the
+       stimulus at 12.5 ns unchanged.
+     - run record bench_1_5; ``test=short_resets`` at every level
    * - FR3
      - The reset trees were built on the first placement's groups and then
        kept while the timing-driven placement moved their pins: 11 of 145
@@ -553,7 +553,85 @@ review. Five findings came back.
        own checks run at 4 threads rebuilt the whole layout in place while
        a sign-off read it.
      - low
-     - Own checks and sign-offs run at the layout's 8 threads, as
-       ``make signoff`` runs them; the first sign-off's layout figures are
-       not used.
-     - run record fast_bench
+     - Release 1.4 ran own checks and sign-offs at the layout's 8 threads.
+       Release 1.5 takes every layout prerequisite off the own checks: a
+       check reads the layout as built, or fails and says that it is
+       missing, at any thread count.
+     - run record release_1_5 (a check failing on a missing layout)
+
+Release 1.5 flag-hold window
+----------------------------
+
+The change of release 1.5 (the ring slave's flag-hold window, 21 cycles at
+the speed grade, and the bench that checks it) was reviewed by a reviewer who
+had no part in it. The reviewer read the patch, both ring slaves, the bench
+against release 1.3's, the sections of the specification and interface notes
+that it changes and the run record bench_1_5, and ran copies of the bench in
+Verilator with a directed case of its own. Before the review, the window had
+been set to 20 and was changed to 21 on the evidence in the first row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - WR0
+     - With a window of 20, the smallest that keeps four ring periods of
+       50 ns inside it, ``short_resets`` failed at 9 of 10 clock phases at
+       the 49.93 ns sweep: after a 27 ns core reset at sweep point 2 a new
+       access was answered OK, not error. The flag is low 2.5 ns shorter
+       than at 80 MHz.
+     - high
+     - The window is 21, the smallest that keeps the flag low at least the
+       212.5 ns of the 80 MHz levels. It passed at all ten phases.
+     - run record bench_1_5 (section Window 20 and window 21)
+   * - WR1
+     - "Retry first and then error" for an access that meets the channel
+       still dropping a cut access does not hold up to 50 ns. A write's
+       first frame is taken at edge p, a 0.6 ns core pulse starts 3 to 13 ns
+       later, and a read's first frame at the next edge gets retry. The
+       caller repeats every third edge, and at 49.93 ns its frame at the
+       seventh edge after the fall already sees the flag high, so the read
+       starts and is answered OK. It fails so at every phase of that case,
+       at 21 cycles and 10.0 ns and at the released 16 cycles and 12.5 ns,
+       and holds at the low end of the range. The bench's sweep never puts
+       a short pulse just after a write's first frame.
+     - high
+     - The RTL of the released levels is kept, and the grade carries its
+       function. The specification and interface notes now state the
+       outcome as order free when the caller's next frame is late, and give
+       the range in which a caller repeating every third edge is sure of
+       error: 42.5 ns at 80 MHz and 44 ns at the grade in RTL simulation,
+       35.4 ns and 36.7 ns in silicon. A ring-side bit that holds the error
+       until a new access has been answered would make it hold at any ring
+       clock; it changes the released function and is left open.
+     - the reviewer's directed runs (all nine phases tried fail at
+       49.93 ns, all sixteen cases pass at 20.07 ns, at both clocks); no
+       bench run yet (open in the README)
+   * - WR2
+     - The range rule of at most W / 4 ``clk`` periods covers only the
+       dropped request, but the specification, the bench's start-up check
+       and the model's test gave it as the range of every outcome.
+     - medium
+     - The specification says what the rule covers and adds the condition
+       of WR1.
+     - specification, section Register ring slave
+   * - WR3
+     - The specification's section Resets still gave the range as at most
+       four ``clk`` periods, 40 ns at the grade, and the ring reset's lower
+       end gave 80 MHz figures only.
+     - low
+     - Both give the range of every level.
+     - specification, sections Resets and Channel and resets
+   * - WR4
+     - Run records still gave 20 for the grade, and the record said that no
+       check was widened, though the sanity check of ``short_resets`` on its
+       swept periods moved from 40 ns to 52.5 ns at the grade. The exact
+       check accepts a window one cycle short at one of its calls at 10 ns.
+     - low
+     - The records are corrected and say so.
+     - run records bench_1_5 and fast_bench

@@ -460,9 +460,27 @@ A first tree is built before the timing-driven placement and kept from it,
 since that placement would otherwise drop its buffers and chain the net. It
 is built again on the placed pins afterwards; its cells and leaf nets are
 kept from the repairs, and design repair buffers the upper nets, which route
-on met3 and met4. In the final layout the bound of ``rst_n`` in ``shift``
-keeps +0.29 ns; the repeaters on the upper nets take about 2 ns of it,
-because the upper levels are grouped by count and not by distance.
+on met3 and met4.
+
+The bound of ``rst_n`` in ``shift`` is the grade's least margin, +0.190 ns
+at ss in sign-off (run ``signoff_fast``, and the same path after the ECO of
+release 1.5). Its worst path runs from the pin in the middle of the west edge
+to ``u_ana1.fb_rd_en`` at (1,511 um, 302 um), 2.1 mm away. The pin's input
+delay is taken at the mean clock arrival, 3.17 ns, so the bound of 10.0 ns
+and the register's recovery allowance of 0.40 ns leave 7.24 ns for the path,
+which takes 7.05 ns:
+
+- the pin, its two input buffers and the ``test_mode`` multiplexer, 0.86 ns;
+- the four upper tree levels, 1.03 ns, and the leaf, 0.22 ns;
+- 21 repeaters that design repair put on the upper nets, 4.93 ns.
+
+The repeaters are needed because the upper levels are grouped by count and
+not by distance, so one node can drive children far apart. Grouping the
+upper levels by distance, with each node at the middle of its children and
+the top node near the die's centre, would shorten those nets and remove most
+of the repeaters' delay, though the 2.1 mm itself needs some of them. That
+builds the grade's reset tree again at placement, which a functional ECO
+cannot do, so release 1.5 keeps the tree of release 1.4.
 
 Clock and power
 ~~~~~~~~~~~~~~~

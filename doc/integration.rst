@@ -143,6 +143,23 @@ the block passes the register channel's four-phase handshake with two-flop
 synchronizers, and no port is timed on both. The chip must not time
 ``clk`` against ``ring_clk``.
 
+The ring channel's reset outcomes hold for a ``ring_clk`` period above two
+``clk`` periods and up to 50 ns. A ring clock outside that range can give OK
+for an access that a core reset cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``ring_clk`` range
+     - core flag low after a core reset
+   * - A, B, A1, B1, compact
+     - 20 MHz up to below 40 MHz
+     - 16 ``clk`` cycles
+   * - 100 MHz speed grade
+     - 20 MHz up to below 50 MHz
+     - 21 ``clk`` cycles
+
 The port budgets count from the mean clock arrival at the block's registers,
 so the hub's registers must be clocked in balance with the block's port
 registers. The models carry the insertion delay of ``clk`` as clock-tree arcs.
@@ -738,6 +755,17 @@ to revision B's final layout.
    * - ring clock, scan shift
      - 40 ns, 50 ns
      - the same
+   * - ring clock range of the reset outcomes
+     - above 20 ns, up to 50 ns
+     - above 25 ns, up to 50 ns
+   * - core flag low after a core reset
+     - 21 cycles (release 1.5)
+     - 16 cycles
+   * - after ``rst_n`` rises, an access gets error if taken before, and
+       never after
+     - 22 ``clk`` periods; 23 ``clk`` plus three ``ring_clk`` periods
+       (350 ns)
+     - 17 periods; 18 periods plus three ``ring_clk`` periods (345 ns)
    * - die, core, straps
      - revision A's
      - the same
@@ -754,8 +782,8 @@ to revision B's final layout.
      - all R0, the channel between the rows 342 um
      - all R0, 250 um
    * - worst-case boot
-     - 10,325,345 cycles, 103.25 ms
-     - 10,325,345 cycles, 129.07 ms
+     - 10,325,345 cycles, 103.25 ms at 100 MHz
+     - 10,325,345 cycles, 129.07 ms at 80 MHz
 
 Inside the block the budgets leave 2.82 ns from a read-data pin to its
 register, 3.37 ns from a command register to its pin, 5.22 ns each way on

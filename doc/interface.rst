@@ -154,7 +154,7 @@ In the functional mode ``clk`` runs at 80 MHz (100 MHz at the speed grade)
 and ``ring_clk`` at 25 MHz. The reset outcomes of release 1.1 given below hold
 for a ``ring_clk`` period above two ``clk`` periods and up to 50 ns. Outside
 that range they can fail. The upper end follows from the core's flag-hold
-window W, which is 16 ``clk`` cycles at 80 MHz and 20 at the speed grade
+window W, which is 16 ``clk`` cycles at 80 MHz and 21 at the speed grade
 (specification, section Register ring slave).
 
 .. list-table::
@@ -170,7 +170,7 @@ window W, which is 16 ``clk`` cycles at 80 MHz and 20 at the speed grade
      - 20 MHz up to below 40 MHz
    * - speed grade
      - 100 MHz
-     - 20
+     - 21
      - 20 MHz up to below 50 MHz
 
 Both resets are asserted asynchronously and released at the second edge of
@@ -393,12 +393,17 @@ Where requests meet
        less than W + 1 ``clk`` periods after ``rst_n`` rises, and never gets
        error if it is taken more than W + 2 ``clk`` plus three ``ring_clk``
        periods after it. That is 17 and 18 periods (345 ns in ``func``) at
-       80 MHz, and 21 and 22 periods (340 ns) at the speed grade. While the channel is still
-       dropping an access cut by the reset, a frame of another access gets
-       retry, whatever the flag. This can last up to the fifth ``ring_clk``
+       80 MHz, and 22 and 23 periods (350 ns) at the speed grade. While
+       the channel is still dropping an access cut by the reset, a frame
+       of another access gets retry, whatever the flag. This can last up to the fifth ``ring_clk``
        edge after ``rst_n`` falls (200 ns; the fourth, 160 ns, in RTL
        simulation), and an access that starts in that time gets retry first
-       and then error
+       and then error if its next frame is taken while the ring side still
+       sees the flag low. A caller that repeats every third ``ring_clk``
+       edge is sure of that only up to a ``ring_clk`` of 42.5 ns at 80 MHz
+       and 44 ns at the speed grade (35.4 ns and 36.7 ns in silicon). A later
+       frame starts the access anew, and it completes with its own result
+       (order free)
    * - core reset shorter than 145 ns
      - 1.0: the channel can stay busy (retry) until a ring reset. 1.1: as any
        core reset above, and the ring side answers error to new accesses for

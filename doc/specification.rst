@@ -1072,9 +1072,11 @@ The releases differ in when the flag rises:
   W + 1 ``clk`` periods after any assertion of ``rst_n``, however short, so
   the ring side samples it low.
 
-The flag-hold window W is the ring slave's parameter ``FLAG_HOLD``. It is set
-so that the reset outcomes hold up to the same ``ring_clk`` period of 50 ns
-(20 MHz) at each core clock:
+The flag-hold window W is the ring slave's parameter ``FLAG_HOLD``. At each
+core clock it is the smallest window that keeps the flag low for at least
+the 212.5 ns of the 80 MHz levels, so that the reset outcomes hold up to the
+same ``ring_clk`` period of 50 ns (20 MHz) with at least the same margins in
+time:
 
 .. list-table::
    :header-rows: 1
@@ -1093,13 +1095,14 @@ so that the reset outcomes hold up to the same ``ring_clk`` period of 50 ns
      - above 25 ns, up to 50 ns
    * - speed grade (release 1.5)
      - 10.0 ns
-     - 20
+     - 21
      - 5 bits
-     - 21 periods, 210 ns
+     - 22 periods, 220 ns
      - above 20 ns, up to 50 ns
 
 The following holds while a ``ring_clk`` period is at most W / 4 ``clk``
-periods (in ``func`` it is 3.2 at 80 MHz and 4.0 at 100 MHz). The ring side
+periods, which is 50 ns at 80 MHz and 52.5 ns at 100 MHz (in ``func`` the
+period is 3.2 and 4.0 ``clk`` periods). The ring side
 samples the flag low by its third edge after ``rst_n`` falls and drops its
 request at the fourth, at most four ``ring_clk`` periods (W ``clk`` periods)
 after the fall. The core arms on a sample of the request taken at least
@@ -1109,6 +1112,13 @@ an access answered with error leaves no effect behind. Every request raised
 later is one that the core performs. The lower end of the range comes from
 the ring reset (section Channel and resets).
 
+That condition alone would allow a window of 20 at 100 MHz. The flag would
+then be low for 210 ns, and the time in which a new access that meets a
+channel still dropping a cut access is answered error, rather than OK once
+the flag is high again, would be 2.5 ns shorter than at 80 MHz. A caller that
+repeats its frame every third ``ring_clk`` edge then missed that time at the
+top of the range at most clock phases, so the window is 21.
+
 The result of the dropped access is held one edge after the request falls,
 and the channel is busy until then. A frame of another access taken up to the
 fifth ``ring_clk`` edge after ``rst_n`` falls (200 ns after the fall at most)
@@ -1117,6 +1127,19 @@ the synchronizer always takes the fall at the first edge after it, so each of
 these steps comes one edge earlier: the request falls at the third edge and
 retry can come up to the fourth (160 ns).
 
+An access that got retry there gets error on a later frame only while the
+ring side still sees the flag low. A caller that repeats its frame every
+third ``ring_clk`` edge is sure of that only while five ``ring_clk`` periods
+(six in silicon, where the synchronizer may take the fall one edge late) are
+at most W + 1 ``clk`` periods plus the length of the reset pulse. That is up to
+42.5 ns at 80 MHz and 44 ns at the speed grade in RTL simulation, and 35.4 ns
+and 36.7 ns in silicon. At a slower ``ring_clk``, or with a slower caller, its
+next frame can be taken after the ring side sees the flag high again. The
+access then starts as a new one, is performed by the core after its reset,
+and completes with its own result (retry, then OK or error, order free). The
+access cut by the reset is never performed in either case. The condition of
+four ``ring_clk`` periods above covers only the dropped request.
+
 The flag rises at the (W + 2)-th ``clk`` edge after ``rst_n`` rises, between
 W + 1 and W + 2 ``clk`` periods after the release, and the ring side takes it
 through its two flops at the second or third ``ring_clk`` edge after that. A
@@ -1124,8 +1147,8 @@ new access taken with no access in progress, from the fourth ``ring_clk``
 edge after ``rst_n`` falls, gets error if it is taken less than W + 1 ``clk``
 periods after the release. It never gets error if it is taken more than
 W + 2 ``clk`` plus three ``ring_clk`` periods after the release. With a 40 ns
-``ring_clk`` that is 17 periods and 345 ns at 80 MHz, and 21 periods and
-340 ns at 100 MHz. No other cycle at any port depends on W.
+``ring_clk`` that is 17 periods and 345 ns at 80 MHz, and 22 periods and
+350 ns at 100 MHz. No other cycle at any port depends on W.
 
 Channel and resets
 ~~~~~~~~~~~~~~~~~~
@@ -1187,7 +1210,9 @@ an earlier access. The core takes the holding registers only while its
 synchronized request is high, at most three ``clk`` edges after the fall, and
 the ring side loads them again at the third ``ring_clk`` edge after release at
 the earliest. This holds while four ``clk`` periods are shorter than two
-``ring_clk`` periods (in ``func`` 50 ns against 80 ns).
+``ring_clk`` periods (in ``func`` 50 ns against 80 ns at 80 MHz and 40 ns
+against 80 ns at 100 MHz), so a ``ring_clk`` period must be above two ``clk``
+periods.
 
 When both resets are asserted together, the result is lost and the first
 accesses get error until the ring side sees the flag high.
@@ -1237,9 +1262,10 @@ The minimum lengths differ between the releases:
   minimum pulse of the reset synchronizer's flops given below, and has the
   effect in the table above and in section Channel and resets.
 
-The outcomes of release 1.1 hold for a ``ring_clk`` period above two and at
-most four ``clk`` periods, which at the 80 MHz core clock is a ``ring_clk``
-from 20 MHz up to below 40 MHz. Outside that range they can fail. With a
+The outcomes of release 1.1 hold for a ``ring_clk`` period above two ``clk``
+periods and up to 50 ns at every level (section Register ring slave, table
+of the flag-hold window), which is 20 MHz up to below 40 MHz at 80 MHz and up
+to below 50 MHz at the speed grade. Outside that range they can fail. With a
 slower ``ring_clk`` a request raised just after a short core reset can be
 performed and still answered with error, and with a faster one a write cut by
 a ring reset can be performed after the next access has been answered.
