@@ -52,6 +52,7 @@ include tools/tools.mk
 -include eco/release_1_5/release15.mk
 -include flow/fast_checks.mk
 -include flow/mutants.mk
+-include flow/early_pulse.mk
 
 .PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-a signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 

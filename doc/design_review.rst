@@ -609,9 +609,10 @@ been set to 20 and was changed to 21 on the evidence in the first row.
        35.4 ns and 36.7 ns in silicon. A ring-side bit that holds the error
        until a new access has been answered would make it hold at any ring
        clock; it changes the released function and is left open.
-     - the reviewer's directed runs (all nine phases tried fail at
-       49.93 ns, all sixteen cases pass at 20.07 ns, at both clocks); no
-       bench run yet (open in the README)
+     - ``make early-pulse`` at both ends of both levels' ranges, holding
+       each answer to the specification's timing rules, and
+       ``make early-pulse-fault`` (run record bench_1_5, section Early core
+       pulse); not in CI
    * - WR2
      - The range rule of at most W / 4 ``clk`` periods covers only the
        dropped request, but the specification, the bench's start-up check

@@ -309,6 +309,60 @@ defines (21, 20.0, 50.0) ``ring`` and ``short_resets`` pass at 10.0 ns. The
 defines of a level fix its lower end to the core period, so the phase sweep
 at other core periods needs the wider lower end used above.
 
+Early core pulse
+----------------
+
+The design review (finding WR1) showed a case that the bench's sweep does
+not reach: a shortest core pulse 3 to 13 ns after a write's first frame, and
+a read whose first frame is taken at the next edge and gets retry. At the top
+of the range the read's next frame already sees the flag high, so it starts
+anew and is answered OK. ``make early-pulse`` runs this case as a patch on a
+copy of the release 1.1 bench (``tests/cases/early_pulse.patch``,
+``scripts/early_pulse.py``), so the bench of the sign-off is unchanged. At
+each end of a level's range it runs 72 cases: six ring clock phases, four
+pulse positions and the read's first frame at the first, second or third
+edge. Each answer is held to the specification's rules: error never from a
+frame taken later than W + 2 ``clk`` plus three ``ring_clk`` periods after
+the release, OK only with the register's value and only for an access started
+by a frame taken at least W + 1 ``clk`` periods after the release, a final OK
+within a bound, and the cut write without effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``ring_clk`` (ns)
+     - first answer, error and OK
+     - rules
+   * - speed grade, 10.0 ns, window 21
+     - 20.07
+     - 72, 0
+     - all hold
+   * - speed grade
+     - 49.93
+     - 48, 24
+     - all hold
+   * - release 1.1, 12.5 ns, window 16
+     - 25.07
+     - 72, 0
+     - all hold
+   * - release 1.1
+     - 49.93
+     - 48, 24
+     - all hold
+
+At 49.93 ns the 24 answers OK are the reads from the first edge, at every
+phase. ``make early-pulse-fault`` runs the grade's RTL with a window of 16
+and the grade's defines, and must fail on the start of an OK access::
+
+   ERROR 9247.443 ns bench (early_pulse): early pulse at 20.07 ns, ring phase 0.83 ns, pulse 4.96 ns after the write's frame, read from edge p+2: OK to an access started by a frame taken 215.2 ns after the release, less than W + 1 clk periods (220.0 ns)
+
+The rule uses the specification's bound of W + 1 ``clk`` periods, while the
+RTL's earliest start comes about two ``ring_clk`` periods later, so windows
+of 18 and 20 pass this test. The window itself is held by the bench's exact
+check. The two targets take about 270 s and 130 s, almost all in the Verilator
+builds, and run outside CI.
+
 Open points
 -----------
 
