@@ -401,6 +401,28 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671 and 2,996,003 (compact)
      - release_1_4.rst
+   * - bench_1_5 (``bench15-*``, ``wsweep``)
+     - b92346b
+     - bench of release 1.5 at all six levels; every run PASS; window 20
+       fails ``short_resets`` at 9 of 10 clock phases, 21 at none
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_1_5.rst
+   * - eco_release_1_5 (``fast15-partial-w21b``)
+     - b92346b
+     - speed grade's functional ECO to GDS, 6 cells touched; partial
+       sign-off PASS but for the bench figure; own checks passed
+     - 0 (func +0.433, shift +0.190)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - die 3,994,671
+     - eco_release_1_5.rst
 
 RTL freeze
 ----------

@@ -48,7 +48,7 @@ def build(folder, design, rtl, bench, cells, jobs):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__.splitlines()[0].removeprefix("usage: "))
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0].removeprefix("usage: "))
     parser.add_argument("--src", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--design")
