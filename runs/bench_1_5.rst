@@ -376,4 +376,6 @@ Open points
   gives it at least the released levels' time at every phase.
 - The release 1.1 bench needs the design file's defines. The hand-made
   mutants (``scripts/hand_mutants.py``) now pass the design file's bench
-  defines to Verilator. They were not run again in this release.
+  defines to Verilator. ``make release11-hand-mutants`` on the release
+  1.5 bench caught 10 of 12, as on release 1.3's; the two survivors are the
+  release count's known ones (``count_free_running``, ``count_one_more``).

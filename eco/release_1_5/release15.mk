@@ -79,9 +79,10 @@ define fast15_stage
 endef
 
 # The patch's released nets, found in the start layout's netlist. New registers take their resets
-# from the leaf buffers of the grade's reset trees, not from the root.
-fast15-map: fast15-patch
-	$(call layout_built,$@,$(FAST_BUILD)/6_final.v,fast-final)
+# from the leaf buffers of the grade's reset trees, not from the root. The start is built here from
+# committed files when it is missing, as the release 1.1 ECO builds revision A; its stages are
+# current when it exists.
+fast15-map: fast15-patch fast-final
 	mkdir -p $(FAST15_BUILD)/stamps
 	$(STAGE) --name fast15_map --stamp $(FAST15_BUILD)/stamps/map.key \
 		$(foreach file,$(FAST15_PATCH_DIR)/patch.json $(FAST_SYNTH) $(FAST_BUILD)/6_final.v $(wildcard eco/release_1_1/*.py) eco/release_1_5/reset_leaves.py,--input $(file)) \
@@ -93,7 +94,6 @@ fast15-map: fast15-patch
 
 # The edit on the start database, with the new and changed nets routed incrementally.
 fast15-edit: fast15-map $(SRAM_ANTENNA_LEFS)
-	$(call layout_built,$@,$(FAST15_START),fast-final)
 	$(call fast15_stage,edit,eco/release_1_5/functional.tcl,eco/release_1_1/functional.tcl $(FAST15_START) \
 		$(FAST15_BUILD)/patch.tcl $(FAST_CONSTRAINTS) $(SRAM_ANTENNA_LEFS),\
 		$(FAST15_BUILD)/5_route.odb $(FAST15_BUILD)/5_route.def $(FAST15_BUILD)/reports/eco_edit_touched.txt)
