@@ -735,9 +735,14 @@ of which a read-back rejected.
 -------------------
 
 Release 1.4 adds the speed grade (``mbisr_fast``) for the microcontroller's
-100 MHz grade. It is the release 1.1 RTL, unchanged, laid out anew from
-synthesis at a 10.0 ns core period, so its register map, resets, boot
-sequence and ``ID`` are those of A1, B1 and the compact derivative. Its die,
+100 MHz grade. It is the release 1.1 RTL laid out anew from synthesis at a
+10.0 ns core period, so its register map, resets, boot sequence and ``ID``
+are those of A1, B1 and the compact derivative. Release 1.5 changes one
+thing: the core flag stays low for 21 cycles after a core reset instead of
+16, so that the ring channel's reset outcomes hold up to the same 50 ns
+ring clock as at 80 MHz. That moves two ring-port cycles (table below) and
+nothing else. The change is a functional ECO on the grade's routed layout of
+release 1.4 that touched 6 cells (run record eco_release_1_5). Its die,
 core and supply straps are revision A's and every pin of both edges stands
 where revision B has it, so the chip can take revision B or the grade in the
 same slot; the floorplan and scan check holds each of the 841 signal pins
@@ -791,12 +796,12 @@ the fuse link and 4.02 ns on the repair chains at ss. The worst-case boot
 has the same cycles as at 80 MHz (section Worst-case boot time), since the
 grade's function is the same cycle for cycle. The constraints are
 ``constraints/mbisr_fast_func.sdc`` and ``constraints/mbisr_fast_shift.sdc``.
-``make handoff-fast`` builds its views into ``build/mbisr_fast/handoff``
-with the same read-backs as the other levels (``HANDOFF revision fast PASS``
-in run ``release_1_4``).
+``make handoff-fast`` builds its views of the release 1.5 layout into
+``build/mbisr_fast15/handoff`` with the same read-backs as the other levels.
 
-Figures of the grade's sign-off, run ``signoff_fast`` (run records
-fast_paths and fast_layout):
+Figures of the grade's sign-off of release 1.5, run ``release_1_5``, with
+the clock and output figures of its own checks (run records
+eco_release_1_5, fast_paths and fast_layout):
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +813,7 @@ fast_paths and fast_layout):
    * - recovery ``shift``, ss (ns)
      - +0.190 (``rst_n`` through the test-mode bypass and the reset tree)
    * - hold, ff and ss (ns)
-     - +0.097, +0.409
+     - +0.098, +0.409
    * - command outputs against 6.25 ns, ss (ns)
      - +1.54 (``scripts/unit_paths.tcl`` on the final layout)
    * - insertion delay and skew, ss (ns)
@@ -817,19 +822,16 @@ fast_paths and fast_layout):
      - 148
    * - power and static drop
      - 105.4 mW, 0.35% (an estimate)
+   * - cells touched by the release 1.5 ECO
+     - 6 (6 added, none resized or moved)
 
-The grade is not signed off. Two runs of the locked release 1.1 bench fail
-at 10 ns (run record fast_bench), and with them the command's coverage and
-mutant checks: the ring test, because the release 1.1 reset outcomes hold
-for a ring clock of at most four core periods and the bench's ring clock is
-4.013 of them, and the short-reset test, whose pulse timing goes negative
-below a 12 ns core period. A chip that runs the grade must keep the ring
-clock at 40.0 ns or faster, or the channel's behaviour after a short core
-reset is not the specified one: in the failing run an access after a 27 ns
-core reset was answered OK instead of error. Two changes of the ring slave
-that pass the ring run at 10 ns were tried and not taken, since each changes
-an answer at the ring port at 12.5 ns (``make fast-bench-trials``, run record
-fast_bench, section Trials).
+The grade is signed off in release 1.5 (run ``release_1_5``). In release
+1.4 two bench runs failed at 10 ns: the ring run, because a flag held 16
+cycles covered a ring clock of at most four core periods and the bench's is
+4.013 of them, and the short-reset run, whose pulses were timed in the past
+below a 12 ns core period (run record fast_bench). Release 1.5 holds the flag
+21 cycles at the grade and fixes the bench, so the grade takes a ring clock
+up to 50 ns like the 80 MHz levels.
 
 Clock report and feed point faults
 ----------------------------------
@@ -1065,14 +1067,14 @@ Open items:
   mutant 19 (above); every other check and every own check passed at all
   five levels. Run ``release_1_3`` closed it: SIGNOFF PASS at all five
   levels in one ``make signoff`` and with ``--release`` at each.
-- The speed grade gives SIGNOFF OPEN (run ``signoff_fast``): every layout,
-  timing, electrical, drop, DRC and LVS check passes, and the bench's ring
-  and short-reset runs fail at 10 ns, which stops its coverage and mutant
-  checks (section 100 MHz speed grade, run record fast_bench). Its reset
-  bound in ``shift`` keeps 0.19 ns, the least margin of any of its paths.
-  From a clean checkout (run ``release_1_4``) its hand-off views were
-  built and read back, as were those of the other five levels. There the
-  five released levels passed ``make signoff`` and ``--release``, and the
-  grade gave OPEN and, with ``--release``, FAIL on the same bench items.
-  Two ring-slave changes that pass its ring run were tried and not taken
-  (run record fast_bench, section Trials).
+- The speed grade is signed off in release 1.5: one clean ``make signoff``
+  gave SIGNOFF PASS at all six levels with every own check passing (run
+  ``release_1_5``). Its reset bound in ``shift`` keeps +0.190 ns, the least
+  margin of any of its paths (floorplan notes, section Reset trees).
+- An access that meets the ring channel still dropping an access cut by a
+  core reset gets error on a later frame only while the ring side still sees
+  the flag low. A caller that repeats every third ``ring_clk`` edge is sure
+  of it only up to 42.5 ns at 80 MHz and 44 ns at 100 MHz (35.4 ns and
+  36.7 ns in silicon); at a slower ring clock the access completes with its
+  own result (interface notes, section Where requests meet, and ``make
+  early-pulse``).

@@ -423,6 +423,19 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671
      - eco_release_1_5.rst
+   * - release_1_5
+     - b115277
+     - all six levels to GDS from a clean checkout, the grade's ECO
+       included; ``make signoff``: all six PASS, every own check passed;
+       ``--release``: fast and A PASS, B, A1, B1 and compact not run; hand-off
+       views of all six read back
+     - 0 (fast +0.190)
+     - 0
+     - +0.063 (A1, B1)
+     - 0
+     - 0
+     - die 3,994,671 and 2,996,003 (compact)
+     - release_1_5.rst
 
 RTL freeze
 ----------

@@ -23,7 +23,7 @@ mbisr_a1,exceptions,9
 mbisr_a1,hold_slack_ns,0.062785
 mbisr_a1,max_delays_ns,12.5
 mbisr_a1,period_ns,12.5
-mbisr_a1,power_mw,89.8865
+mbisr_a1,power_mw,89.8801
 mbisr_a1,setup_slack_ns,0.847289
 mbisr_a1,synth_cells,27216
 mbisr_a1,timed_endpoints,32753
@@ -38,7 +38,7 @@ mbisr_b1,exceptions,9
 mbisr_b1,hold_slack_ns,0.063296
 mbisr_b1,max_delays_ns,12.5
 mbisr_b1,period_ns,12.5
-mbisr_b1,power_mw,90.0551
+mbisr_b1,power_mw,90.0487
 mbisr_b1,setup_slack_ns,0.886267
 mbisr_b1,synth_cells,27216
 mbisr_b1,timed_endpoints,32753
@@ -52,25 +52,26 @@ mbisr_compact,exceptions,9
 mbisr_compact,hold_slack_ns,0.096244
 mbisr_compact,max_delays_ns,12.5
 mbisr_compact,period_ns,12.5
-mbisr_compact,power_mw,88.5039
+mbisr_compact,power_mw,88.4966
 mbisr_compact,setup_slack_ns,0.249918
 mbisr_compact,synth_cells,27193
 mbisr_compact,timed_endpoints,32753
 mbisr_compact,wire_length_um,2.6493e+06
 mbisr_fast,bench_port_ops_per_cycle,3.9985
-mbisr_fast,cell_area_um2,421737
+mbisr_fast,cell_area_um2,421791
+mbisr_fast,cells_touched,6
 mbisr_fast,core_area_um2,3.91056e+06
 mbisr_fast,die_area_um2,3.99467e+06
-mbisr_fast,excepted_endpoints,4960
+mbisr_fast,excepted_endpoints,4962
 mbisr_fast,exceptions,9
-mbisr_fast,hold_slack_ns,0.097496
+mbisr_fast,hold_slack_ns,0.097585
 mbisr_fast,max_delays_ns,10
 mbisr_fast,period_ns,10
-mbisr_fast,power_mw,105.369
-mbisr_fast,setup_slack_ns,0.190488
-mbisr_fast,synth_cells,27945
-mbisr_fast,timed_endpoints,32753
-mbisr_fast,wire_length_um,2.9937e+06
+mbisr_fast,power_mw,105.363
+mbisr_fast,setup_slack_ns,0.190267
+mbisr_fast,synth_cells,28044
+mbisr_fast,timed_endpoints,32759
+mbisr_fast,wire_length_um,2.99377e+06
 mbisr_revb,bench_port_ops_per_cycle,3.9985
 mbisr_revb,cell_area_um2,399259
 mbisr_revb,cells_touched,709
