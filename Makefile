@@ -51,10 +51,11 @@ include tools/tools.mk
 -include flow/fast.mk
 -include eco/release_1_5/release15.mk
 -include flow/fast_checks.mk
+-include eco/release_1_6/release16.mk
 -include flow/mutants.mk
 -include flow/early_pulse.mk
 
-.PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-a signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
+.PHONY: all synth equiv-synth equiv-place power-sources readme-picture signoff signoff-early test test-bench test-mutants test-lint ci views tool-versions depth-trials
 
 all: synth
 
@@ -121,25 +122,9 @@ power-sources:
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from the final DEF's straps; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
 # The six levels are signed off in turn, and each one's checks all run whatever the others give.
+# Every level is the functional ECO of release 1.6 (eco/release_1_6/release16.mk).
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-a || status=1; $(MAKE) --no-print-directory eco-signoff || status=1; \
-		$(MAKE) --no-print-directory a1-signoff || status=1; $(MAKE) --no-print-directory b1-signoff || status=1; \
-		$(MAKE) --no-print-directory compact-signoff || status=1; $(MAKE) --no-print-directory fast-signoff || status=1; \
-		exit $$status
-
-signoff-a: gds
-	$(MAKE) --no-print-directory power-sources
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_$(TOP).log 2>&1 || status=1; \
-	tail -3 build/signoff_$(TOP).log; \
-	tail -1 build/signoff_$(TOP).log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-xprop || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-mutant19 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory r16-signoff
 
 # README PICTURE
 # A small copy of the routed picture, reduced with ImageMagick's convert.

@@ -272,6 +272,19 @@ Frame fields are valid, write, resp (2 bits), node (6 bits), addr (10 bits,
 word address) and data (32 bits). The node number is 17. A frame takes one
 ``ring_clk`` cycle from ``ring_in_*`` to ``ring_out_*``.
 
+Several callers may share the node, which serves one core-register access at
+a time. A caller repeats its frame until it gets OK or error. The node keeps a
+result for the caller that owns it for 15 ``ring_clk`` edges from the first
+edge at which it can be collected, and gives other accesses retry meanwhile,
+so a caller that repeats its frame at least every 15 edges collects its own
+result. The result can first be collected 7 to 9 edges (H) after the access's
+first frame in RTL simulation, up to 11 in silicon. When every caller repeats
+at least every R edges, an access is answered less than (m + 1) x (H + 2R)
+edges after its first frame, where m counts the other accesses in the channel
+or started while it waits (at most one less than the number of callers when
+each has one access). The specification's section Register ring slave gives
+the rules.
+
 Registers
 ~~~~~~~~~
 
@@ -371,6 +384,14 @@ Where requests meet
      - the run stops, drains and starts again, keeping the fused image
    * - restart while a restart is being acted on
      - one more run starts after the new one has started
+   * - frames of two or more callers on the ring node
+     - one core-register access at a time, with no arbiter: the first frame of
+       another access that finds the channel free starts it, and the others
+       get retry. A result is kept for its owner for 15 ``ring_clk`` edges;
+       after that the next different access drops it. Callers that send the
+       same frame share one result. Two callers repeating every third edge
+       are each answered within 30 edges of their first frame (34 in
+       silicon), every second edge within 26 (30)
    * - two or more analyzers requesting the merger in one cycle
      - served one at a time in round-robin order; the order does not change
        the merged image

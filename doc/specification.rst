@@ -1014,7 +1014,7 @@ when their write bit and address are equal and, for a write, their data too.
 The crossing is a four-phase request and acknowledge handshake with two-flop
 synchronizers, one access at a time. The ring side loads the address, data
 and write holding registers only when the handshake is idle (request and
-synchronized acknowledge both low). These registers have no reset, so a ring
+synchronized acknowledge both low) and no result is kept. These registers have no reset, so a ring
 reset cannot change them while the core reads them. The core samples them and
 performs the access in the cycle in which it sees the synchronized request
 rise, and stores the read data and an error bit in result registers that the
@@ -1034,14 +1034,55 @@ Channel states on the ring side:
    * - busy
      - retry
      - retry
-   * - result held
+   * - result held, kept
+     - result (OK or error), channel idle
+     - retry, and the result stays held
+   * - result held, keep time over
      - result (OK or error), channel idle
      - result dropped, starts the new access, retry
 
-A result that nobody collects is dropped by the next different access, so an
-interrupted caller can never block the channel. A caller whose write got no
-final answer may repeat it, and a repeated write has the same effect as one,
-except a restart, which restarts again.
+A held result is kept for its owner at the 15 ``ring_clk`` edges from the
+first edge at which it can be collected (``keep_count``). A result that
+nobody collects is dropped by the next different access after that, so an
+interrupted caller blocks the channel for at most those 15 edges. While the
+ring side sees the core flag low, a frame of another access gets error at
+once whether the result is kept or not, and drops it (section Channel and
+resets). A caller whose write got no final answer may repeat it, and a
+repeated write has the same effect as one, except a restart, which restarts
+again.
+
+Several callers may share the node. The node has no arbiter: the first frame
+of another access that finds the channel idle, or holding a result whose keep
+time is over, starts that access. Frames of the same access are one access
+whoever sends them, so two callers that send the same frame share its result.
+The result of an access can first be collected at the H-th ``ring_clk`` edge
+after the edge that took its first frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_clk`` period
+     - H, RTL simulation
+     - H, silicon
+   * - at least three ``clk`` periods
+     - 7
+     - up to 9
+   * - above two ``clk`` periods
+     - 7 to 9
+     - up to 11
+
+In silicon each of the four synchronizer crossings may take its input one
+edge late. A caller that repeats its frame at least every R edges, with R at
+most 15, collects its own result. When every caller repeats its frame at
+least every R edges, an access is answered at a frame taken less than
+(m + 1) x (H + 2R) edges after the edge that took its first frame, where m is
+the number of other accesses that are in the channel at that edge or start
+before it is answered. With c callers that each have one access waiting,
+m is at most c - 1. For two callers repeating every third edge that is
+30 edges in RTL simulation and 34 in silicon, and every second edge 26 and
+30. A caller that sends a new access as soon as the last one is answered
+counts again in m each time, so it can delay another caller as long as it
+goes on.
 
 Core domain reset during an access: the ring side watches a synchronized copy
 of a core flag (``core_up``) that is cleared by ``rst_n``. If the flag falls
@@ -1135,8 +1176,9 @@ at most W + 1 ``clk`` periods plus the length of the reset pulse. That is up to
 42.5 ns at 80 MHz and 44 ns at the speed grade in RTL simulation, and 35.4 ns
 and 36.7 ns in silicon. At a slower ``ring_clk``, or with a slower caller, its
 next frame can be taken after the ring side sees the flag high again. The
-access then starts as a new one, is performed by the core after its reset,
-and completes with its own result (retry, then OK or error, order free). The
+access then gets retry while the result of the cut access is kept, starts as
+a new one after that, is performed by the core after its reset, and completes
+with its own result (retry, then OK or error, order free). The
 access cut by the reset is never performed in either case. The condition of
 four ``ring_clk`` periods above covers only the dropped request.
 
@@ -1194,8 +1236,8 @@ in either case.
      - The result is lost.
 
 In every case the channel is idle again without a ring reset, and the next
-access completes as any other: retry first, then its own result, or error at
-once while the ring side sees the flag low. No access collects the result of
+access completes as any other: retry first (also while a result is kept),
+then its own result, or error at once while the ring side sees the flag low. No access collects the result of
 another. A caller whose access was cut by a ring reset gets no answer for it.
 It may repeat the access, and a repeated write has the same effect as one,
 except a restart, which restarts again.

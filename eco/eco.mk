@@ -21,7 +21,7 @@ define eco_stage
 endef
 
 .PHONY: eco eco-edit eco-route eco-final eco-gds eco-equiv eco-power-sources eco-power-sources-fault eco-clock-report \
-	eco-clock-report-fault eco-check-floorplan eco-check-floorplan-fault eco-check-scan eco-check-xprop eco-signoff
+	eco-clock-report-fault eco-check-floorplan eco-check-floorplan-fault eco-check-scan eco-check-xprop
 
 # EDIT
 # Fuse pins to the east end of the south row, the fuse link's registers and gates beside them on
@@ -118,22 +118,6 @@ eco-check-xprop:
 ECO_DESIGN = build/designs/$(TOP)_revb.json
 $(ECO_DESIGN): design.json scripts/level_design.py
 	$(PYTHON) scripts/level_design.py --design design.json --sdc $(ECO_FUNC_SDC) --out $@
-
-# WHOLE SIGN-OFF OF REVISION B
-eco-signoff: eco-gds $(ECO_DESIGN)
-	$(MAKE) --no-print-directory eco-power-sources
-	mkdir -p $(ECO_SIGNOFF_OUT)
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_$(TOP)_revb.log 2>&1 || status=1; \
-	tail -3 build/signoff_$(TOP)_revb.log; \
-	tail -1 build/signoff_$(TOP)_revb.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory eco-check-scan || status=1; \
-	$(MAKE) --no-print-directory eco-check-xprop || status=1; \
-	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan-fault || status=1; \
-	$(MAKE) --no-print-directory check-mutant19 || status=1; \
-	exit $$status
 
 # PATH GROUPS BEFORE AND AFTER
 # Worst setup and hold of the test-port and fuse-link paths in both revisions, one corner a

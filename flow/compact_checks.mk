@@ -7,7 +7,7 @@ COMPACT_POWER_SOURCES = signoff/$(COMPACT)_power.toml
 
 .PHONY: compact-equiv compact-signoff-early compact-check-floorplan compact-check-floorplan-fault compact-check-scan \
 	compact-check-scan-fault compact-check-xprop compact-check-xprop-fault compact-clock-report compact-clock-report-fault \
-	compact-power-sources compact-power-sources-fault compact-checks compact-signoff handoff-compact handoff-check-fault-compact
+	compact-power-sources compact-power-sources-fault compact-checks handoff-compact handoff-check-fault-compact
 
 # EQUIVALENCE
 # The placed netlist against the release 1.1 RTL.
@@ -99,19 +99,6 @@ compact-power-sources:
 
 compact-power-sources-fault: compact-power-sources
 	$(call power_sources_fault,$@,$(COMPACT_BUILD)/6_final.def,$(COMPACT_POWER_SOURCES),$(COMPACT_CHECKS_DIR)/power_sources_fault)
-
-# WHOLE SIGN-OFF
-# The sign-off command, then the project's own checks on the same layout. Revision B's final
-# layout is built too, as the reference of the south row.
-compact-signoff: compact-gds eco-final $(COMPACT_DESIGN)
-	$(MAKE) --no-print-directory compact-power-sources
-	mkdir -p $(COMPACT_SIGNOFF_OUT)
-	status=0; \
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) > build/signoff_$(COMPACT).log 2>&1 || status=1; \
-	tail -3 build/signoff_$(COMPACT).log; \
-	tail -1 build/signoff_$(COMPACT).log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	exit $$status
 
 compact-checks:
 	status=0; \

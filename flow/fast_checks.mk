@@ -11,7 +11,7 @@ FAST_POWER_SOURCES = $(POWER_SOURCES)
 
 .PHONY: fast-equiv fast-equiv-final fast-signoff-early fast-check-floorplan fast-check-floorplan-fault fast-check-scan \
 	fast-check-scan-fault fast-check-xprop fast-check-xprop-fault fast-clock-report fast-clock-report-fault \
-	fast-power-sources fast-power-sources-fault fast-checks fast-signoff fast-test handoff-fast handoff-check-fault-fast
+	fast-power-sources fast-power-sources-fault fast-checks fast-test handoff-fast handoff-check-fault-fast
 
 # EQUIVALENCE
 # The placed netlist of release 1.4 against the grade's release 1.4 RTL, and the ECO's final netlist
@@ -122,19 +122,6 @@ fast-power-sources:
 
 fast-power-sources-fault: fast-power-sources
 	$(call power_sources_fault,$@,$(FAST_FINAL).def,$(FAST_POWER_SOURCES),$(FAST_CHECKS_DIR)/power_sources_fault)
-
-# WHOLE SIGN-OFF
-# The ECO's layout is built, then signed off, then the project's own checks run on it. Revision B's
-# final layout is built too, as the reference of the pins.
-fast-signoff: fast15-gds eco-final $(FAST_DESIGN)
-	$(MAKE) --no-print-directory fast-power-sources
-	mkdir -p $(FAST_SIGNOFF_OUT)
-	status=0; \
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF_OUT) > build/signoff_$(FAST).log 2>&1 || status=1; \
-	tail -3 build/signoff_$(FAST).log; \
-	tail -1 build/signoff_$(FAST).log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory fast-checks || status=1; \
-	exit $$status
 
 fast-checks:
 	status=0; \

@@ -1,12 +1,29 @@
 include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
-design = "design.json"
+design = "build/designs/mbisr_16a.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 
 [files]
-synth = "build/mbisr/synth/mbisr.v"
-def = "build/mbisr/6_final.def"
-gds = "build/mbisr/6_final.gds"
+synth = "build/release_1_6/synth_10/mbisr.v"
+def = "build/mbisr_16a/6_final.def"
+gds = "build/mbisr_16a/6_final.gds"
+
+# ECO START
+# Release 1.6 is a functional ECO on this level's routed layout of release 1.5. The patch adds the
+# ring channel's keep count and changes the channel's next-state logic, so logic and placement are
+# not kept; the ports, pins, outline and clock tree are, but for the four new registers, which join
+# an existing leaf of the ring clock.
+[frozen]
+start = "build/mbisr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring.keep_count*"]
+reason = "the functional ECO of release 1.6 adds the 4-bit count that keeps a held ring result for its owner; each new register is a sink that joins an existing leaf buffer of the ring clock, whose cell and place stay"
+
+# TOUCHED CELLS
+[[goal]]
+figure = "cells_touched"
+value = "cells_added + cells_resized + cells_moved"
+max = 1500
 
 # MODES
 [[mode]]

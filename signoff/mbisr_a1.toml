@@ -1,23 +1,24 @@
 include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
 name = "mbisr_a1"
-design = "build/release_1_1/src/design.json"
+design = "build/designs/mbisr_16a1.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 
 [files]
-synth = "build/release_1_1/synth/mbisr.v"
-def = "build/mbisr_a1/6_final.def"
-gds = "build/mbisr_a1/6_final.gds"
+synth = "build/release_1_6/synth_11/mbisr.v"
+def = "build/mbisr_16a1/6_final.def"
+gds = "build/mbisr_16a1/6_final.gds"
 
 # ECO START
-# Release 1.1 is a functional ECO on the released routed layout. The patch adds registers and logic
-# and removes logic that no longer drives anything, so logic and placement are not kept; the ports,
-# pins, outline and clock tree are, but for the 44 new registers, which join existing leaves.
+# Release 1.6 is a functional ECO on this level's routed layout of release 1.5. The patch adds the
+# ring channel's keep count and changes the channel's next-state logic, so logic and placement are
+# not kept; the ports, pins, outline and clock tree are, but for the four new registers, which join
+# an existing leaf of the ring clock.
 [frozen]
-start = "build/mbisr/6_final.def"
+start = "build/mbisr_a1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_port0.peak_fill*", "u_port1.peak_fill*", "u_port2.peak_fill*", "u_port3.peak_fill*", "u_ring.release_count*"]
-reason = "the functional ECO of release 1.1 adds the four peak fill registers of 10 bits and the 4-bit count that holds the core flag low after a core reset; each new register is a sink that joins an existing leaf buffer, whose cell and place stay"
+except = ["u_ring.keep_count*"]
+reason = "the functional ECO of release 1.6 adds the 4-bit count that keeps a held ring result for its owner; each new register is a sink that joins an existing leaf buffer of the ring clock, whose cell and place stay"
 
 # TOUCHED CELLS
 [[goal]]

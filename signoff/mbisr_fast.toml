@@ -1,23 +1,24 @@
 include = ["signoff/mbisr_fast.limits.toml", "signoff/mbisr_power.toml"]
 name = "mbisr_fast"
-design = "build/designs/mbisr_fast.json"
+design = "build/designs/mbisr_16fast.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 
 [files]
-synth = "build/mbisr_fast15/synth/mbisr.v"
-def = "build/mbisr_fast15/6_final.def"
-gds = "build/mbisr_fast15/6_final.gds"
+synth = "build/release_1_6/synth_15/mbisr.v"
+def = "build/mbisr_16fast/6_final.def"
+gds = "build/mbisr_16fast/6_final.gds"
 
 # ECO START
-# Release 1.5 is a functional ECO on the grade's routed layout of release 1.4. The patch adds one
-# register and five cells and removes one, so logic and placement are not kept; the ports, pins,
-# outline and clock tree are, but for the flag-hold count, which grows by a bit.
+# Release 1.6 is a functional ECO on this level's routed layout of release 1.5. The patch adds the
+# ring channel's keep count and changes the channel's next-state logic, so logic and placement are
+# not kept; the ports, pins, outline and clock tree are, but for the four new registers, which join
+# an existing leaf of the ring clock.
 [frozen]
-start = "build/mbisr_fast/6_final.def"
+start = "build/mbisr_fast15/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring.release_count*"]
-reason = "the functional ECO of release 1.5 widens the count that holds the core flag low after a core reset from 4 to 5 bits; the new bit is a sink that joins an existing leaf buffer, whose cell and place stay"
+except = ["u_ring.keep_count*"]
+reason = "the functional ECO of release 1.6 adds the 4-bit count that keeps a held ring result for its owner; each new register is a sink that joins an existing leaf buffer of the ring clock, whose cell and place stay"
 
 # TOUCHED CELLS
 [[goal]]

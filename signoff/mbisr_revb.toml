@@ -1,26 +1,24 @@
 include = ["signoff/mbisr.limits.toml", "signoff/mbisr_power.toml"]
 name = "mbisr_revb"
-design = "build/designs/mbisr_revb.json"
+design = "build/designs/mbisr_16b.json"
 # The mutant proofs of the analyzer tables need about twice the default time at this size.
 patience = 2
 
 [files]
-synth = "build/mbisr/synth/mbisr.v"
-def = "build/mbisr_revb/6_final.def"
-gds = "build/mbisr_revb/6_final.gds"
+synth = "build/release_1_6/synth_10/mbisr.v"
+def = "build/mbisr_16b/6_final.def"
+gds = "build/mbisr_16b/6_final.gds"
 
 # ECO START
-# Revision B is an ECO on revision A's routed layout. Its fuse link registers join other leaves of
-# the same clock branch, which changes the tree's sinks but none of its cells or places.
+# Release 1.6 is a functional ECO on this level's routed layout of release 1.5. The patch adds the
+# ring channel's keep count and changes the channel's next-state logic, so logic and placement are
+# not kept; the ports, pins, outline and clock tree are, but for the four new registers, which join
+# an existing leaf of the ring clock.
 [frozen]
-start = "build/mbisr/6_final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# The 35 pins of the fuse link move to the east end of the south edge in their bit order.
-# tp0_we stays in place, but the pin before it in the edge order was fuse_data[31], so its order entry changes.
-# The 22 registers of the fuse handshake move beside them and join the leaves there.
-except = ["fuse_valid", "fuse_data*", "fuse_req", "fuse_ready", "tp0_we",
-          "u_merge.fuse_req*", "u_merge.fuse_ready*", "u_merge.beat_count*", "u_merge.idle_count*"]
-reason = "revision B moves the 35 fuse link pins (fuse_valid, fuse_data[31:0], fuse_req, fuse_ready) to the opposite end of the south edge, keeping their bit order, as the specification's ECO asks; every other pin keeps its shape and place, and the edge order changes only where the fuse group left (tp0_we, which followed fuse_data[31], now follows the corner; its shape is unchanged). Logic, ports, outline and clock tree stay as in revision A, but for the clock leaves of the 22 fuse handshake registers, which move to leaves beside the new pins"
+start = "build/mbisr_revb/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring.keep_count*"]
+reason = "the functional ECO of release 1.6 adds the 4-bit count that keeps a held ring result for its owner; each new register is a sink that joins an existing leaf buffer of the ring clock, whose cell and place stay"
 
 # TOUCHED CELLS
 [[goal]]

@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--endpoint", action="append", default=[],
                         help="a register whose change a proof found and the signatures missed")
+    parser.add_argument("--cells-only", action="store_true",
+                        help="cut every cone only where cells match one by one, for a change that random values seldom show")
     args = parser.parse_args()
 
     directions = read_pin_directions(args.lef)
@@ -254,12 +256,12 @@ def main():
     frontier = []
     for name in endpoints + new_registers:
         cell, pins = new.cells[name]
-        signatures = name not in args.endpoint
+        signatures = name not in args.endpoint and not args.cells_only
         for pin, net in pins.items():
             if directions[cell].get(pin) == "input" and pin not in ("CLK", "clk0", "clk1", "GATE_CLK"):
                 frontier.append((net, signatures))
     for port in changed_outputs:
-        frontier.append((port, True))
+        frontier.append((port, not args.cells_only))
     seen = set()
     while frontier:
         net, signatures = frontier.pop()

@@ -68,7 +68,7 @@ def main():
         cells["eco_" + name.strip("_")] = (entry["cell"], {pin: net_of(place) for pin, place in entry["pins"].items()})
     for name, entry in patch["new_registers"].items():
         pins = {pin: net_of(place) for pin, place in entry["pins"].items()}
-        pins["CLK"] = "clk"
+        pins["CLK"] = entry["clock"]
         cells[name] = (entry["cell"], pins)
 
     lines = [head.rstrip()]

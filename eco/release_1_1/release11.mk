@@ -108,13 +108,13 @@ endef
 $(eval $(call r11_revision,a1,$(BUILD)/6_final.odb,$(FUNC_SDC),$(SHIFT_SDC),final))
 $(eval $(call r11_revision,b1,$(ECO_BUILD)/6_final.odb,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),eco-final))
 
-# SIGN-OFF OF A NEW REVISION
-# The whole sign-off run and the project's own checks: scan shift and the reset check on the final
+# CHECKS OF A NEW REVISION
+# The project's own checks of the release 1.1 layout: scan shift and the reset check on the final
 # netlist against the changed RTL, the clock report, the floorplan and scan check, and the grid's
 # feed points, which the ECO must leave as they were.
 # $(call r11_signoff,name,floorplan check command,power sources of the start[,design file])
 define r11_signoff
-.PHONY: $(1)-signoff $(1)-checks $(1)-power-sources $(1)-power-sources-fault $(1)-clock-report $(1)-clock-report-fault
+.PHONY: $(1)-checks $(1)-power-sources $(1)-power-sources-fault $(1)-clock-report $(1)-clock-report-fault
 $(1)-power-sources:
 	$$(call layout_built,$$@,build/$(TOP)_$(1)/6_final.def,$(1)-final)
 	$(PYTHON) scripts/power_sources.py --def build/$(TOP)_$(1)/6_final.def --out build/$(TOP)_$(1)/power_sources.toml
@@ -144,16 +144,6 @@ $(1)-checks:
 	$(MAKE) --no-print-directory release11-check-mutant19 || status=1; \
 	exit $$$$status
 
-$(1)-signoff: $(1)-gds $(4)
-	$(MAKE) --no-print-directory $(1)-power-sources
-	mkdir -p build/signoff/$(TOP)_$(1)
-	status=0; \
-	signoff run signoff/$(TOP)_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_$(1) \
-		> build/signoff_$(TOP)_$(1).log 2>&1 || status=1; \
-	tail -3 build/signoff_$(TOP)_$(1).log; \
-	tail -1 build/signoff_$(TOP)_$(1).log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory $(1)-checks || status=1; \
-	exit $$$$status
 endef
 
 # DESIGN FILE OF B1
