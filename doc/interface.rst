@@ -151,7 +151,8 @@ Clocks and resets
 -----------------
 
 In the functional mode ``clk`` runs at 80 MHz (100 MHz at the speed grade)
-and ``ring_clk`` at 25 MHz. The reset outcomes of release 1.1 given below hold
+and ``ring_clk`` at 25 MHz. ``ring_clk`` may stop between accesses, once the
+last access has been answered, and must run while an access is in progress. The reset outcomes of release 1.1 given below hold
 for a ``ring_clk`` period above two ``clk`` periods and up to 50 ns. Outside
 that range they can fail. The upper end follows from the core's flag-hold
 window W, which is 16 ``clk`` cycles at 80 MHz and 21 at the speed grade
@@ -211,7 +212,7 @@ with ``rc_shift`` high and ``rc_data`` 0, then one ``rc_update`` pulse. When the
 image is ready, a load follows in the same form with the merged image. The bit
 order is in the specification's Repair-chain loader section. ``rc_done`` rises
 in the cycle after the load's ``rc_update``. ``rc_shift`` and ``rc_update`` are
-never high together.
+never high together. ``rc_data`` is 0 while ``rc_shift`` is low.
 
 Boot events
 -----------
@@ -341,7 +342,8 @@ Registers
      - R
      - 0
      - bits 6:0 instances given a soft repair, bits 14:8 instances out of
-       spares or unrepairable, both for the last run that completed
+       spares or unrepairable, both for the last run whose 96th merged word
+       was counted, which can be a run that a restart stopped
    * - ``0x008`` to ``0x00B``
      - ``PEAK_FILL0`` to ``PEAK_FILL3``
      - R (1.1 only)
@@ -389,9 +391,10 @@ Where requests meet
        another access that finds the channel free starts it, and the others
        get retry. A result is kept for its owner for 15 ``ring_clk`` edges;
        after that the next different access drops it. Callers that send the
-       same frame share one result. Two callers repeating every third edge
-       are each answered within 30 edges of their first frame (34 in
-       silicon), every second edge within 26 (30)
+       same frame take turns: the first frame after the result is held
+       collects it, and the next starts the access again. Two callers
+       repeating every third edge are each answered less than 30 edges after
+       their first frame (34 in silicon), every second edge less than 26 (30)
    * - two or more analyzers requesting the merger in one cycle
      - served one at a time in round-robin order; the order does not change
        the merged image
@@ -440,7 +443,9 @@ Where requests meet
      - the core samples the register before the clear, so the read returns
        the peak of the run before
    * - a frame for another access while a result is held
-     - the held result is dropped and the new access starts (retry), or
-       gets error while the ring side sees the core's flag low
+     - during the 15 ``ring_clk`` edges in which the result is kept: retry,
+       or error while the ring side sees the core's flag low, and the result
+       stays held. After that the held result is dropped and the new access
+       starts (retry), or gets error while the flag is low
    * - ``fuse_valid`` while ``fuse_req`` is low
      - ignored; ``fuse_ready`` is low

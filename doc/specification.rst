@@ -144,7 +144,9 @@ the fused image. In any other phase the run control:
 
 1. stops issuing operations,
 2. waits 16 cycles, so every read in flight has been compared and every
-   record written (``RD_LATENCY`` of at most 8 plus five pipeline stages),
+   record written (``RD_LATENCY`` of at most 8 plus five pipeline stages).
+   The analyzers and the merger go on through the wait by the same cycle
+   rules,
 3. clears the fail buffers, the analyzers, the merger's run state and the
    loader,
 4. starts a new run at step 2 of the run sequence, keeping the fused image.
@@ -310,6 +312,9 @@ A restart that is not held:
 - starts the next run at ``X = D + 16 = P + 18``, whose chain clear shifts
   first at ``P + 21``.
 
+A restart acted on in the cycle in which the load would begin drains the run,
+and no load starts.
+
 A held restart sets the restart-pending bit of ``STATUS`` from ``P + 2``. The
 run that the fuse end or the drain starts begins as above at ``X``, and the
 held restart drains it at ``D = X + 2``, where the pending bit clears. The
@@ -351,7 +356,9 @@ read performed at edge ``n`` returns the fields of ``STATUS`` and
    * - runs started
      - the count of runs with ``X + 1 <= n`` since ``rst_n``
    * - ``RESULT_COUNT``
-     - the counts set at ``L - 10`` of the last run that got that far
+     - the counts set at ``L - 10`` of the last run that got that far, or,
+       for a run stopped before that, when its 96th merged word is counted
+       in the drain
 
 In release 1.1 the peak fill registers are cleared at ``X + 1`` and follow the
 fill level otherwise (section Peak fill level).
@@ -649,7 +656,8 @@ So the register holds the peak of the current run so far. Once the run has
 completed (phase done) it holds that run's peak until the next run starts.
 During the drain of a restart it still follows the stopped run, whose records
 in flight are still written, and the start of the new run clears it. A ring
-reset does not change it.
+reset does not change it. A read performed at edge ``n`` returns the highest
+fill level of the cycles up to ``n - 2``.
 
 These properties hold for every run and port and are what verification can
 check exactly:
@@ -693,13 +701,17 @@ State
   index first.
 - An unrepairable flag.
 
+``CAND_DEPTH`` is 12 at every level.
+
 Seed
 ~~~~
 
 Before the first record of an instance (an end record included), the analyzer
 reads the instance's fused word from the merger. Its enabled rows and
 columns become committed lines, the tables are emptied and the flag is
-cleared. If the fuse phase failed, the fused word is taken as zero.
+cleared. If the fuse phase failed, the fused word is taken as zero. Every
+enabled slot counts as a committed line, also when two slots hold the same
+row or column.
 
 Record rules
 ~~~~~~~~~~~~
@@ -904,12 +916,14 @@ Merge
 
 The merger serves the analyzers' seed reads and result writes with
 round-robin arbitration over the four analyzers, one request at a time. The
-order in which requests from different analyzers are served is free and does
-not change the merged image. For each result it reads the fused word and
-forms the union of fused and soft lines:
+order follows section Service cycles and does not change the merged image.
+For each result it reads the fused word and forms the union of fused and soft
+lines:
 
 - Fused lines keep their slots. Soft rows fill the free row slots, lowest slot
-  first, in ascending row order, and soft columns likewise.
+  first, in ascending row order, and soft columns likewise. A soft line fills
+  a free slot whole (enable and number), and a slot left free keeps its fused
+  bits.
 - If the union holds more than two rows or two columns, the merged word is the
   fused word with the out-of-spares flag. This cannot happen once the seed is
   right, so it stays as a check.
@@ -1004,12 +1018,17 @@ pass unchanged.
    * - 3
      - error: the access did nothing
 
+Retry and error responses carry the frame's own data.
+
 The ``ID`` register is answered in the ring domain in the frame's own pass.
-Every other register lives in the core domain, and an access to it is split:
-the first frame starts the access across the clock boundary and returns
-retry, later frames of the same access return retry until the core has
-answered, and the next one returns the result. Two frames are the same access
-when their write bit and address are equal and, for a write, their data too.
+It leaves the channel as it is, so a held result stays held. Every other
+register lives in the core domain, and an access to it is split: the first
+frame starts the access across the clock boundary and returns retry, later
+frames of the same access return retry until the core has answered, and the
+next one returns the result. Every access except one to ``ID`` is split, an
+unused address included, and such an access gets retry and then error. A
+write to ``ID`` gets error at once. Two frames are the same access when their
+write bit and address are equal and, for a write, their data too.
 
 The crossing is a four-phase request and acknowledge handshake with two-flop
 synchronizers, one access at a time. The ring side loads the address, data
@@ -1046,15 +1065,20 @@ first edge at which it can be collected (``keep_count``). A result that
 nobody collects is dropped by the next different access after that, so an
 interrupted caller blocks the channel for at most those 15 edges. While the
 ring side sees the core flag low, a frame of another access gets error at
-once whether the result is kept or not, and drops it (section Channel and
-resets). A caller whose write got no final answer may repeat it, and a
-repeated write has the same effect as one, except a restart, which restarts
-again.
+once (section Channel and resets). It leaves a kept result in place and drops
+one whose keep time is over. A caller whose write got no final answer may
+repeat it, and a repeated write has the same effect as one. A repeated
+restart restarts again only when its first result was dropped. A result that
+stays held, because no other access came, answers the repeat with that
+result.
 
 Several callers may share the node. The node has no arbiter: the first frame
 of another access that finds the channel idle, or holding a result whose keep
 time is over, starts that access. Frames of the same access are one access
-whoever sends them, so two callers that send the same frame share its result.
+whoever sends them. When two callers send the same frame, the first of their
+frames after the result is held collects it and leaves the channel idle, and
+the next one starts the access again, so the access is performed once more
+(a restart restarts twice) and counts again in m below.
 The result of an access can first be collected at the H-th ``ring_clk`` edge
 after the edge that took its first frame:
 
@@ -1064,9 +1088,12 @@ after the edge that took its first frame:
    * - ``ring_clk`` period
      - H, RTL simulation
      - H, silicon
-   * - at least three ``clk`` periods
+   * - at least four ``clk`` periods
      - 7
      - up to 9
+   * - at least three ``clk`` periods
+     - 7
+     - up to 11
    * - above two ``clk`` periods
      - 7 to 9
      - up to 11
@@ -1236,11 +1263,15 @@ in either case.
      - The result is lost.
 
 In every case the channel is idle again without a ring reset, and the next
-access completes as any other: retry first (also while a result is kept),
-then its own result, or error at once while the ring side sees the flag low. No access collects the result of
-another. A caller whose access was cut by a ring reset gets no answer for it.
-It may repeat the access, and a repeated write has the same effect as one,
-except a restart, which restarts again.
+access completes as any other: retry first (also while a result is kept), then
+its own result, or error at once while the ring side sees the flag low. No
+access collects the result of another. With several callers these outcomes
+hold for a caller that repeats its frame at least every 15 ``ring_clk`` edges.
+The result of a slower caller can be dropped by another access once its keep
+time is over, and its next frame then starts the access again. A caller whose
+access was cut by a ring reset gets no answer for it. It may repeat the
+access, and a repeated write has the same effect as one, except a restart,
+which restarts again.
 
 A ring reset needs no change to the channel for this. The ring side's reset
 synchronizer holds it in reset until the second ``ring_clk`` edge after

@@ -1,14 +1,15 @@
 --- a/rtl/mbisr_ring_slave.sv
 +++ b/rtl/mbisr_ring_slave.sv
-@@ -47,6 +47,7 @@
+@@ -47,6 +47,8 @@
    logic        core_access;
    logic        same_access;
    logic        collect;
++  logic        other;
 +  logic        keeping;
    logic        fresh;
    logic        start;
    logic        load;
-@@ -59,6 +60,8 @@
+@@ -59,6 +61,8 @@
    logic        releasing_next;
    logic        held_next;
    logic        aborted_next;
@@ -17,17 +18,18 @@
    logic        channel_open;
    logic        ack_sync;
    logic        core_up_sync;
-@@ -100,7 +103,8 @@
+@@ -100,7 +104,9 @@
    assign core_access = request && !id_access;
    assign same_access = ring_in_write == hold_write && ring_in_addr == hold_addr && (!ring_in_write || ring_in_data == hold_data);
    assign collect     = core_access && held && same_access;
 -  assign fresh       = core_access && !req && !releasing && !collect;
++  assign other       = core_access && !req && !releasing && !collect;
 +  assign keeping     = keep_count != 4'd0;
-+  assign fresh       = core_access && !req && !releasing && !collect && !(keeping && core_up_sync);
++  assign fresh       = other && !keeping;
    assign start       = fresh && core_up_sync;
  
    // Channel state
-@@ -109,19 +113,29 @@
+@@ -109,19 +115,29 @@
      releasing_next = releasing;
      held_next      = held;
      aborted_next   = aborted || !core_up_sync;
@@ -44,7 +46,7 @@
  
 +    // A new result is kept from other accesses for 15 edges, so that callers whose frames alternate
 +    // cannot drop each other's results before their owners repeat. While the core flag is low, a
-+    // frame of another access is answered error at once and drops the result.
++    // frame of another access is answered error at once and leaves a kept result in place.
      if (releasing && !ack_sync) begin
        releasing_next = 1'b0;
        held_next      = 1'b1;
@@ -57,7 +59,7 @@
      end
  
      if (start) begin
-@@ -132,22 +146,24 @@
+@@ -132,22 +148,24 @@
  
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
@@ -91,3 +93,12 @@
    end
  
    // Holding registers
+@@ -188,7 +206,7 @@
+             data_next = {8'd0, result_data};
+           end
+         end
+-      end else if (fresh && !core_up_sync) begin
++      end else if (other && !core_up_sync) begin
+         resp_next = RESP_ERROR;
+       end else begin
+         resp_next = RESP_RETRY;
