@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from dataclasses import dataclass, field
@@ -265,6 +266,87 @@ def reset_error_window(clk_period, ring_period):
     periods) later, and never gets error if taken more than the second (ns) later."""
     window = flag_hold(clk_period)
     return window + 1, (window + 2) * clk_period + 3.0 * ring_period
+
+
+# RING CHANNEL WITH SEVERAL CALLERS
+# The channel's handshake edge by edge with ideal two-flop synchronizers, the core up and armed. A
+# held result is kept for its owner for KEEP_EDGES ring_clk edges; keep=0 gives the channel of
+# releases 1.0 to 1.5, in which a frame of another access drops a held result at once.
+KEEP_EDGES = 15
+
+
+def answer_bound(others, repeat, first_collect):
+    """Edges within which an access is answered (strictly less), with `others` other accesses in the
+    channel or started while it waits, every caller repeating at least every `repeat` edges."""
+    return (others + 1) * (first_collect + 2 * repeat)
+
+
+def first_collect_edges(clk_period, ring_period, silicon=False):
+    """The range of H, the edge after an access's first frame at which its result can first be
+    collected, over every clock phase. In silicon each crossing may take one edge more."""
+    late = 1 if silicon else 0
+    core = (3 + late) * clk_period
+    most = 2 * (math.ceil(core / ring_period - 1e-9) + 2 + late) + 1
+    return 7, most
+
+
+def ring_channel(clk_period, ring_period, callers, keep=KEEP_EDGES, phase=0.37, edges=2000):
+    """Serve callers on the ring node. Each caller is (offset, spacing, accesses): it sends its
+    current access on the edges offset, offset + spacing, ... until answered, then the next one
+    from its next such edge. Returns, per caller, (first edge, answer edge) of each access, and
+    the H of every access."""
+    ring = {"req": 0, "releasing": 0, "held": 0, "keep": 0, "hold": None, "ack1": 0, "ack2": 0}
+    core = {"req1": 0, "req2": 0, "ack": 0, "result": None}
+    waiting = [list(accesses) for _, _, accesses in callers]
+    first = [None] * len(callers)
+    answers = [[] for _ in callers]
+    started = {}
+    firsts_collect = []
+    clk_time = phase * clk_period
+    for edge in range(edges):
+        now = edge * ring_period
+        while clk_time < now:
+            perform = core["req2"] and not core["ack"]
+            ack = 1 if perform else (0 if not core["req2"] else core["ack"])
+            if perform:
+                core["result"] = ring["hold"]
+            core["req2"], core["req1"], core["ack"] = core["req1"], ring["req"], ack
+            clk_time += clk_period
+
+        frame = None
+        sender = None
+        for index, (offset, spacing, _) in enumerate(callers):
+            if waiting[index] and edge >= offset and (edge - offset) % spacing == 0:
+                frame, sender = waiting[index][0], index
+                if first[index] is None:
+                    first[index] = edge
+                break
+        if ring["held"] and ring["hold"] in started:
+            firsts_collect.append(edge - started.pop(ring["hold"]))
+        collect = frame is not None and ring["held"] and frame == ring["hold"]
+        other = frame is not None and not ring["req"] and not ring["releasing"] and not collect
+        fresh = other and ring["keep"] == 0
+
+        keep_next = max(ring["keep"] - 1, 0)
+        req, releasing, held = ring["req"], ring["releasing"], ring["held"]
+        if ring["req"] and ring["ack2"]:
+            req, releasing = 0, 1
+        if ring["releasing"] and not ring["ack2"]:
+            releasing, held, keep_next = 0, 1, keep
+        if collect or fresh:
+            held, keep_next = 0, 0
+        if fresh:
+            req = 1
+            ring["hold"] = frame
+            started[frame] = edge
+        ring.update(req=req, releasing=releasing, held=held, keep=keep_next,
+                    ack2=ring["ack1"], ack1=core["ack"])
+
+        if collect:
+            answers[sender].append((first[sender], edge))
+            waiting[sender].pop(0)
+            first[sender] = None
+    return answers, firsts_collect
 
 
 # FAULTS

@@ -691,6 +691,67 @@ def test_reset_error_window_moves_with_the_flag_hold():
     assert model.reset_error_window(10.0, 40.0) == (22, 350.0)
 
 
+
+# RING CHANNEL WITH SEVERAL CALLERS
+PHASES = [index / 16 + 0.013 for index in range(16)]
+RING_RANGES = {12.5: (25.01, 40.0, 50.0), 10.0: (20.01, 40.0, 50.0)}
+
+
+def test_first_collect_edge_follows_the_clock_ratio():
+    for clk_period, ring_periods in ((12.5, (25.01, 30.0, 37.5, 40.0, 50.0)), (10.0, (20.01, 25.0, 30.0, 40.0, 50.0))):
+        for ring_period in ring_periods:
+            seen = set()
+            for phase in PHASES:
+                _, collect = model.ring_channel(clk_period, ring_period, [(0, 4, ["read"])], phase=phase, edges=40)
+                seen |= set(collect)
+            least, most = model.first_collect_edges(clk_period, ring_period)
+            assert seen and least <= min(seen) and max(seen) <= most, (clk_period, ring_period, seen)
+            if ring_period >= 3 * clk_period:
+                assert seen == {7}, (clk_period, ring_period, seen)
+            assert max(seen) <= 9
+            assert model.first_collect_edges(clk_period, ring_period, silicon=True)[1] <= 11
+
+
+def test_alternating_callers_starve_without_the_keep_time():
+    for spacing in (2, 3):
+        callers = [(0, spacing, [("read", 0x016)]), (1, spacing, [("read", 0x01B)])]
+        answers, _ = model.ring_channel(12.5, 40.0, callers, keep=0, edges=2000)
+        assert answers == [[], []], answers
+
+
+def test_alternating_callers_are_answered_within_the_bound():
+    for clk_period, ring_periods in RING_RANGES.items():
+        for ring_period in ring_periods:
+            for spacing in (2, 3):
+                bound = model.answer_bound(1, spacing, 9)
+                for phase in PHASES[::4]:
+                    callers = [(0, spacing, [("read", 6), ("read", 7), ("read", 8)]),
+                               (1, spacing, [("read", 11), ("read", 12), ("read", 13)])]
+                    answers, _ = model.ring_channel(clk_period, ring_period, callers, phase=phase, edges=600)
+                    for caller in answers:
+                        assert len(caller) == 3, (clk_period, ring_period, spacing, answers)
+                        for first, answered in caller:
+                            assert answered - first < bound, (clk_period, ring_period, spacing, first, answered)
+
+
+def test_callers_at_random_spacings_are_answered_within_the_bound():
+    generator = random.Random(16)
+    for trial in range(60):
+        clk_period = generator.choice((12.5, 10.0))
+        ring_period = generator.uniform(2.0 * clk_period + 0.01, 50.0)
+        count = generator.randint(2, 4)
+        spacings = [generator.randint(1, 15) for _ in range(count)]
+        offsets = list(range(count))
+        callers = [(offsets[index], spacings[index] * count, [("read", 16 + index)]) for index in range(count)]
+        answers, _ = model.ring_channel(clk_period, ring_period, callers, phase=generator.random(), edges=3000)
+        for index, caller in enumerate(answers):
+            repeat = max(spacing * count for spacing in spacings)
+            assert len(caller) == 1, (trial, callers, answers)
+            first, answered = caller[0]
+            if repeat <= model.KEEP_EDGES:
+                assert answered - first < model.answer_bound(count - 1, repeat, 9), (trial, callers, answers)
+
+
 def test_flag_hold_matches_the_rtl():
     released = (model.REPO / "eco" / "release_1_1" / "rtl.patch").read_text()
     counts = [int(value) + 1 for value in re.findall(r"^\+.*release_count == 4'd(\d+);", released, re.M)]
