@@ -636,3 +636,86 @@ been set to 20 and was changed to 21 on the evidence in the first row.
      - low
      - The records are corrected and say so.
      - run records bench_1_5 and fast_bench
+
+Release 1.6 ring channel with several callers
+---------------------------------------------
+
+The change of release 1.6 keeps a held result for its owner for 15
+``ring_clk`` edges. The first row is the failing case that started it. A
+reviewer who had no part in the change then read the requirements, the
+specification and the interface notes as changed, and worked cases through
+the stated rules by hand (RC1 to RC6). After RC3 the RTL patch was changed,
+the bench's reset check was brought to the new rule, and the layouts were
+made again from the same starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RC0
+     - Two callers whose frames alternate drop each other's results and
+       never complete. At 12.5 and 40 ns, caller 0 reads ``ELEMENT6`` on
+       edges 0, 3, 6 and caller 1 ``ELEMENT11`` on edges 1, 4, 7. The result
+       of caller 0's read is held from edge 7, where caller 1's frame drops
+       it and starts its own read, and the pattern repeats every 15 edges.
+       Callers on every second edge starve the same way, at every level.
+     - high
+     - A held result is kept for its owner for 15 edges (``keep_count``),
+       in which a frame of another access gets retry and loads nothing.
+       The specification and interface notes give the keep time, the first
+       collect edge H, the longest repeat interval (15 edges) and the bound
+       (m + 1) x (H + 2R).
+     - the bench's shared-channel cases in the ``ring`` run (spacings 2 and
+       3, at 40 ns and both ends of each level's range), failing on the
+       RTL before the change; the model's tests of the channel; functional
+       ECO of every level (run record eco_release_1_6)
+   * - RC1
+     - The interface row for a frame meeting a held result still said that
+       the result is dropped and the new access starts.
+     - high
+     - The row gives the keep time and the outcome in it.
+     - interface notes, section Where requests meet
+   * - RC2
+     - Callers that send the same frame do not share one result: the first
+       frame after the result is held collects it, and the next starts the
+       access again, which the bound did not count (18 edges against 13 with
+       m = 0), and a restart is performed twice.
+     - medium
+     - The documents say that such callers take turns and count again in m.
+     - specification, section Register ring slave
+   * - RC3
+     - A frame of another access answered error while the core flag is low
+       dropped a kept result. A write cut by a core reset then lost its
+       error, its next frame started it again, and the core performed it
+       after the reset, against the outcome of step 2 in section Channel
+       and resets.
+     - medium
+     - Such a frame leaves a kept result in place; it drops a held result
+       only once the keep time is over. The repeated write collects its own
+       error first.
+     - the bench's ``core_pulse_held`` check in the ``ring`` and
+       ``short_resets`` runs, which now requires the error first and the
+       write done at the next repeat
+   * - RC4
+     - H in silicon was given as up to 9 from three ``clk`` periods, but a
+       late core crossing gives 11 there.
+     - low
+     - The table gives up to 9 only from four ``clk`` periods.
+     - specification, section Register ring slave; the model's test of H
+   * - RC5
+     - A repeated restart need not restart again: a held result that no
+       other access dropped answers the repeat with the first OK.
+     - low
+     - The specification says when a repeat restarts again.
+     - specification, section Register ring slave
+   * - RC6
+     - The interface notes gave the bound as "within", the specification as
+       "less than".
+     - low
+     - Both say "less than".
+     - interface notes, sections Register ring and Where requests meet

@@ -4,7 +4,6 @@
 # release 1.1 and 1.5 copies and every earlier layout stay as they are.
 R16 = build/release_1_6
 R16_RTL_PATCH = eco/release_1_6/keep.patch
-R16_NEW_REGISTERS = ^u_ring\.keep_count
 R16_LEFS = $(SC_LEF) $(SRAM_LEFS)
 # The channel registers that read whether a frame starts a new access. That changes only for a frame
 # to this node while a result is kept, which random values almost never give, so signatures would
@@ -144,23 +143,24 @@ r16-$(1)-equiv: $(SRAM_LIBS) r16-synth-$(4)
 	$(EQUIV) --netlist build/$(TOP)_16$(1)/6_final.v --stages $$(R16_STAGES_$(4)) --work build/$(TOP)_16$(1)/equiv \
 		$$(R16_RTL_OF_$(4))
 
-# Clock figures of the start, with the registers of the channel's request and result as the group
-# that the new registers join.
+# Clock figures of the start. The report covers the core clock, which the ECO leaves as it was; the new
+# registers are on the ring clock, whose tree the sign-off's clock check reports.
 r16-$(1)-clock-report-start:
 	$$(call layout_built,$$@,$(2)/6_final.def,$(3))
 	mkdir -p build/$(TOP)_16$(1)/clock_start
 	CLOCK_DEF=$(2)/6_final.def CLOCK_OUT=build/$(TOP)_16$(1)/clock_start CLOCK_SDC=$(5) SRAM_VIEWS=$(SRAM_VIEWS) \
-		CLOCK_GROUP_PATTERN='$(R16_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
 		CLOCK_MAX_LATENCY=$$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/$(TOP)_16$(1)/clock_start/clock_report.log'
 
-# The routed layout with the cells that the ECO added (group 0) or resized and moved (group 1).
+# The routed layout with the cells that the ECO added (group 0) or resized and moved (group 1), and a
+# small copy (runs/route_16a.png is revision A's).
 r16-$(1)-picture:
 	$$(call layout_built,$$@,build/$(TOP)_16$(1)/6_final.def,r16-$(1)-final)
 	$(PYTHON) scripts/eco_cells.py --start $(2)/6_final.def --final build/$(TOP)_16$(1)/6_final.def \
 		--out build/$(TOP)_16$(1)/eco_cells.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(TOP)_16$(1)/6_final.def PICTURE_PNG=build/$(TOP)_16$(1)/6_final_eco.png \
 		PICTURE_PIXELS=600 PICTURE_HIGHLIGHT=build/$(TOP)_16$(1)/eco_cells.txt openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/$(TOP)_16$(1)/6_final_eco.png -resize 420x -colors 64 PNG8:build/$(TOP)_16$(1)/route_small.png
 endef
 
 # $(call r16_stage,level,name,script,inputs,outputs)
@@ -228,8 +228,8 @@ r16-check-mutant19-10 r16-check-mutant19-11 r16-check-mutant19-15: r16-check-mut
 
 # SIGN-OFF OF EACH LEVEL
 # The sign-off command on the ECO's layout, then the project's own checks on the same layout: scan
-# shift and the reset check on the final netlist against the changed RTL, the clock report with the
-# new registers as a group, the floorplan and scan check, the grid's feed points, which the ECO must
+# shift and the reset check on the final netlist against the changed RTL, the core clock report, the
+# floorplan and scan check, the grid's feed points, which the ECO must
 # leave as they were, mutant 19 of the command's draw, and the final netlist's proof.
 # $(call r16_signoff,level,configuration,source,feed points,functional SDC,floorplan check,prerequisites)
 define r16_signoff
@@ -245,7 +245,6 @@ r16-$(1)-clock-report:
 	$$(call layout_built,$$@,build/$(TOP)_16$(1)/6_final.def,r16-$(1)-final)
 	mkdir -p build/checks_16$(1)/clock
 	CLOCK_DEF=build/$(TOP)_16$(1)/6_final.def CLOCK_OUT=build/checks_16$(1)/clock CLOCK_SDC=$(5) SRAM_VIEWS=$(SRAM_VIEWS) \
-		CLOCK_GROUP_PATTERN='$(R16_NEW_REGISTERS)' CLOCK_GROUP_LABEL=new \
 		CLOCK_MAX_LATENCY=$$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$$(CLOCK_MAX_SKEW) \
 		bash -o pipefail -c '$(PNR) scripts/clock_report.tcl 2>&1 | tee build/checks_16$(1)/clock/clock_report.log'
 
@@ -296,3 +295,29 @@ test-bench test-mutants signoff-early: $(R16_DESIGN_a)
 release11-test: $(R16_DESIGN_a1)
 fast-test fast-signoff-early: $(R16_DESIGN_fast)
 compact-signoff-early: $(R16_DESIGN_compact)
+
+# HAND-OFF VIEWS OF RELEASE 1.6
+# The views and read-backs of flow/handoff.mk, of each level's release 1.6 layout against its changed
+# RTL's synthesis, into the layout's own handoff folder. B and B1 hold their abstract to A's of release
+# 1.6, so A's views come first. None of these targets builds a layout.
+R16_HANDOFF_DIRS = HANDOFF_LAYOUT_a=build/$(TOP)_16a HANDOFF_DIR_a=build/$(TOP)_16a/handoff
+# $(call r16_handoff,level,netlist)
+define r16_handoff
+.PHONY: r16-handoff-$(1)
+r16-handoff-$(1): $(SRAM_LIBS)
+	$$(call layout_built,$$@,build/$(TOP)_16$(1)/6_final.gds,r16-$(1)-gds)
+	$(MAKE) --no-print-directory -j 1 handoff-views HANDOFF_REVISION=$(1) THREADS=$(HANDOFF_THREADS) $(R16_HANDOFF_DIRS) \
+		HANDOFF_LAYOUT_$(1)=build/$(TOP)_16$(1) HANDOFF_DIR_$(1)=build/$(TOP)_16$(1)/handoff HANDOFF_SYNTH=$$(R16_SYNTH_$(2)) \
+		HANDOFF_SCRIPT_INPUTS="$(HANDOFF_SCRIPT_INPUTS) eco/constraints"
+endef
+
+$(eval $(call r16_handoff,a,10))
+$(eval $(call r16_handoff,b,10))
+$(eval $(call r16_handoff,a1,11))
+$(eval $(call r16_handoff,b1,11))
+$(eval $(call r16_handoff,compact,compact))
+$(eval $(call r16_handoff,fast,15))
+
+.PHONY: r16-handoff
+r16-handoff:
+	status=0; for level in $(R16_LEVELS); do $(MAKE) --no-print-directory r16-handoff-$$level || status=1; done; exit $$status
