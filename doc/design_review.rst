@@ -696,11 +696,13 @@ made again from the same starts.
        and resets.
      - medium
      - Such a frame leaves a kept result in place; it drops a held result
-       only once the keep time is over. The repeated write collects its own
-       error first.
+       only once the keep time is over. A repeat of the cut write then
+       collects its own error.
      - the bench's ``core_pulse_held`` check in the ``ring`` and
-       ``short_resets`` runs, which now requires the error first and the
-       write done at the next repeat
+       ``short_resets`` runs: a repeat of the cut write must get error while
+       its result is kept and start anew once a read after the keep time
+       dropped it, and the next repeat must do the write (run record
+       bench_1_6)
    * - RC4
      - H in silicon was given as up to 9 from three ``clk`` periods, but a
        late core crossing gives 11 there.
