@@ -278,12 +278,12 @@ r16-$(1)-signoff: r16-$(1)-gds $$(R16_DESIGN_$(1)) $(7)
 	exit $$$$status
 endef
 
-$(eval $(call r16_signoff,a,signoff/$(TOP).toml,10,$(POWER_SOURCES),$(FUNC_SDC),$(CHECK_FLOORPLAN),))
-$(eval $(call r16_signoff,b,signoff/$(TOP)_revb.toml,10,$(POWER_SOURCES),$(ECO_FUNC_SDC),$(ECO_CHECK_FLOORPLAN),$(ECO_CHECK_FLOORPLAN_SCRIPT) final))
-$(eval $(call r16_signoff,a1,signoff/$(TOP)_a1.toml,11,$(POWER_SOURCES),$(FUNC_SDC),$(CHECK_FLOORPLAN),))
-$(eval $(call r16_signoff,b1,signoff/$(TOP)_b1.toml,11,$(POWER_SOURCES),$(ECO_FUNC_SDC),$(ECO_CHECK_FLOORPLAN),$(ECO_CHECK_FLOORPLAN_SCRIPT) final))
+$(eval $(call r16_signoff,a,signoff/$(TOP).toml,10,$$(POWER_SOURCES),$(FUNC_SDC),$(CHECK_FLOORPLAN),))
+$(eval $(call r16_signoff,b,signoff/$(TOP)_revb.toml,10,$$(POWER_SOURCES),$(ECO_FUNC_SDC),$(ECO_CHECK_FLOORPLAN),$(ECO_CHECK_FLOORPLAN_SCRIPT) final))
+$(eval $(call r16_signoff,a1,signoff/$(TOP)_a1.toml,11,$$(POWER_SOURCES),$(FUNC_SDC),$(CHECK_FLOORPLAN),))
+$(eval $(call r16_signoff,b1,signoff/$(TOP)_b1.toml,11,$$(POWER_SOURCES),$(ECO_FUNC_SDC),$(ECO_CHECK_FLOORPLAN),$(ECO_CHECK_FLOORPLAN_SCRIPT) final))
 $(eval $(call r16_signoff,compact,$(COMPACT_CONFIG),11,$(COMPACT_POWER_SOURCES),$(COMPACT_FUNC_SDC),$(COMPACT_CHECK_FLOORPLAN) --settings $(COMPACT_FLOW)/setup.tcl,eco-final))
-$(eval $(call r16_signoff,fast,$(FAST_CONFIG),15,$(FAST_POWER_SOURCES),$(FAST_FUNC_SDC),$(FAST_CHECK_FLOORPLAN) --settings $(FAST_FLOW)/setup.tcl,eco-final))
+$(eval $(call r16_signoff,fast,$(FAST_CONFIG),15,$$(FAST_POWER_SOURCES),$(FAST_FUNC_SDC),$(FAST_CHECK_FLOORPLAN) --settings $(FAST_FLOW)/setup.tcl,eco-final))
 
 # WHOLE SIGN-OFF OF RELEASE 1.6
 .PHONY: r16-signoff
