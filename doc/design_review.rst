@@ -611,8 +611,8 @@ been set to 20 and was changed to 21 on the evidence in the first row.
        clock; it changes the released function and is left open.
      - ``make early-pulse`` at both ends of both levels' ranges, holding
        each answer to the specification's timing rules, and
-       ``make early-pulse-fault`` (run record bench_1_5, section Early core
-       pulse); not in CI
+       ``make early-pulse-fault`` (run records bench_1_5 and bench_1_6,
+       sections Early core pulse); not in CI
    * - WR2
      - The range rule of at most W / 4 ``clk`` periods covers only the
        dropped request, but the specification, the bench's start-up check

@@ -101,6 +101,53 @@ Planted in scratch copies of the changed RTL:
 
 The branch for an answer outside both outcomes was never seen to fail.
 
+Early core pulse
+----------------
+
+``make early-pulse`` (outside CI) now runs on the release 1.6 sources of the
+speed grade and of the release 1.1 RTL. On them one case of the grade's low
+end failed its deadline::
+
+   early pulse at 20.07 ns, ring phase 0.83 ns, pulse 10.03 ns after the
+   write's frame, read from edge p+1: OK from a frame taken 611.5 ns after the
+   release, later than 591.1 ns
+
+The deadline assumed that the read starts as soon as the flag is high; now
+the cut write's result is also kept for 15 edges first. In RTL simulation
+the request falls at the third edge after ``rst_n`` falls and the cut
+write's result is held from the fourth (``free`` in the test), so the read
+starts at its first poll after both the latest error and ``free + 15.5``
+ring periods, and is answered nine edges later. In all 288 cases the OK came
+at exactly that frame; one edge later fails. The check against W + 1
+``clk`` periods now names the first retry after the errors, which can be a
+retry of the keep time rather than the read's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - grade (``mbisr_16fast.json``)
+     - pass: 20.07 ns 72 cases, all error first; 49.93 ns 72 cases, 48 error
+       and 24 OK
+   * - release 1.1 RTL (``mbisr_16a1.json``)
+     - pass: 25.07 ns 72 cases, all error first; 49.93 ns 72 cases, 48 error
+       and 24 OK
+   * - ``make early-pulse-fault`` (grade, window 16)
+     - fails first at ``pulse 4.96 ns after the write's frame, read from edge
+       p+2: retry after the errors from a frame taken 215.2 ns after the
+       release, less than W + 1 clk periods (220.0 ns)``, the case of run
+       record bench_1_5
+   * - keep time of 16 edges, planted
+     - fails: ``OK from a frame taken 631.6 ns after the release, later than
+       571.4 ns``
+   * - held result kept until collected, planted
+     - fails: ``no OK after 40 frames``
+
+The test has no lower bound on the OK frame, so a keep time shorter than 15
+edges would pass it; the shared-channel cases and the model cover that. It
+runs on the release 1.1 RTL and the grade, not on the frozen RTL of A and B.
+
 Results
 -------
 

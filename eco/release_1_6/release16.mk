@@ -26,7 +26,7 @@ $(R16)/src_$(1)/.patched: $(5) $(R16_RTL_PATCH) $(wildcard $(4)) eco/release_1_1
 	cp -r $(2)/rtl $(2)/tb $(R16)/src_$(1)/
 	sed 's#"$(subst .,\.,$(2))/#"#g' $(3) > $(R16)/src_$(1)/design.json
 	for patch in $(abspath $(R16_RTL_PATCH) $(wildcard $(4))); do \
-		patch --quiet --batch -p1 -d $(R16)/src_$(1) -i $$$$patch || exit 1; done
+		patch --quiet --batch --no-backup-if-mismatch -p1 -d $(R16)/src_$(1) -i $$$$patch || exit 1; done
 	$(PYTHON) eco/release_1_1/copy_design.py --design $(R16)/src_$(1)/design.json --prefix $(R16)/src_$(1)
 	touch $$@
 endef
