@@ -833,6 +833,30 @@ below a 12 ns core period (run record fast_bench). Release 1.5 holds the flag
 21 cycles at the grade and fixes the bench, so the grade takes a ring clock
 up to 50 ns like the 80 MHz levels.
 
+Release 1.6
+-----------
+
+Release 1.6 lets several callers share the ring node. A held result is kept
+for its owner for 15 ``ring_clk`` edges, in which a frame of another access
+gets retry (error at once while the core's flag is low) and changes
+nothing. Two callers whose frames alternate were able to drop each other's
+results for ever before. The interface notes (sections Register ring and
+Where requests meet) give the time a result is kept, the longest repeat
+interval at which a caller is sure to collect its result (15 edges) and the
+bound within which an access is answered. Nothing else changes at the ports:
+pins, budgets, resets, boot cycles, register map and ``ID`` are those of
+release 1.5 at every level.
+
+The change is a functional ECO on the routed layout of release 1.5 of every
+level, A, B, A1, B1, the compact derivative and the speed grade (run record
+eco_release_1_6). Each level keeps its die, pins, grid and clock tree, and
+the new registers join existing leaves of the ring clock. ``make
+r16-handoff`` writes the views of the six layouts into
+``build/mbisr_16LEVEL/handoff`` with the same read-backs as before, B and B1
+held to A's abstract of release 1.6. The views of the release 1.5 layouts
+stay buildable with the earlier targets, for a chip that has not taken
+release 1.6.
+
 Clock report and feed point faults
 ----------------------------------
 
@@ -915,11 +939,13 @@ Design files of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sign-off configuration names a design file whose ``flow.sdc`` is the
-level's own functional constraints, the file that its ``func`` mode lists.
-The copies for B, B1 and the compact derivative are written by
-``scripts/level_design.py`` and differ from their source in ``flow.sdc``
-alone. Make writes them before the sign-off of these levels and before the
-compact's early sign-off.
+level's own functional constraints, the file that its ``func`` mode lists,
+and whose bench defines give the level's flag-hold window and ring clock
+range. Release 1.6 writes them with ``scripts/level_design.py`` from the
+release 1.6 copy of the level's source (``build/release_1_6/src_10`` for A
+and B, ``src_11`` for A1, B1 and the compact derivative, ``src_15`` for the
+speed grade). Make writes each before the sign-off, bench or early sign-off
+that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -927,26 +953,31 @@ compact's early sign-off.
    * - level
      - design file
      - ``flow.sdc``
+     - bench defines
    * - A
-     - ``design.json``
+     - ``build/designs/mbisr_16a.json``
      - ``constraints/mbisr_func.sdc``
+     - ring clock 25.0 to 50.0 ns
    * - B
-     - ``build/designs/mbisr_revb.json``, from ``design.json``
+     - ``build/designs/mbisr_16b.json``
      - ``eco/constraints/mbisr_revb_func.sdc``
+     - ring clock 25.0 to 50.0 ns
    * - A1
-     - ``build/release_1_1/src/design.json``, the release 1.1 copy
+     - ``build/designs/mbisr_16a1.json``
      - ``constraints/mbisr_func.sdc``
+     - window 16, ring clock 25.0 to 50.0 ns
    * - B1
-     - ``build/designs/mbisr_b1.json``, from the release 1.1 copy
+     - ``build/designs/mbisr_16b1.json``
      - ``eco/constraints/mbisr_revb_func.sdc``
+     - window 16, ring clock 25.0 to 50.0 ns
    * - compact
-     - ``build/designs/mbisr_compact.json``, from the release 1.1 copy
+     - ``build/designs/mbisr_16compact.json``
      - ``constraints/mbisr_compact_func.sdc``
-
-With ``--only lock,design`` all five levels gave the same items before and
-after the change, and the compact's early sign-off no longer notes that its
-design file names revision A's functional constraints. Its other items,
-notes and figures stayed the same.
+     - window 16, ring clock 25.0 to 50.0 ns
+   * - fast
+     - ``build/designs/mbisr_16fast.json``, ``clk`` 10.0 ns
+     - ``constraints/mbisr_fast_func.sdc``
+     - window 21, ring clock 20.0 to 50.0 ns
 
 Checked and not checked
 -----------------------
@@ -1041,11 +1072,10 @@ Open items:
   all four sign-offs at 12 jobs, in B1's at 4 jobs and in B1's first
   ``--release`` run, on the proof of mutant 19 (above); every other check and
   every own check passed.
-- The bench's runs (the sign-off's ``rtl_simulation_s``) took 19.5 to
-  28.1 s in run ``release_1_3``, under the 30 s the project allows, but the
-  release 1.1 bench took 35.9 s on an idle machine at one job before the
-  last four cases, so the 30 s is not met on every run; the command's bar is
-  40 s.
+- The bench's runs (the sign-off's ``rtl_simulation_s``) took 19.8 to
+  34.0 s in run ``release_1_6``, with the sign-off at 12 jobs. The compact's
+  31.6 s and the grade's 34.0 s are over the 30 s the project aims for; the
+  command's bar is 40 s.
 - Since release 1.3 the testbench checks every boot event to the cycle, and
   the fuse controller model no longer allows three edges for the end of the
   fuse phase. Three things stay unpinned: no ring read has fallen in the
@@ -1067,10 +1097,19 @@ Open items:
   mutant 19 (above); every other check and every own check passed at all
   five levels. Run ``release_1_3`` closed it: SIGNOFF PASS at all five
   levels in one ``make signoff`` and with ``--release`` at each.
-- The speed grade is signed off in release 1.5: one clean ``make signoff``
-  gave SIGNOFF PASS at all six levels with every own check passing (run
-  ``release_1_5``). Its reset bound in ``shift`` keeps +0.190 ns, the least
-  margin of any of its paths (floorplan notes, section Reset trees).
+- Release 1.6 is signed off: one clean ``make signoff`` gave SIGNOFF PASS
+  at all six levels with every own check passing (run ``release_1_6``). The
+  speed grade's reset bound in ``shift`` keeps +0.190 ns, the least margin
+  of any of its paths (floorplan notes, section Reset trees).
+- The ring node has no arbiter. A caller that sends a new access as soon as
+  its last one is answered can delay another caller as long as it goes on,
+  and callers that send the same frame take turns, so a restart sent that
+  way by two callers restarts twice (interface notes, section Register
+  ring).
+- The bench's shared-channel cases cannot tell a keep time of 2 to 14 edges
+  from 15; the model's tests of the channel can. The early pulse test runs
+  on the release 1.1 RTL and the grade, not on the frozen RTL of A and B
+  (run record bench_1_6).
 - An access that meets the ring channel still dropping an access cut by a
   core reset gets error on a later frame only while the ring side still sees
   the flag low. A caller that repeats every third ``ring_clk`` edge is sure

@@ -436,6 +436,41 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
      - 0
      - die 3,994,671 and 2,996,003 (compact)
      - release_1_5.rst
+   * - bench_1_6
+     - b20f6af
+     - bench of release 1.6 on the three changed sources; every run PASS;
+       the shared-channel cases fail on the RTL before the change (20 of 20
+       reads starving at 40 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_1_6.rst
+   * - eco_release_1_6
+     - b20f6af
+     - functional ECO of all six levels to GDS, 52 to 254 cells touched;
+       final netlists proved equal to the changed RTL; own checks passed;
+       figures of release_1_6, whose final DEFs are the same byte for byte
+     - 0 (fast +0.190)
+     - 0
+     - +0.063 (A1)
+     - 0
+     - 0
+     - die 3,994,671 and 2,996,003 (compact)
+     - eco_release_1_6.rst
+   * - release_1_6
+     - ad50b8e
+     - all six levels to GDS from a clean checkout, every ECO included;
+       ``make signoff``: all six PASS, every own check passed
+     - 0 (fast +0.190)
+     - 0
+     - +0.063 (A1)
+     - 0
+     - 0
+     - die 3,994,671 and 2,996,003 (compact)
+     - release_1_6.rst
 
 RTL freeze
 ----------
