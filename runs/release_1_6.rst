@@ -162,6 +162,15 @@ The limit on the ring clock registers is 1.2 ns. The core clock figures are
 in run record eco_release_1_6: the ECO left them as they were, to the
 picosecond but at the grade.
 
+Hand-off views
+--------------
+
+``make r16-handoff`` wrote and read back the views of the six release 1.6
+layouts in the working tree, on the same layouts (files of ``b20f6af``):
+``HANDOFF revision a PASS`` and likewise for b, a1, b1, compact and fast,
+with B and B1 held to A's abstract of release 1.6. It was not repeated in
+the clean clone.
+
 Figures record
 --------------
 
