@@ -463,7 +463,9 @@ far it is the shift mode's recovery of ``rst_n`` at ``u_port3.fb_wr_en``
    * - release_1_6
      - ad50b8e
      - all six levels to GDS from a clean checkout, every ECO included;
-       ``make signoff``: all six PASS, every own check passed
+       ``make signoff``: all six PASS, every own check passed;
+       ``--release``: A, B, A1, B1 and compact PASS, fast not run; hand-off
+       views of all six read back
      - 0 (fast +0.190)
      - 0
      - +0.063 (A1)

@@ -1,5 +1,5 @@
 eco_release_1_6: the ring channel's keep time as a functional ECO on six levels
-==============================================================================
+===============================================================================
 
 Release 1.6 keeps a held ring result for its owner for 15 ``ring_clk``
 edges (``eco/release_1_6/keep.patch``). The patch changes only the ring side

@@ -1,5 +1,5 @@
 release_1_6: six levels with the ring channel's keep time, from a clean checkout
-===============================================================================
+================================================================================
 
 Release 1.6 keeps a held ring result for its owner for 15 ``ring_clk``
 edges at every level, as a functional ECO on each level's routed layout of
@@ -161,6 +161,21 @@ release 1.5 configuration) and in the release 1.6 run, at ss:
 The limit on the ring clock registers is 1.2 ns. The core clock figures are
 in run record eco_release_1_6: the ECO left them as they were, to the
 picosecond but at the grade.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 12 --out build/release/NAME`` in
+the same clone, one level at a time::
+
+   A:        SIGNOFF PASS mbisr: 31 passed; not applicable: rebuilt, levels, faults (1,106 s)
+   B:        SIGNOFF PASS mbisr_revb: 31 passed; not applicable: rebuilt, levels, faults (1,170 s)
+   A1:       SIGNOFF PASS mbisr_a1: 31 passed; not applicable: rebuilt, levels, faults (1,298 s)
+   B1:       SIGNOFF PASS mbisr_b1: 31 passed; not applicable: rebuilt, levels, faults (1,295 s)
+   compact:  SIGNOFF PASS mbisr_compact: 31 passed; not applicable: rebuilt, levels, faults (1,047 s)
+
+The speed grade's ``--release`` run was not made: it would have ended after
+the time set for this release's landing, and was stopped before it started.
 
 Hand-off views
 --------------
